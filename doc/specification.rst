@@ -1,0 +1,412 @@
+Newtown-ETE specification
+=========================
+
+Newtown-ETE is the exposure timing engine of a laser direct imager's head
+controller. It tracks the stage position from linear-encoder samples, fires one
+trigger per exposure row for each of four imaging heads at sub-cycle
+resolution, and streams each head's rows to its SLM driver, shifted across the
+scan to correct lens distortion. The block is implemented flat in IHP SG13G2 at
+137.5 MHz and holds 12 SRAM macros.
+
+This document fixes every cycle that the reference model reproduces. The ports
+and registers are listed in the interface description, and the floorplan,
+clocking and budgets follow in the last sections.
+
+Conventions
+-----------
+
+Cycle ``n`` of a clock is the interval after its ``n``-th rising edge. A
+register's value in cycle ``n`` is the value that it took at that edge. A
+statement that a register "takes" a value in cycle ``n`` means that it shows the
+value in cycle ``n + 1``, and a flag that "is set in cycle ``n``" reads 1 from
+cycle ``n + 1``. Inputs are sampled into port registers at the edge that ends
+the cycle in which they are driven.
+
+All position arithmetic is modular. ``sext(x)`` is sign extension and ``>>>``
+an arithmetic shift right. ``N`` is the parameter ``N_PHASES`` (4 to 16,
+default 8) and ``PW = clog2(N)`` is the width of a head's phase.
+
+Data formats
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - Position ``P``, target, phase positions
+     - 48 bits, 32-bit count and 16 fractional bits, modulo 2^48
+   * - Velocity ``V``
+     - 36 bits signed, counts per cycle with 16 fractional bits
+   * - Phase step ``U``
+     - 32 bits signed, counts per phase step with 16 fractional bits
+   * - Encoder count
+     - 32-bit count, taken as ``count << 16`` against a position
+   * - Row pitch
+     - 32 bits signed, counts with 16 fractional bits, sign-extended to 48
+   * - Trigger offset
+     - 16 bits signed, in 1/256 count, added as ``sext(offset) << 8``
+   * - Cross-scan shift
+     - 12 bits signed, in pixels, -2048 to +2047
+   * - Row
+     - 4,096 pixels in 64 words of 64 bits; pixel ``64k + j`` is bit ``j`` of word ``k``
+
+A comparison of two positions ``a >= b`` means that bit 47 of ``a - b`` is 0.
+
+The velocity is kept as ``N`` times the phase step, so that every phase
+position is exact in fixed point for any ``N``. Both are tracker state.
+
+Clock-domain resets
+-------------------
+
+``rst_n`` resets the clk domain and ``presetn`` the pclk domain. Each is
+asserted asynchronously and released by a two-stage ``reset_sync`` in its own
+domain. If the pin rises before clock edge ``e1``, the synchronizer output rises
+after edge ``e2``, and the domain's cycle 0 is the cycle that ``e2`` starts. In
+cycle 0 every register still holds its reset value. With ``test_mode`` high the
+synchronizers are bypassed and the pins drive the resets directly.
+
+Every register of a domain is reset except the bridge's held data, which is
+described with the bridge.
+
+Time base
+---------
+
+The clk domain keeps a 16-bit cycle count ``now``. It is 0 in cycle 0 after a
+clk reset and counts up by one every cycle, modulo 2^16. ``enc_timebase``
+shows ``now`` in the same cycle, from a register at the north edge. The
+encoder front end stamps each sample with the value of ``enc_timebase`` that it
+saw in the cycle in which it latched the count, and may deliver the sample any
+number of cycles later. Because block and front end read one counter, a reset
+of either side cannot put the two time bases a cycle apart. While the clk
+domain is in reset ``enc_timebase`` is 0.
+
+Encoder tracker
+---------------
+
+The tracker keeps position ``P``, velocity ``V`` and phase step ``U``, all 0 in
+cycle 0. In every cycle ``n``::
+
+    P(n+1) = P(n) + sext(V(n)) + CP(n)
+    V(n+1) = V(n) + N * sext(CU(n))
+    U(n+1) = U(n) + CU(n)
+
+``CP`` (48 bits) and ``CU`` (32 bits) are zero except in the cycle in which an
+encoder error leaves the error pipeline.
+
+Samples are registered at the north edge. A sample is taken in every cycle in
+which ``enc_valid`` is high, the domain is out of reset, and ``CTRL.track_en``
+is set. Let sample ``S`` sit in the north port registers in cycle ``s``, with
+count ``c`` and time ``t``. Its age is ``a = (now(s) - t) mod 2^16``.
+
+* If ``a >= 2^15`` the sample is discarded and ``STATUS.stale`` is set in cycle
+  ``s``.
+* Otherwise its error is::
+
+      E = (c << 16) - (P(s) - sext(V(s)) * a)      (48 bits, modulo 2^48)
+
+  and in cycle ``s + 5``::
+
+      CP(s+5) = E >>> G_P
+      CU(s+5) = (E >>> G_V)[31:0]
+
+  where ``G_P`` and ``G_V`` are the fields of ``TRK_GAIN`` in cycle ``s + 4``.
+
+The pipeline accepts a sample in every cycle, so samples on consecutive cycles
+are each applied, in order, in consecutive cycles. ``P``, ``V`` and ``U`` are
+readable over APB for monitoring.
+
+Phase positions
+---------------
+
+Each head ``h`` keeps ``N`` phase positions ``Q_k``, ``k = 0 .. N - 1``, in
+registers beside its trigger generator. In every cycle::
+
+    Q_k(n) = P(n - 2) + k * sext(U(n - 2))          (modulo 2^48)
+
+so ``Q_0`` follows the tracker two cycles late and the ``Q_k`` divide one
+cycle's travel into ``N`` equal steps. In cycles 0 and 1 after a clk reset,
+``Q_k`` is 0.
+
+Each head keeps these values by a single-cycle update from registered terms
+that the tracker broadcasts, ``Q_k(n+1) = Q_k(n) + T(n-2) + k * CU(n-2)`` with
+``T = sext(V) + CP``, and reloads them from the broadcast ``P`` and ``U`` in the
+cycle after its panel start. The reload gives the same values as the update, so
+it is not visible at the ports. The phase positions run on the ungated clock,
+whether the head is enabled or not.
+
+Trigger generator
+-----------------
+
+A head is armed while it holds a target ``T_arm``. In every cycle ``n`` in which
+head ``h`` is armed::
+
+    hit(n)   = exists k : Q_k(n) >= T_arm(n)
+    phase(n) = the smallest such k
+
+A hit takes the row: it reloads ``T_arm`` from the head's target queue, advances
+the head's hit count and decides the row's slot, so the next cycle compares
+against the next queued target. In the base revision every hit fires::
+
+    fire(n) = hit(n)
+
+A fire in cycle ``f`` shows on the east edge as ``trig_strobe[h] = 1`` and
+``trig_phase`` of head ``h`` equal to ``phase(f)`` in cycle ``f + 2``, for one
+cycle. In every other cycle the head's strobe and phase are 0. A head fires at
+most once a cycle.
+
+Arming, in every cycle ``n``:
+
+* If the head is unarmed, or armed with a hit, and its queue holds an entry,
+  the head is armed in cycle ``n + 1`` with the queue's oldest entry, which
+  leaves the queue.
+* If the head is armed with a hit and its queue is empty, it is unarmed in
+  cycle ``n + 1``.
+* Otherwise nothing changes.
+
+Target generator
+----------------
+
+The target generator computes row ``r``'s target and shift from the head's
+registers::
+
+    nominal(r) = START + r * sext(PITCH)
+    zone(r)    = (r >> ZONE_SHIFT) mod 256
+    entry      = table[zone(r)]
+    target(r)  = nominal(r) + (sext(entry[15:0]) << 8)
+    shift(r)   = sext(entry[27:16])
+
+It keeps the next row ``g`` and ``nominal(g)``, and a count ``C`` of queue
+entries plus reads in flight. The queue holds two entries. In cycle ``i``, if the
+panel is active, ``g < ROWS`` and ``C(i) < 2``, the generator issues row ``g``:
+it reads ``table[zone(g)]`` at the end of cycle ``i`` and advances ``g`` and
+``nominal``. The entry reaches the queue in cycle ``i + 2`` and can arm the head
+from that cycle on. ``C(n+1) = C(n) + issue(n) - pop(n)``, where ``pop(n)`` is 1
+when an entry leaves the queue for ``T_arm`` in cycle ``n``. ``START`` is taken at
+the panel start, and ``PITCH``, ``ROWS`` and ``ZONE_SHIFT`` as they are when each
+row is issued.
+
+Panel start, panel end and head disable
+---------------------------------------
+
+A head is aborted in every cycle ``n`` in which its enable ``CTRL.head_en[h]``
+is 0, and in the cycle after an APB write of 1 to ``HEAD_CMD.start``. An abort
+in cycle ``n`` puts every register of the head, except the phase positions and
+the offset table path, into its reset state in cycle ``n + 1``, output registers
+included. So ``trig_strobe``, ``trig_phase``, ``slm_valid``, ``slm_data`` and
+``rs_ready`` of the head are 0 from cycle ``n + 1`` on, together, and no output
+is left frozen. Raster words held inside the head are dropped.
+
+A start on an enabled head makes its panel active in cycle ``n + 1`` with
+``g = 0``, ``nominal = START``, row counts at 0 and every slot empty. The
+generator issues row 0 in cycle ``n + 1``, the head can be armed in cycle
+``n + 4``, and ``rs_ready`` can rise in cycle ``n + 2``. A start on a disabled
+head does nothing.
+
+A panel ends when its last row has been hit (``ROWS`` hits). The head is then
+unarmed, since its queue is empty, and ``STATUS.done[h]`` is set in the cycle of
+the last hit. The panel stays active, and its last row is sent, until the next
+abort. A panel with ``ROWS`` of 0 never arms. The done flag is not cleared by a
+start.
+
+Row bank and slots
+------------------
+
+Each head's row bank is two 256 x 32 two-port macros, ``lo`` for bits 31:0 and
+``hi`` for bits 63:32 of each word. Row ``r`` of a panel lives in slot
+``r mod 4`` at word addresses ``64 * (r mod 4) + k``. The writer writes through
+port A and the formatter reads through port B. When both address one word in the
+same cycle, the read returns the word being written.
+
+The head counts rows three ways from the panel start: the writer's row, the
+hit count (rows taken by a hit) and the release count ``rel``. Each slot has a
+row-complete bit, kept beside the trigger generator and readable in
+``SLOT_STATUS``. Row ``rel`` is released in cycle ``n``, and ``rel`` advances,
+when all of the following hold in cycle ``n``:
+
+* row ``rel`` has been hit,
+* the row-complete bit of its slot is set,
+* the row's read window is over: the row was fired in cycle ``f`` and
+  ``n > f + 64``, or a later fire in cycle ``f'`` cut it and ``n > f'``, or the
+  row was skipped (rev B).
+
+A release clears the slot's row-complete bit in cycle ``n + 1``. The writer may
+write row ``r`` only while ``r < rel + 4``.
+
+Raster writer
+-------------
+
+The west port of each head is a valid/ready stream with registered inputs and a
+registered ``rs_ready``. A word is transferred at each edge at which
+``rs_valid`` and ``rs_ready`` are both high. The writer holds up to two
+transferred words that are not yet written. With ``H(n)`` the number it holds,
+``W(n)`` the number that it writes or discards in cycle ``n``, and the writer
+enabled (head enabled, panel active, and ``r < ROWS``)::
+
+    rs_ready(n+1) = enabled(n) and (H(n) - W(n) + rs_ready(n) <= 1)
+
+Words are handled in order, one a cycle. The oldest held word belongs to the
+writer's row ``r`` at word index ``k``. In cycle ``n``:
+
+* If ``r >= ROWS`` or ``k >= 64``, the word is discarded.
+* If ``k <= 63`` and ``r < rel(n) + 4``, the word is written at address
+  ``64 * (r mod 4) + k``.
+* Otherwise it waits.
+
+``W(n)`` is 1 when a word is written or discarded. The row ``r`` advances when
+the word with ``rs_row_end`` is written or discarded.
+
+A word with ``rs_row_end`` high ends row ``r``. A row is complete, and its
+slot's row-complete bit is set in the next cycle, when word 63 is written or an
+earlier word with ``rs_row_end`` is written. Then:
+
+* A row end before word 63 completes the row short. The rest of the slot keeps
+  its old contents and ``STATUS.row_length[h]`` is set.
+* A row that reaches word 63 without a row end is complete, and the writer
+  discards words until the word with ``rs_row_end`` (included). The first
+  discarded word sets ``STATUS.row_length[h]``.
+* The word after a row end starts row ``r + 1`` at word 0.
+
+After ``ROWS`` rows ``rs_ready`` stays 0 until the next panel start, and words
+that were already transferred are discarded.
+
+Frame formatter
+---------------
+
+A fire of row ``r`` in cycle ``f`` with shift ``s`` starts the formatter. Let
+``W = s >>> 6`` and ``B = s mod 64``. The row's read slots ``j = 0 .. 64`` take
+the input words ``m_j = j - W - 1``. A slot is real if ``0 <= m_j <= 63``, and
+slot ``j`` is read in cycle::
+
+    rc(j) = f + j + (1 if W < 0 else 0)
+
+so that the real slots, at most 64 of them, are read in cycles ``f + 1`` to
+``f + 64``, one a cycle, in the same schedule for every shift. Slot data ``D_j``
+is the word read, or 0 if the slot is not real or its read was not made. The
+output words are::
+
+    out_k = (D_(k+1) << B) | (D_k >> (64 - B))    (the second term is 0 when B = 0)
+
+so that output pixel ``j`` is input pixel ``j - s``, and pixels shifted in from
+outside the row are 0. Word ``out_k`` is sent on the head's SLM stream with
+``slm_valid`` high in cycle ``f + 7 + k``. The latency ``L`` from
+``trig_strobe`` to the first word is therefore 5 cycles for every head and
+every shift. In cycles without a word, ``slm_valid`` and ``slm_data`` are 0.
+
+The formatter keeps one word of history, which is why both signs of shift meet
+the same latency. A head can send a row every 64 cycles, back to back, with any
+two shifts.
+
+Overrun
+-------
+
+A fire in cycle ``f'`` less than 64 cycles after the head's previous fire ``f``
+of the same panel is an overrun. ``STATUS.overrun[h]`` is set, reads of the old
+row in cycles after ``f'`` are not made, and the old row's words from cycle
+``f' + 7`` on are not sent: the new row's words take their place. The old row is
+thus cut in the cycle before the new row's first word. Its last word sent uses
+zero for a slot whose read was not made. Fires 64 or more cycles apart are
+normal operation and send both rows whole.
+
+Rev B underrun guard
+--------------------
+
+In rev B, ``fire(n) = hit(n) and complete(slot of the hit row)``. A hit without
+a fire still reloads the target and advances the hit count, so the reload loop
+is the same in both revisions, and the row is skipped: no strobe, no reads, no
+words. Its slot is released as soon as the row is complete. ``STATUS.underrun[h]``
+is set in the cycle of the hit. In the base revision these four bits read 0, and
+a hit on an incomplete row fires and sends the slot as the bank holds it at each
+read.
+
+APB bridge
+----------
+
+The APB slave sits in the pclk domain and passes each access to the register
+file in the clk domain by a four-phase level handshake. Each crossing goes
+through a two-stage ``sync_bit``. The pclk side raises ``req`` with the held
+address, write flag and write data. The clk side performs the access, then
+raises ``ack`` with the held read data and response. The pclk side completes
+the APB transfer and drops ``req``, and the clk side drops ``ack`` when it sees
+``req`` low.
+
+Held data: the pclk side's address, write flag and write data, and the clk
+side's read data, response and ``ack``, have no reset and hold their value
+while their own domain is in reset. A reset of one side can then never corrupt
+what the other side is still reading.
+
+pclk side, in every pclk cycle, with ``ack_s`` and ``flag_s`` the synchronized
+``ack`` and clk reset flag:
+
+* An access phase (``psel`` and ``penable``) with no completion in progress,
+  while the side is idle: if ``flag_s`` is 1 it completes in the next cycle with
+  ``pslverr``. Otherwise, once ``ack_s`` is 0, and after a pclk reset once
+  ``ack_s`` has been seen 0, ``req`` rises with the held access.
+* While ``req`` is high: if ``ack_s`` is 1 the access completes in the next cycle
+  with the held read data and response, and ``req`` falls. If ``ack_s`` is 0 and
+  ``flag_s`` has been 1 in this and the previous cycle, the access completes in
+  the next cycle with ``pslverr`` and ``req`` falls.
+* ``pready`` is high for exactly the one cycle of completion. ``prdata`` is 0
+  except in that cycle of a successful read.
+* ``rst_ack`` follows ``flag_s``.
+
+clk side, in every clk cycle, with ``req_s`` and ``rst_ack_s`` synchronized:
+
+* The reset flag is set by a clk reset and cleared once ``rst_ack_s`` is 1.
+* After the flag clears, the side waits to see ``req_s`` low.
+* Then, with ``req_s`` 1 and ``ack`` 0, it performs the access in the first
+  cycle in which the register file can serve it, and ``ack`` rises. A register
+  read or write takes one cycle. An offset-table access waits while the target
+  generator reads the table. A table write is made in the access cycle, and a
+  table read returns its data one cycle later, when ``ack`` rises.
+* ``ack`` falls in the cycle after ``req_s`` is seen 0.
+
+What one reset alone does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Outcome
+   * - ``rst_n`` alone
+     - The whole clk domain, heads included, returns to its reset state. An
+       access that the clk side has performed completes normally on APB. An
+       access that it has not performed completes with ``pslverr`` and is
+       dropped, then and later. New accesses get ``pslverr`` until the pclk side
+       has returned the reset flag and the clk side has seen ``req`` low.
+   * - ``presetn`` alone
+     - The pclk side returns to idle and drops ``req``. An access that the clk
+       side has already seen is performed with the held address and data, and
+       its response is dropped. The pclk side starts no access until it has
+       seen ``ack`` low. The clk domain and the heads run on.
+
+Register file and status
+------------------------
+
+The register file sits in the clk domain. A write takes effect in the cycle
+after the access cycle. Status flags are sticky and cleared by writing 1. A
+flag set and cleared in the same cycle stays set. ``irq`` is high while any
+status flag and its enable in ``IRQ_EN`` are both set. The clk-domain level is
+registered, passed through a ``sync_bit`` into pclk, and registered again at
+the south edge.
+
+Clock gating and scan
+---------------------
+
+Clock gates, behind ``clock_gate`` with ``scan_en`` on their test enable, cover
+the data-path registers of each head's writer, formatter and target generator.
+A gate is closed only while its unit is idle or its head is disabled, so gating
+is not visible at the ports. The phase positions, the port registers, the slot
+state and the offset-table path run on the ungated clock. While ``scan_en`` is
+high every SRAM enable is held off. The 16 scan chains are stitched in the
+layout, chains 0 to 14 on clk and chain 15 on pclk. In the RTL ``scan_out`` is
+tied low.
+
+Sizing
+------
+
+The cell count is set by ``N_PHASES``. It is taken at the first synthesis of the
+full design and ``N_PHASES`` is set to the value in 4 to 16 that comes nearest
+31,000 cells. The runs are listed with the run records.
+
+.. include:: floorplan.rst
