@@ -66,8 +66,8 @@ after edge ``e2``, and the domain's cycle 0 is the cycle that ``e2`` starts. In
 cycle 0 every register still holds its reset value. With ``test_mode`` high the
 synchronizers are bypassed and the pins drive the resets directly.
 
-Every register of a domain is reset except the bridge's held data, which is
-described with the bridge.
+Every control register of a domain is reset. The bridge's held data are not,
+as described with the bridge.
 
 Time base
 ---------
@@ -128,12 +128,13 @@ so ``Q_0`` follows the tracker two cycles late and the ``Q_k`` divide one
 cycle's travel into ``N`` equal steps. In cycles 0 and 1 after a clk reset,
 ``Q_k`` is 0.
 
-Each head keeps these values by a single-cycle update from registered terms
-that the tracker broadcasts, ``Q_k(n+1) = Q_k(n) + T(n-2) + k * CU(n-2)`` with
-``T = sext(V) + CP``, and reloads them from the broadcast ``P`` and ``U`` in the
-cycle after its panel start. The reload gives the same values as the update, so
-it is not visible at the ports. The phase positions run on the ungated clock,
-whether the head is enabled or not.
+The tracker broadcasts ``P`` and ``U`` from registers, and each head registers
+them again on arrival. Each head then loads every ``Q_k`` in every cycle from
+the arrival registers, ``Q_k(n+1) = P(n-1) + k * sext(U(n-1))``. The compare,
+hit and reload therefore read only registers beside the head, and a head whose
+phase positions are loaded at the start of a panel, or at any other time, needs
+no catching up. The phase positions run on the ungated clock, whether the head
+is enabled or not.
 
 Trigger generator
 -----------------
@@ -191,9 +192,11 @@ Panel start, panel end and head disable
 
 A head is aborted in every cycle ``n`` in which its enable ``CTRL.head_en[h]``
 is 0, and in the cycle after an APB write of 1 to ``HEAD_CMD.start``. An abort
-in cycle ``n`` puts every register of the head, except the phase positions and
-the offset table path, into its reset state in cycle ``n + 1``, output registers
-included. So ``trig_strobe``, ``trig_phase``, ``slm_valid``, ``slm_data`` and
+in cycle ``n`` returns the head's control state (arming, queue, counts, slots,
+writer, formatter and fire pipeline) to its reset state in cycle ``n + 1`` and
+clears its output registers. Data registers whose contents cannot reach a port
+are left as they are. The phase positions and the offset-table path are not
+affected. So ``trig_strobe``, ``trig_phase``, ``slm_valid``, ``slm_data`` and
 ``rs_ready`` of the head are 0 from cycle ``n + 1`` on, together, and no output
 is left frozen. Raster words held inside the head are dropped.
 
@@ -256,9 +259,9 @@ writer's row ``r`` at word index ``k``. In cycle ``n``:
 ``W(n)`` is 1 when a word is written or discarded. The row ``r`` advances when
 the word with ``rs_row_end`` is written or discarded.
 
-A word with ``rs_row_end`` high ends row ``r``. A row is complete, and its
-slot's row-complete bit is set in the next cycle, when word 63 is written or an
-earlier word with ``rs_row_end`` is written. Then:
+A word with ``rs_row_end`` high ends row ``r``. A row is complete when word 63 is written or an earlier word with
+``rs_row_end`` is written. The slot's row-complete bit is set in the cycle of
+that write. Then:
 
 * A row end before word 63 completes the row short. The rest of the slot keeps
   its old contents and ``STATUS.row_length[h]`` is set.
@@ -311,7 +314,9 @@ normal operation and send both rows whole.
 Rev B underrun guard
 --------------------
 
-In rev B, ``fire(n) = hit(n) and complete(slot of the hit row)``. A hit without
+In rev B, ``fire(n) = hit(n) and complete(r)``, where ``r`` is the hit row.
+Row ``r`` is complete when the row-complete bit of slot ``r mod 4`` is set and
+``r < rel + 4``, so that the bit cannot belong to row ``r - 4``. A hit without
 a fire still reloads the target and advances the hit count, so the reload loop
 is the same in both revisions, and the row is skipped: no strobe, no reads, no
 words. Its slot is released as soon as the row is complete. ``STATUS.underrun[h]``
@@ -323,43 +328,55 @@ APB bridge
 ----------
 
 The APB slave sits in the pclk domain and passes each access to the register
-file in the clk domain by a four-phase level handshake. Each crossing goes
-through a two-stage ``sync_bit``. The pclk side raises ``req`` with the held
-address, write flag and write data. The clk side performs the access, then
-raises ``ack`` with the held read data and response. The pclk side completes
+file in the clk domain by a four-phase level handshake. The pclk side raises
+``req`` with the held address, write flag and write data. The clk side performs
+the access, then raises ``ack`` with the held read data. The pclk side completes
 the APB transfer and drops ``req``, and the clk side drops ``ack`` when it sees
 ``req`` low.
 
-Held data: the pclk side's address, write flag and write data, and the clk
-side's read data, response and ``ack``, have no reset and hold their value
-while their own domain is in reset. A reset of one side can then never corrupt
-what the other side is still reading.
+``req`` and ``ack`` cross through two-stage ``sync_bit`` instances without a
+reset, so that each side sees the other's true level two cycles late, also
+during and right after its own reset. The clk-domain reset state reaches pclk
+through a ``reset_sync`` clocked by pclk with ``rst_n`` as its input. Its
+output ``flag_p`` is 1 from the moment ``rst_n`` falls until the second pclk
+edge after ``rst_n`` rises, so that a pulse of any length is seen.
 
-pclk side, in every pclk cycle, with ``ack_s`` and ``flag_s`` the synchronized
-``ack`` and clk reset flag:
+The pclk side's held address, write flag and write data, and the clk side's held
+read data and ``ack``, have no reset and are loaded only while their own domain
+is out of reset. A reset of one side can then never change what the other side
+is still reading.
 
-* An access phase (``psel`` and ``penable``) with no completion in progress,
-  while the side is idle: if ``flag_s`` is 1 it completes in the next cycle with
-  ``pslverr``. Otherwise, once ``ack_s`` is 0, and after a pclk reset once
-  ``ack_s`` has been seen 0, ``req`` rises with the held access.
-* While ``req`` is high: if ``ack_s`` is 1 the access completes in the next cycle
-  with the held read data and response, and ``req`` falls. If ``ack_s`` is 0 and
-  ``flag_s`` has been 1 in this and the previous cycle, the access completes in
-  the next cycle with ``pslverr`` and ``req`` falls.
+pclk side, in every pclk cycle, with ``ack_s`` the synchronized ``ack``:
+
+* An access phase (``psel`` and ``penable``) while the side is idle and not
+  completing: if ``flag_p`` is 1 the access completes in the next cycle with
+  ``pslverr``. Otherwise ``req`` rises with the held access once ``ack_s`` is 0
+  and, since the last pclk reset, ``ack_s`` has been 0 in three cycles in a row.
+* While ``req`` is high: if ``ack_s`` is 1 the access completes in the next
+  cycle with the held read data, and ``req`` falls. If ``ack_s`` is 0 and
+  ``flag_p`` is 1 in this and the two previous cycles, the access completes in
+  the next cycle with ``pslverr`` and ``req`` falls. The two earlier cycles let
+  an ``ack`` that was set just before ``rst_n`` fell pass the synchronizer
+  first, so that a performed access is never refused.
 * ``pready`` is high for exactly the one cycle of completion. ``prdata`` is 0
-  except in that cycle of a successful read.
-* ``rst_ack`` follows ``flag_s``.
+  except in that cycle of a successful read, and ``pslverr`` is high only in
+  the completion cycle of a refused access.
 
-clk side, in every clk cycle, with ``req_s`` and ``rst_ack_s`` synchronized:
+clk side, in every clk cycle, with ``req_s`` the synchronized ``req``:
 
-* The reset flag is set by a clk reset and cleared once ``rst_ack_s`` is 1.
-* After the flag clears, the side waits to see ``req_s`` low.
-* Then, with ``req_s`` 1 and ``ack`` 0, it performs the access in the first
-  cycle in which the register file can serve it, and ``ack`` rises. A register
-  read or write takes one cycle. An offset-table access waits while the target
-  generator reads the table. A table write is made in the access cycle, and a
-  table read returns its data one cycle later, when ``ack`` rises.
-* ``ack`` falls in the cycle after ``req_s`` is seen 0.
+* After a clk reset the side waits to see ``req_s`` low.
+* Then, in a cycle with ``req_s`` 1 and ``ack`` 0 in which the register file can
+  serve the access, it performs the access. A register access and an
+  offset-table write set ``ack`` in that cycle. A table read also starts in that
+  cycle, its data are captured beside the table, and ``ack`` is set two cycles
+  later with the data. A table access waits in every cycle in which the target
+  generator reads the table.
+* ``ack`` is cleared in every cycle in which ``req_s`` is 0.
+
+The rules rely on the pclk period being at least twice the clk period, which
+holds at 20 ns against 7.27 ns. Once ``req`` falls, the clk side can take it for
+at most three clk cycles, and the pclk side's wait of three cycles after its own
+reset covers the ``ack`` of such an access.
 
 What one reset alone does:
 
@@ -369,16 +386,18 @@ What one reset alone does:
    * - Reset
      - Outcome
    * - ``rst_n`` alone
-     - The whole clk domain, heads included, returns to its reset state. An
-       access that the clk side has performed completes normally on APB. An
-       access that it has not performed completes with ``pslverr`` and is
-       dropped, then and later. New accesses get ``pslverr`` until the pclk side
-       has returned the reset flag and the clk side has seen ``req`` low.
+     - The clk domain, heads included, returns to its reset state, and ``ack``
+       and the held read data keep their values. An access that the clk side
+       has performed completes normally on APB. An access that it has not
+       performed completes with ``pslverr`` and, since the clk side first waits
+       to see ``req`` low, it is never performed later. New accesses complete
+       with ``pslverr`` until ``flag_p`` falls.
    * - ``presetn`` alone
      - The pclk side returns to idle and drops ``req``. An access that the clk
-       side has already seen is performed with the held address and data, and
-       its response is dropped. The pclk side starts no access until it has
-       seen ``ack`` low. The clk domain and the heads run on.
+       side takes before it sees ``req`` low is performed with the held address
+       and data, and its response is dropped. The pclk side starts no access
+       until ``ack_s`` has been 0 for three cycles in a row. The clk domain and
+       the heads run on.
 
 Register file and status
 ------------------------
