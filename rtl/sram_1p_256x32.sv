@@ -1,0 +1,40 @@
+module sram_1p_256x32 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  addr,
+  input  logic [31:0] din,
+  output logic [31:0] dout
+);
+
+  logic memory_enable;
+  logic write_enable;
+  logic read_enable;
+
+  // shift mode must not disturb the array
+  assign memory_enable = enable & ~scan_en;
+  assign write_enable = memory_enable & write;
+  assign read_enable = memory_enable & ~write;
+
+  RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (memory_enable),
+    .A_WEN       (write_enable),
+    .A_REN       (read_enable),
+    .A_ADDR      (addr),
+    .A_DIN       (din),
+    .A_DLY       (1'b1),
+    .A_DOUT      (dout),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  (32'd0),
+    .A_BIST_BM   (32'd0)
+  );
+
+endmodule
