@@ -1,0 +1,54 @@
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+proc read_slow_libraries {} {
+    global kit
+    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+    read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+}
+
+# the platform's technology and cell LEF, as sign-off reads them
+proc read_kit_lefs {} {
+    global kit platform
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
+    read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+    read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+}
+
+proc read_stage {name} {
+    read_slow_libraries
+    read_db $::env(BUILD)/$name.odb
+    read_sdc $::env(SDC)
+    source $::platform/setRC.tcl
+}
+
+# strips, strip halves and spine, in database units, from the placed macros
+proc floorplan_regions {block} {
+    set rows {}
+    set table_east 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[regexp {^u_head([0-9])[./].*u_bank_} [$inst getName] -> head]} {
+            dict set rows $head [list [$box yMin] [$box yMax]]
+            set spine_x0 [$box xMax]
+        } else {
+            set table_east [expr {max($table_east, [$box xMax])}]
+        }
+    }
+    set core [$block getCoreArea]
+    set a0 [lindex [dict get $rows 1] 1]
+    set a1 [lindex [dict get $rows 0] 0]
+    set b0 [lindex [dict get $rows 3] 1]
+    set b1 [lindex [dict get $rows 2] 0]
+    set mid_a [expr {($a0 + $a1) / 2}]
+    set mid_b [expr {($b0 + $b1) / 2}]
+    dict create \
+        strip_a [list [$core xMin] $a0 $spine_x0 $a1] \
+        strip_b [list [$core xMin] $b0 $spine_x0 $b1] \
+        half [dict create 0 [list $mid_a $a1] 1 [list $a0 $mid_a] 2 [list $mid_b $b1] 3 [list $b0 $mid_b]] \
+        spine [list $spine_x0 [$core yMin] [$core xMax] [$core yMax]] \
+        open_x0 $table_east
+}
