@@ -116,6 +116,7 @@ module raster_writer (
   end
 
   buffer_bound: assert property (@(posedge clk) disable iff (!rst_n) !(buffered == 2'd2 && word_valid));
-  row_order: assert property (@(posedge clk) disable iff (!rst_n) row >= release_count);
+  // a long row is released once complete while the writer still drops its tail
+  row_order: assert property (@(posedge clk) disable iff (!rst_n) {1'b0, release_count} <= {1'b0, row} + 17'd1);
 
 endmodule
