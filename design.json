@@ -18,25 +18,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.2727, "target_ns": 7.2727},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 7.2727,
+      "target_ns": 7.2727
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ete_tb",
-    "files": ["model/ete_model.sv", "tb/ete_tb.sv"],
+    "files": [
+      "model/ete_model.sv",
+      "tb/ete_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_clk",
+      "+test=reset_pclk",
+      "+test=disable",
+      "+test=early_hit",
+      "+test=timebase",
+      "+test=overrun",
+      "+test=shifts",
+      "+test=row_length",
+      "+test=table",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ete_model.sv",
-  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/ete_func.sdc"]},
-  "goal": {"figure": "bench_row_interval_cycles", "claimed": 64},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/ete_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_row_interval_cycles",
+    "claimed": 64
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
