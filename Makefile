@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 TOP = ete
-N_PHASES ?= 8
+N_PHASES ?= $(shell sed -n "s/.*parameter int N_PHASES = \([0-9]*\).*/\1/p" rtl/ete.sv)
 BUILD = build/ete
 HASH = $(BUILD)/hash
 RTL = $(sort $(wildcard rtl/*.sv))

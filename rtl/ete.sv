@@ -1,5 +1,5 @@
 module ete #(
-  parameter int N_PHASES = 8,
+  parameter int N_PHASES = 4,
   localparam int PW = $clog2(N_PHASES)
 ) (
   input  logic [3:0]      rs_valid,
