@@ -14,7 +14,7 @@ export SDC = $(FUNC_SDC)
 
 hashes = $(foreach file,$(1),$(HASH)/$(file).sha)
 
-.PHONY: all synth floorplan place reports picture check-floorplan check-floorplan-bad ci equiv clean FORCE
+.PHONY: all synth floorplan place reports picture check-floorplan check-floorplan-bad check-function ci equiv clean FORCE
 .PRECIOUS: $(HASH)/%.sha
 .DELETE_ON_ERROR:
 
@@ -77,8 +77,12 @@ check-floorplan-bad: $(BUILD)/9_place_detail.odb
 	CHECK_DB=$(BUILD)/9_place_detail.odb CHECK_SETTINGS=tests/cases/head1_banks_r0.tcl \
 	    $(PNR) flow/check_floorplan.tcl
 
-# CI: synthesis through global placement and stitching, the flow's checks, then equivalence
-ci: $(BUILD)/8_scan_stitch.odb
+# RTL checks: lock, design, the testbench on the RTL and its mutants
+check-function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants
+
+# CI: the RTL checks, synthesis through global placement and stitching, the flow's checks, then equivalence
+ci: check-function $(BUILD)/8_scan_stitch.odb
 	SDC=$(FUNC_SDC) CHECK_DB=$(BUILD)/8_scan_stitch.odb $(PNR) flow/ci_checks.tcl > $(BUILD)/logs/ci_func.log 2>&1
 	SDC=$(SHIFT_SDC) CHECK_DB=$(BUILD)/8_scan_stitch.odb $(PNR) flow/ci_checks.tcl > $(BUILD)/logs/ci_shift.log 2>&1
 	signoff run signoff/$(TOP).toml --early $(BUILD)/8_scan_stitch.def > $(BUILD)/logs/early.log 2>&1
