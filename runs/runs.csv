@@ -1,0 +1,33 @@
+run,rtl,n_phases,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record,note
+S1-4,7517a0fb688d,4,synthesis,-0.86,,,,,1691015,n_phases.rst,45186 cells; slack is the synthesis estimate
+S1-5,7517a0fb688d,5,synthesis,-0.87,,,,,1729015,n_phases.rst,48303 cells; slack is the synthesis estimate
+S1-6,7517a0fb688d,6,synthesis,-0.75,,,,,1772180,n_phases.rst,52281 cells; slack is the synthesis estimate
+S1-7,7517a0fb688d,7,synthesis,-0.72,,,,,1815461,n_phases.rst,55875 cells; slack is the synthesis estimate
+S1-8,7517a0fb688d,8,synthesis,-0.57,,,,,1857721,n_phases.rst,59520 cells; first synthesis of the RTL
+S1-9,7517a0fb688d,9,synthesis,-0.74,,,,,1895550,n_phases.rst,62708 cells; slack is the synthesis estimate
+S1-10,7517a0fb688d,10,synthesis,-0.70,,,,,1940728,n_phases.rst,66162 cells; slack is the synthesis estimate
+S1-11,7517a0fb688d,11,synthesis,-1.04,,,,,1980831,n_phases.rst,70324 cells; slack is the synthesis estimate
+S1-12,7517a0fb688d,12,synthesis,-1.00,,,,,2024720,n_phases.rst,74309 cells; slack is the synthesis estimate
+S1-13,7517a0fb688d,13,synthesis,-0.75,,,,,2068771,n_phases.rst,77923 cells; slack is the synthesis estimate
+S1-14,7517a0fb688d,14,synthesis,-0.47,,,,,2112689,n_phases.rst,81775 cells; slack is the synthesis estimate
+S1-15,7517a0fb688d,15,synthesis,-0.66,,,,,2154312,n_phases.rst,85269 cells; slack is the synthesis estimate
+S1-16,7517a0fb688d,16,synthesis,-0.60,,,,,2197555,n_phases.rst,89043 cells; slack is the synthesis estimate
+P1,3c25389fdea2,8,detailed placement,0.313,0.000,-0.451,0.0992,not routed,2003189,place_p1.rst,58287 synthesis cells; hold with ideal clocks
+P2,3c25389fdea2,8,detailed placement,-0.390,-41.701,-0.469,0.0965,not routed,2052106,trigger_regions.rst,trigger generators held in their spine bands; rejected
+P3,3c25389fdea2,8,detailed placement,0.313,0.000,-0.451,0.0992,not routed,2003189,trigger_regions.rst,P1 settings again after P2; same figures
+S2-4,4df71cab744a,4,synthesis,0.07,,,,,1573711,n_phases.rst,35289 cells; slack is the synthesis estimate
+S2-5,4df71cab744a,5,synthesis,0.07,,,,,1599423,n_phases.rst,37306 cells; slack is the synthesis estimate
+S2-6,4df71cab744a,6,synthesis,0.01,,,,,1623697,n_phases.rst,38919 cells; slack is the synthesis estimate
+S2-7,4df71cab744a,7,synthesis,-0.56,,,,,1659155,n_phases.rst,42074 cells; slack is the synthesis estimate
+S2-8,4df71cab744a,8,synthesis,-0.70,,,,,1695823,n_phases.rst,45120 cells; slack is the synthesis estimate
+S2-9,4df71cab744a,9,synthesis,-0.45,,,,,1712283,n_phases.rst,46156 cells; slack is the synthesis estimate
+S2-10,4df71cab744a,10,synthesis,-0.16,,,,,1739952,n_phases.rst,48218 cells; slack is the synthesis estimate
+S2-11,4df71cab744a,11,synthesis,-0.81,,,,,1772623,n_phases.rst,50864 cells; slack is the synthesis estimate
+S2-12,4df71cab744a,12,synthesis,-0.48,,,,,1804160,n_phases.rst,53427 cells; slack is the synthesis estimate
+S2-13,4df71cab744a,13,synthesis,-0.32,,,,,1828337,n_phases.rst,55269 cells; slack is the synthesis estimate
+S2-14,4df71cab744a,14,synthesis,-0.32,,,,,1860051,n_phases.rst,57746 cells; slack is the synthesis estimate
+S2-15,4df71cab744a,15,synthesis,-0.53,,,,,1891980,n_phases.rst,60286 cells; slack is the synthesis estimate
+S2-16,4df71cab744a,16,synthesis,-0.71,,,,,1927441,n_phases.rst,63139 cells; slack is the synthesis estimate
+P4,4df71cab744a,8,detailed placement,0.715,0.000,-0.424,0.0987,not routed,1861438,place_p4.rst,45120 synthesis cells; hold with ideal clocks
+C1,4df71cab744a,8,scan stitching (CI),,,,0.0987,not routed,,place_p4.rst,CI checks in both modes and equivalence passed
+P5,4df71cab744a,4,detailed placement,0.836,0.000,-0.449,0.0996,not routed,1719666,place_p5.rst,35289 synthesis cells; hold with ideal clocks
