@@ -407,7 +407,9 @@ after the access cycle. Status flags are sticky and cleared by writing 1. A
 flag set and cleared in the same cycle stays set. ``irq`` is high while any
 status flag and its enable in ``IRQ_EN`` are both set. The clk-domain level is
 registered, passed through a ``sync_bit`` into pclk, and registered again at
-the south edge.
+the south edge. The interrupt's ``sync_bit`` and output register are reset by
+``presetn``, so ``irq`` is 0 for the first three pclk edges after a pclk
+reset.
 
 Clock gating and scan
 ---------------------

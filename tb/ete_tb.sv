@@ -440,13 +440,13 @@ module ete_tb;
     apb_result_error = 1'b0;
     apb_result_dropped = 1'b0;
     apb_start_time = $realtime;
-    psel <= 1'b1;
-    penable <= 1'b0;
-    pwrite <= apb_request_write;
-    paddr <= apb_request_address;
-    pwdata <= apb_request_write ? apb_request_data : '0;
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = apb_request_write;
+    paddr = apb_request_address;
+    pwdata = apb_request_write ? apb_request_data : '0;
     @(posedge pclk);
-    penable <= 1'b1;
+    penable = 1'b1;
     forever begin
       @(negedge pclk);
       if (!presetn) begin
@@ -464,11 +464,11 @@ module ete_tb;
                        apb_request_write ? "write" : "read", apb_request_address));
     end
     @(posedge pclk);
-    psel <= 1'b0;
-    penable <= 1'b0;
-    pwrite <= 1'b0;
-    paddr <= '0;
-    pwdata <= '0;
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = '0;
+    pwdata = '0;
     apb_count++;
     if (apb_result_error) apb_errors++;
     if (apb_result_dropped) apb_dropped++;
@@ -1246,6 +1246,10 @@ module ete_tb;
 
   task automatic run_reset_clk();
     logic [31:0] unused;
+    logic [31:0] data;
+    logic [12:0] tracker [3] = '{A_TRK_POS, A_TRK_POS_FRAC, A_TRK_STEP};
+    longint start;
+    bit strobe_reset = 1'b0;
     bit error;
     bit dropped;
     int refused = 0;
@@ -1304,6 +1308,7 @@ module ete_tb;
     require(refused > 0, "writes refused after short pulses");
 
     // sweep the rst_n assertion across the bridge handshake
+    for (int z = 0; z < 16; z++) write_table(3, z, z, 0);
     refused = 0;
     for (int i = 0; i < 48; i++) begin
       realtime offset = 1.3 + 3.7 * i;
@@ -1320,6 +1325,41 @@ module ete_tb;
     bring_up(4'hF);
     traffic_on_all_heads(12);
     wait_panels(4'hF, 2000);
+
+    // rst_n in a cycle in which every head strobes with a nonzero phase
+    start = start_ahead(700, 1);
+    for (int h = 0; h < head_count; h++)
+      start_panel(h, 8, start + stage_vel / N_PHASES * (h % 3), stage_vel * 64, 8);
+    for (int i = 0; i < 1200 && !strobe_reset; i++) begin
+      @(posedge clk);
+      wait_until($realtime + 0.3);
+      if (trig_strobe == 4'hF && phase_of(0) != 0 && phase_of(1) != 0 && phase_of(2) != 0 && phase_of(3) != 0) begin
+        $display("rst_n with trig_phase %h on every strobe", trig_phase);
+        assert_rst(20.0);
+        strobe_reset = 1'b1;
+      end
+    end
+    require(strobe_reset, "rst_n during strobes with nonzero phases");
+    recover_clk_domain();
+
+    // rst_n pulse between two clk edges in test mode, so that no edge sees the domain in reset,
+    // and the tracker state must still read 0 because the reset turns tracking off
+    bring_up(4'h0);
+    wait_until($realtime + 0.3);
+    test_mode = 1'b1;
+    @(posedge clk);
+    wait_until($realtime + 0.5);
+    rst_n = 1'b0;
+    wait_until($realtime + 1.0);
+    rst_n = 1'b1;
+    clk_cycles(4);
+    pclk_cycles(4);
+    wait_until($realtime + 0.3);
+    test_mode = 1'b0;
+    foreach (tracker[i]) begin
+      apb_read(tracker[i], data);
+      if (data != 0) fail($sformatf("tracker register %h reads %h after rst_n in test mode", tracker[i], data));
+    end
     require(apb_errors > 0, "pslverr responses");
     require(apb_errors < apb_count / 2, "completed accesses");
     require(clk_resets >= 100, "rst_n pulses");
@@ -1335,9 +1375,15 @@ module ete_tb;
 
     bring_up(4'hF);
     for (int z = 16; z < 48; z++) write_table(0, z, 100 + z, 0);
-    apb_write(A_IRQ_EN, 32'h0000_0010);
     traffic_on_all_heads(400);
     wait_strobes(1, 2, 1000);
+
+    // irq stays high across every presetn pulse, so its synchronizer restarts from reset
+    inject_age = 50000;
+    clk_cycles(40);
+    apb_write(A_IRQ_EN, 32'h0000_0011);
+    pclk_cycles(8);
+    if (!irq) fail("irq low with stale and its enable set");
 
     for (int i = 0; i < 52; i++) begin
       realtime offset = 1.3 + 3.7 * i;
@@ -1390,6 +1436,7 @@ module ete_tb;
         fail($sformatf("first read after presetn returned %h (pslverr %b), expected TRK_GAIN %h", data, error, gain_shadow));
     end
     $display("presetn during writes: %0d of 52 dropped by the requester", dropped_writes);
+    if (!irq) fail("irq low after the presetn pulses");
     for (int h = 0; h < head_count; h++)
       if (!head_clean[h]) fail($sformatf("head %0d lost its panel during pclk resets", h));
     require(pclk_resets >= 104, "presetn pulses");
@@ -1601,6 +1648,17 @@ module ete_tb;
     require(rows_checked >= 4 * rows, "checked rows");
   endtask
 
+  task automatic wait_sources(int row, int word, int limit_cycles);
+    int waited = 0;
+    for (int h = 0; h < head_count; h++)
+      while (source_row[h] < row || (source_row[h] == row && source_word[h] < word)) begin
+        @(posedge clk);
+        waited++;
+        if (waited > limit_cycles)
+          fail($sformatf("head %0d source at row %0d word %0d, waited for row %0d word %0d", h, source_row[h], source_word[h], row, word));
+      end
+  endtask
+
   // short and long rows
   task automatic run_row_length();
     logic [31:0] status;
@@ -1623,6 +1681,32 @@ module ete_tb;
     read_status(status);
     if (status[S_ROW_LENGTH +: 4] != 4'hF) fail($sformatf("row-length flags %b, expected 1111", status[S_ROW_LENGTH +: 4]));
 
+    // rows far past 64 words on every head, each followed by full rows, with the sources started
+    // together so that every head discards row 2 at once
+    clear_status();
+    for (int h = 0; h < head_count; h++) begin
+      for (int r = 0; r < 64; r++) row_length[h][r] = ROW_WORDS;
+      row_length[h][1] = 65;
+      row_length[h][2] = 400;
+      row_length[h][4] = 129 + 40 * h;
+    end
+    for (int h = 0; h < head_count; h++)
+      start_panel(h, 8, start_ahead(700, h), stage_vel * 160, 8, 1'b0);
+    for (int h = 0; h < head_count; h++) source_on[h] = 1'b1;
+
+    // only the first discarded word of a row sets the flag, so a flag cleared during the
+    // discard stays clear
+    wait_sources(2, 150, 1000);
+    clear_status();
+    wait_sources(3, 0, 1000);
+    clk_cycles(10);
+    read_status(status);
+    if (status[S_ROW_LENGTH +: 4] != 0)
+      fail($sformatf("row-length flags %b after clearing them during a discard, expected 0000", status[S_ROW_LENGTH +: 4]));
+    wait_panels(4'hF, 2500);
+    read_status(status);
+    if (status[S_ROW_LENGTH +: 4] != 4'hF) fail($sformatf("row-length flags %b after long rows, expected 1111", status[S_ROW_LENGTH +: 4]));
+
     // full rows only, the flag clears and stays clear
     clear_status();
     for (int h = 0; h < head_count; h++)
@@ -1634,6 +1718,39 @@ module ete_tb;
     require(rows_checked > 40, "checked rows");
   endtask
 
+  // walking ones and random values through every RW register, each access issued in the
+  // cycle after the previous one completes
+  task automatic sweep_registers();
+    logic [12:0] registers [$] = '{A_CTRL, A_TRK_GAIN, A_IRQ_EN};
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] expected;
+    bit error;
+    bit dropped;
+
+    for (int h = 0; h < head_count; h++)
+      for (int r = 1; r < 6; r++) registers.push_back(head_address(h, A_HEAD_CMD) + 13'(4 * r));
+
+    // odd passes write in reverse order, so that every register is also read after writes to the
+    // registers that follow it
+    @(posedge pclk);
+    for (int pass = 0; pass < 37; pass++) begin
+      for (int n = 0; n < registers.size(); n++) begin
+        int i = pass % 2 ? registers.size() - 1 - n : n;
+        value = pass < 32 ? 32'h1 << ((i + pass) % 32) : pass < 36 ? test_random() : '0;
+        apb_access(1'b1, registers[i], value, data, error, dropped);
+        if (error || dropped) fail($sformatf("write of %h to %h failed in the register sweep", value, registers[i]));
+      end
+      foreach (registers[i]) begin
+        apb_access(1'b0, registers[i], '0, data, error, dropped);
+        if (error || dropped) fail($sformatf("read of %h failed in the register sweep", registers[i]));
+        void'(shadow_known(registers[i], expected));
+        if (data !== expected)
+          fail($sformatf("register %h reads %h in pass %0d of the sweep, expected %h", registers[i], data, pass, expected));
+      end
+    end
+  endtask
+
   // offset tables, registers and status
   task automatic run_table();
     logic [31:0] data;
@@ -1642,22 +1759,18 @@ module ete_tb;
     logic [12:0] registers [] = '{A_ID, A_CTRL, A_TRK_GAIN, A_STATUS, A_IRQ_EN, A_SLOT_STATUS, A_TRK_POS,
                                    A_TRK_POS_FRAC, A_TRK_STEP, A_TIMEBASE, 13'h028, 13'h0FC, 13'h2};
 
+    // the encoder front end pauses, since the sweep turns tracking on with any gains
+    frontend_on = 1'b0;
+    clk_cycles(8);
+    sweep_registers();
+    frontend_on = 1'b1;
     bring_up(4'hF);
 
-    // every register, with all bits written where it is writable
+    // read-only and unmapped addresses
     foreach (registers[i]) apb_read_check(registers[i]);
-    apb_write(A_TRK_GAIN, 32'hFFFF_FFFF);
-    apb_read_check(A_TRK_GAIN);
-    apb_write(A_IRQ_EN, 32'hFFFF_FFFF);
-    apb_read_check(A_IRQ_EN);
-    apb_write(A_IRQ_EN, 32'h0);
     apb_write(13'h02C, 32'hFFFF_FFFF);
     apb_read_check(13'h02C);
     for (int h = 0; h < head_count; h++) begin
-      for (int r = 1; r < 6; r++) begin
-        apb_write(head_address(h, A_HEAD_CMD) + 13'(4 * r), 32'hFFFF_FFFF - 32'(h * 16 + r));
-        apb_read_check(head_address(h, A_HEAD_CMD) + 13'(4 * r));
-      end
       apb_read_check(head_address(h, A_HEAD_CMD));
       apb_read_check(head_address(h, A_HEAD_STATUS));
       apb_read_check(head_address(h, 13'h11C));
