@@ -15,3 +15,12 @@ EQUIV_JOB = tools/equiv.yaml.in
 EQUIV_BUDGET_S = 1800
 EQUIV_THREADS = 8
 EQUIV = eqcheck --config
+
+# the project's own simulations, with the kit's cell and SRAM models read in place
+SIM_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_MODELS = $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(foreach model,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
+        RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(SIM_KIT)/sg13g2_sram/verilog/$(model).v)
+SIM_OPTIONS = sim --threads 4 --build-threads 4 --seed 1 --timescale 1ns/10ps $(addprefix -v ,$(SIM_MODELS))
+sim_rtl = $(SIM) $(SIM_OPTIONS) --top $(1) $(2)
+sim_gates = $(SIM) $(SIM_OPTIONS) -nospecify --top $(1) $(2)
