@@ -1,4 +1,6 @@
 include tools/tools.mk
+include checks/checks.mk
+include checks/measure.mk
 
 TOP = ete
 N_PHASES ?= $(shell sed -n "s/.*parameter int N_PHASES = \([0-9]*\).*/\1/p" rtl/ete.sv)
@@ -11,10 +13,11 @@ FLOW_COMMON = flow/libs.tcl flow/settings.tcl
 
 export BUILD
 export SDC = $(FUNC_SDC)
+export SHIFT_SDC
 
 hashes = $(foreach file,$(1),$(HASH)/$(file).sha)
 
-.PHONY: all synth floorplan place reports picture check-floorplan check-floorplan-bad check-function ci equiv clean FORCE
+.PHONY: all synth floorplan place reports picture check-floorplan check-floorplan-bad check-function own-checks ci equiv clean FORCE
 .PRECIOUS: $(HASH)/%.sha
 .DELETE_ON_ERROR:
 
@@ -58,6 +61,70 @@ $(BUILD)/9_place_detail.def: $(BUILD)/9_place_detail.odb
 floorplan: $(BUILD)/5_pdn.odb
 place: $(BUILD)/9_place_detail.odb
 
+# clock tree, repair at both corners, routing and fill
+$(BUILD)/10_cts.odb: $(call hashes,flow/cts.tcl $(FLOW_COMMON) $(FUNC_SDC) $(BUILD)/9_place_detail.odb)
+	$(PNR) flow/cts.tcl > $(BUILD)/logs/10_cts.log 2>&1
+$(BUILD)/11_cts_repair.odb: $(call hashes,flow/cts_repair.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/10_cts.odb)
+	$(PNR) flow/cts_repair.tcl > $(BUILD)/logs/11_cts_repair.log 2>&1
+$(BUILD)/12_global_route.odb: $(call hashes,flow/global_route.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/11_cts_repair.odb)
+	$(PNR) flow/global_route.tcl > $(BUILD)/logs/12_global_route.log 2>&1
+$(BUILD)/13_detailed_route.odb: $(call hashes,flow/detailed_route.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/12_global_route.odb)
+	$(PNR) flow/detailed_route.tcl > $(BUILD)/logs/13_detailed_route.log 2>&1
+$(BUILD)/final.odb: $(call hashes,flow/final.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/13_detailed_route.odb)
+	$(PNR) flow/final.tcl > $(BUILD)/logs/final.log 2>&1
+$(BUILD)/12_global_route.guide: $(BUILD)/12_global_route.odb
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
+
+cts: $(BUILD)/11_cts_repair.odb
+route: $(BUILD)/final.odb
+
+# GDS, the DEF streamed by KLayout with the kit's cell and SRAM layouts, as the stock flow does
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+GDS_CELLS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+# the SRAM LEF names bit-cell views that have no layout of their own
+export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+# the technology file's LEF paths count from the DEF's folder, or the GDS loses its vias
+$(BUILD)/klayout.lyt: $(call hashes,$(PLATFORM_DIR)/sg13g2.lyt)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt --output $@ \
+	    --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef) \
+	    --reference-dir $(BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map
+
+layout: $(BUILD)/final.gds
+$(BUILD)/final.gds: $(call hashes,$(BUILD)/final.def $(BUILD)/klayout.lyt)
+	klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD)/final.def -rd in_files="$(GDS_CELLS)" -rd seal_file="" \
+	    -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/gds.log 2>&1
+
+# routed reports, one session for each mode
+routed-reports: $(BUILD)/reports/routed_func.rpt $(BUILD)/reports/routed_shift.rpt
+$(BUILD)/reports/routed_func.rpt: $(call hashes,flow/report_routed.tcl $(FLOW_COMMON) $(FUNC_SDC) $(BUILD)/final.odb)
+	@mkdir -p $(@D)
+	SDC=$(FUNC_SDC) REPORT=$@ $(PNR) flow/report_routed.tcl > $(BUILD)/logs/report_routed_func.log 2>&1
+$(BUILD)/reports/routed_shift.rpt: $(call hashes,flow/report_routed.tcl $(FLOW_COMMON) $(SHIFT_SDC) $(BUILD)/final.odb)
+	@mkdir -p $(@D)
+	SDC=$(SHIFT_SDC) REPORT=$@ $(PNR) flow/report_routed.tcl > $(BUILD)/logs/report_routed_shift.log 2>&1
+
+# the whole sign-off, both modes and every corner, on eight cores
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_OUT = $(BUILD)/signoff
+SIGNOFF_FLAGS =
+signoff: $(BUILD)/final.gds $(BUILD)/final.def
+	signoff run signoff/$(TOP).toml -j 8 -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff.log 2>&1
+	$(MAKE) own-checks
+
+# the project's own checks on the routed layout, and each one failing on its bad case
+own-checks: $(BUILD)/final.odb $(BUILD)/final.v
+	$(MAKE) check-scan check-reset-x check-routed check-loops check-revb
+	! $(MAKE) check-scan-bad > $(BUILD)/logs/check_scan_bad.log 2>&1
+	! $(MAKE) check-reset-x-bad > $(BUILD)/logs/check_reset_x_bad.log 2>&1
+	! $(MAKE) check-routed-bad > $(BUILD)/logs/check_routed_bad.log 2>&1
+	! $(MAKE) check-loops-bad > $(BUILD)/logs/check_loops_bad.log 2>&1
+	! $(MAKE) check-revb-bad > $(BUILD)/logs/check_revb_bad.log 2>&1
+
 # placed reports and picture
 reports: $(BUILD)/reports/placed.rpt
 $(BUILD)/reports/placed.rpt: $(call hashes,flow/report_placed.tcl $(FLOW_COMMON) $(FUNC_SDC) $(BUILD)/9_place_detail.odb)
@@ -66,7 +133,13 @@ $(BUILD)/reports/placed.rpt: $(call hashes,flow/report_placed.tcl $(FLOW_COMMON)
 
 picture: doc/ete_placement.png
 doc/ete_placement.png: $(call hashes,flow/picture.tcl $(BUILD)/9_place_detail.def)
-	PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	PICTURE=$@ PICTURE_DEF=$(BUILD)/9_place_detail.def QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+
+layout-picture: doc/ete_layout.png
+doc/ete_layout.png: $(call hashes,flow/picture.tcl $(BUILD)/final.def)
+	PICTURE=$@ PICTURE_DEF=$(BUILD)/final.def QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit flow/picture.tcl > $(BUILD)/logs/layout_picture.log 2>&1
 
 # floorplan and scan targets
 check-floorplan: $(BUILD)/9_place_detail.odb
@@ -77,9 +150,9 @@ check-floorplan-bad: $(BUILD)/9_place_detail.odb
 	CHECK_DB=$(BUILD)/9_place_detail.odb CHECK_SETTINGS=tests/cases/head1_banks_r0.tcl \
 	    $(PNR) flow/check_floorplan.tcl
 
-# RTL checks: lock, design, the testbench on the RTL and its mutants
+# RTL checks: lock, design, the testbench on the RTL, coverage and mutants
 check-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 
 # CI: the RTL checks, synthesis through global placement and stitching, the flow's checks, then equivalence
 ci: check-function $(BUILD)/8_scan_stitch.odb

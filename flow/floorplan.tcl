@@ -37,6 +37,10 @@ set c [expr {4.0 * $margin_x * $margin_y - $core_target}]
 set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 set core_width [expr {round(($a * $die_height - 2.0 * $margin_x) / $site_width) * $site_width}]
 set core_height [expr {round(($die_height - 2.0 * $margin_y) / $row_height) * $row_height}]
+puts [format "core at %.2f utilization: %.2f x %.2f um" $utilization $core_width $core_height]
+if {[info exists frozen_core]} {
+    lassign $frozen_core core_width core_height
+}
 set die_width [expr {$core_width + 2.0 * $margin_x}]
 set die_height [expr {$core_height + 2.0 * $margin_y}]
 

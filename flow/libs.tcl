@@ -17,8 +17,46 @@ proc read_kit_lefs {} {
     read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 }
 
-proc read_stage {name} {
-    read_slow_libraries
+# both corners, the SRAM views at their own fast temperature
+proc read_corner_libraries {} {
+    global kit
+    define_corners slow fast
+    foreach {corner cells sram} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C} {
+        read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+        read_liberty -corner $corner $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram.lib
+        read_liberty -corner $corner $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$sram.lib
+    }
+}
+
+# both modes at both corners, a scene for each, so that hold repair sees the scan ports too
+proc read_stage_scenes {name} {
+    global kit
+    set libraries {}
+    foreach {corner cells sram} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C} {
+        foreach file [list sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib \
+                          sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram.lib \
+                          sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$sram.lib] {
+            read_liberty $kit/$file
+            dict lappend libraries $corner $kit/$file
+        }
+    }
+    read_db $::env(BUILD)/$name.odb
+    read_sdc -mode shift $::env(SHIFT_SDC)
+    read_sdc -mode func $::env(SDC)
+    foreach mode {func shift} {
+        foreach corner {slow fast} {
+            define_scene ${mode}_$corner -mode $mode -liberty [dict get $libraries $corner]
+        }
+    }
+    source $::platform/setRC.tcl
+}
+
+proc read_stage {name {corners slow}} {
+    if {$corners eq "slow"} {
+        read_slow_libraries
+    } else {
+        read_corner_libraries
+    }
     read_db $::env(BUILD)/$name.odb
     read_sdc $::env(SDC)
     source $::platform/setRC.tcl
@@ -28,12 +66,13 @@ proc read_stage {name} {
 proc floorplan_regions {block} {
     set rows {}
     set table_east 0
+    set spine_x0 0
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set box [$inst getBBox]
         if {[regexp {^u_head([0-9])[./].*u_bank_} [$inst getName] -> head]} {
             dict set rows $head [list [$box yMin] [$box yMax]]
-            set spine_x0 [$box xMax]
+            set spine_x0 [expr {max($spine_x0, [$box xMax])}]
         } else {
             set table_east [expr {max($table_east, [$box xMax])}]
         }
@@ -51,4 +90,13 @@ proc floorplan_regions {block} {
         half [dict create 0 [list $mid_a $a1] 1 [list $a0 $mid_a] 2 [list $mid_b $b1] 3 [list $b0 $mid_b]] \
         spine [list $spine_x0 [$core yMin] [$core xMax] [$core yMax]] \
         open_x0 $table_east
+}
+
+proc sram_clock_pins {} {
+    get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "name =~ *_CLK && name !~ *BIST*"
+}
+
+# hold repair keeps more in hand at the SRAM inputs, whose hold needs climb steeply with slew
+proc add_sram_hold_margin {} {
+    set_clock_uncertainty -hold $::sram_hold_uncertainty [sram_clock_pins]
 }

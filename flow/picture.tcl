@@ -1,6 +1,6 @@
 source flow/libs.tcl
 read_kit_lefs
-read_def $::env(BUILD)/9_place_detail.def
+read_def $::env(PICTURE_DEF)
 
 # the grid hides the cells, and this session writes nothing back
 set block [ord::get_db_block]

@@ -32,29 +32,21 @@ foreach path_end [lrange $ends 0 19] {
     puts $out [describe $path_end]
 }
 
-# single-cycle loops, registers that read their own output
+# single-cycle loops: worst path from a register group back into it, so a carry
+# from a low bit into a high bit of the same register counts
 proc loop_slack {pattern} {
-    set worst ""
-    foreach reg [get_cells -filter "is_sequential == true" $pattern] {
-        set path_end [find_timing_paths -from $reg -to $reg -path_delay max]
-        if {[llength $path_end] && ($worst eq "" || [get_property $path_end slack] < [get_property $worst slack])} {
-            set worst $path_end
-        }
-    }
-    return $worst
+    set regs [get_cells -filter "is_sequential == true" $pattern]
+    if {[llength $regs] == 0} { return "" }
+    set path_end [find_timing_paths -from $regs -to $regs -path_delay max]
+    if {[llength $path_end] == 0} { return "" }
+    return [lindex $path_end 0]
 }
 puts $out "\nloop slack: slack, logic levels, start -> end"
-set worst [loop_slack u_tracker.*pos*]
+set worst [loop_slack u_tracker.trk_pos*]
 puts $out "tracker position   [describe $worst]"
-set worst [loop_slack u_tracker.*]
-puts $out "tracker, any loop  [describe $worst]"
 foreach head {0 1 2 3} {
     set worst [loop_slack u_head$head.u_trigger.target*]
     puts $out "head $head reload      [describe $worst]"
-    set worst [loop_slack u_head$head.u_trigger.phase_position*]
-    puts $out "head $head phase pos.  [describe $worst]"
-    set worst [loop_slack u_head$head.u_trigger.*]
-    puts $out "head $head trigger     [describe $worst]"
 }
 
 # regions from the placed macros
@@ -91,37 +83,28 @@ foreach {name box} $regions {
     puts $out [format "%-20s %6.1f%%  (%8.0f um2 free)" $name [expr {100.0 * $cells / $free}] [expr {$free / $dbu / $dbu}]]
 }
 
-# tracker broadcast to the phase positions
+# tracker position register to each head's arrival and phase position registers
 proc centroid {cells} {
     set sx 0.0
     set sy 0.0
     foreach cell $cells {
-        set inst [sta::sta_to_db_inst $cell]
-        set box [$inst getBBox]
+        set box [[sta::sta_to_db_inst $cell] getBBox]
         set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
         set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
     }
-    list [expr {$sx / [llength $cells]}] [expr {$sy / [llength $cells]}]
+    list [expr {$sx / [llength $cells] / $::dbu}] [expr {$sy / [llength $cells] / $::dbu}]
 }
-set tracker_outputs [get_pins -of_objects [get_cells -filter "is_sequential == true" u_tracker.*] -filter "direction == output"]
-set reached [get_cells -of_objects [get_fanout -from $tracker_outputs -endpoints_only -flat]]
-proc arrival {head} {
-    lmap cell $::reached { expr {[string match u_head$head.u_trigger.* [get_full_name $cell]] ? $cell : [continue]} }
-}
-set broadcast {}
-foreach start [get_fanin -to [get_pins -of_objects [arrival 0] -filter "direction == input"] -startpoints_only -only_cells] {
-    if {[string match u_tracker.* [get_full_name $start]]} { lappend broadcast $start }
-}
-lassign [centroid $broadcast] tx ty
-puts $out [format "\ntracker broadcast registers (%d) at %.0f, %.0f um" [llength $broadcast] [expr {$tx / $dbu}] [expr {$ty / $dbu}]]
-puts $out "head  arrival registers  phase positions  (manhattan distance from the broadcast registers, um)"
+set tracker [get_cells -filter "is_sequential == true" u_tracker.trk_pos*]
+lassign [centroid $tracker] tx ty
+puts $out [format "\ntracker position register (%d flops) at %.0f, %.0f um" [llength $tracker] $tx $ty]
+puts $out "head  arrival registers  phase positions  (manhattan distance from the tracker's position register, um)"
 foreach head {0 1 2 3} {
-    set first [arrival $head]
-    lassign [centroid $first] ax ay
-    lassign [centroid [get_cells -filter "is_sequential == true" u_head$head.u_trigger.phase_position*]] px py
+    set arrival [get_cells -filter "is_sequential == true" [list u_head$head.u_trigger.arrival_pos* u_head$head.u_trigger.arrival_step*]]
+    set phase [get_cells -filter "is_sequential == true" u_head$head.u_trigger.phase_position*]
+    lassign [centroid $arrival] ax ay
+    lassign [centroid $phase] px py
     puts $out [format "%4d  %17.0f  %15.0f   (arrival at %.0f, %.0f, phase positions at %.0f, %.0f um)" $head \
-        [expr {(abs($ax - $tx) + abs($ay - $ty)) / $dbu}] [expr {(abs($px - $tx) + abs($py - $ty)) / $dbu}] \
-        [expr {$ax / $dbu}] [expr {$ay / $dbu}] [expr {$px / $dbu}] [expr {$py / $dbu}]]
+        [expr {abs($ax - $tx) + abs($ay - $ty)}] [expr {abs($px - $tx) + abs($py - $ty)}] $ax $ay $px $py]
 }
 close $out
 

@@ -1,6 +1,8 @@
 # floorplan
 set utilization 0.50
 set aspect_ratio 1.5
+# core fixed at RTL freeze, the size that 0.50 gives for the frozen netlist
+set frozen_core {2249.76 1489.32}
 set core_margin 10.0
 set site CoreSite
 set row_height 3.78
@@ -40,3 +42,32 @@ set scan_twins {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg
 
 # repair
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_dl* sg13g2_ebufn* sg13g2_einvn*}
+
+# ports, buffered ahead of the clock tree
+set port_buffer_cell sg13g2_buf_2
+
+# clock tree
+set leaf_sinks 8
+set revb_leaf_sinks 6
+set revb_leaf_regions {u_head*.u_trigger.* u_regfile.*}
+set revb_leaf_cell sg13g2_buf_4
+set clock_max_skew 0.1
+# aimed 0.31 ns ahead on placement parasitics, since the routed pins land about 0.09 ns
+# earlier than that estimate, which puts them 0.4 ns ahead
+set sram_clock_offset 0.31
+
+# repair behind the tree
+# the delay cells are freed for hold repair, the latches stay barred
+set dont_use_after_tree {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*}
+set setup_margin 0.05
+set hold_margin 0.05
+# the SDC's 0.05 ns plus 0.1 ns, on the SRAM clock pins only
+set sram_hold_uncertainty 0.15
+
+# global route, capacity kept back on each layer
+set layer_adjustments {Metal2 0.45 Metal3 0.4 Metal4 0.1 Metal5 0.1}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# fill, plain fill cells only, since the decap cells break rule M1.b
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -31,3 +31,17 @@ S2-16,4df71cab744a,16,synthesis,-0.71,,,,,1927441,n_phases.rst,63139 cells; slac
 P4,4df71cab744a,8,detailed placement,0.715,0.000,-0.424,0.0987,not routed,1861438,place_p4.rst,45120 synthesis cells; hold with ideal clocks
 C1,4df71cab744a,8,scan stitching (CI),,,,0.0987,not routed,,place_p4.rst,CI checks in both modes and equivalence passed
 P5,4df71cab744a,4,detailed placement,0.836,0.000,-0.449,0.0996,not routed,1719666,place_p5.rst,35289 synthesis cells; hold with ideal clocks
+T1,db0393e,4,clock tree,0.83,0.000,0.09,,not routed,,clock_tree.rst,leaves split by buffer copies after the tree; 63 clock buffers over the fanout limit of 8; rejected
+T2,db0393e,4,clock tree,,,,,not routed,,clock_tree.rst,rev B leaves built by hand; the tree builder copied 313 of them; not repaired
+T3,db0393e,4,clock tree,,,,,not routed,,clock_tree.rst,hand-built leaves kept whole (dont_touch); 86 leaves of at most 6 flops in each trigger generator
+T4,db0393e,4,clock tree,,,,,not routed,,clock_tree.rst,SRAM clock pins moved up the tree; their slew 0.50 ns over the 0.38 ns limit after repair (H1); replaced by a buffer per macro
+H1,db0393e,4,clock tree repair,0.69,0.000,0.09,,not routed,,hold_repair.rst,hold margin 0.1 ns everywhere and delay cells barred; 4212 hold buffers
+H2,db0393e,4,clock tree repair,0.73,0.000,0.05,,not routed,,hold_repair.rst,0.1 ns at the SRAM inputs only; 2398 hold buffers
+H3,db0393e,4,clock tree repair,0.76,0.000,0.05,,not routed,,hold_repair.rst,delay cells freed; 678 hold cells
+G1,db0393e,4,global route,0.79,0.000,0.07,4,not routed,,global_route.rst,layer adjustments 0.65 0.5 0.15 0.15; overflow at the east end of strip B
+G2,db0393e,4,global route,0.81,0.000,0.07,1,not routed,,global_route.rst,layer adjustments 0.5 0.4 0.15 0.15; overflow after the repair on the routes
+G3,db0393e,4,detailed route,0.72,0.000,0.07,0,0,,global_route.rst,layer adjustments 0.45 0.4 0.1 0.1; detailed routing in 15 s with no violation
+R1,cf7c67e,4,GDS,0.754,0.000,-0.067,0,0,1761243,route_r1.rst,shift mode not repaired; scan_in hold missed at the fast corner; func hold +0.041
+R2,cf7c67e,4,GDS,0.763,0.000,0.028,0,0,1762408,route_r1.rst,both modes repaired; sign-off electrical failed on 236 ports without a buffer
+R3,cf7c67e,4,sign-off,0.956,0.000,0.029,0,0,1761515,route_r1.rst,ports buffered; SIGNOFF PASS; SRAM clocks 0.36 to 0.52 ns ahead routed
+R4,cf7c67e,4,sign-off,0.812,0.000,0.039,0,0,1760942,route_r1.rst,SRAM clocks aimed at 0.31 ns and 0.32 to 0.48 ns ahead routed; SIGNOFF PASS; IR drop 0.069%
