@@ -1,0 +1,55 @@
+source checks/measure_common.tcl
+
+read_routed
+
+proc describe {label path_end} {
+    note [format "  %-30s %8.3f %4d  %s -> %s" $label [slack_ns $path_end] [levels $path_end] \
+        [start_name $path_end] [end_name $path_end]]
+}
+
+# each flop to itself, the form the placed report measures
+proc worst_self_loop {cells} {
+    set worst ""
+    foreach cell $cells {
+        set path_end [worst_path $cell $cell]
+        if {$path_end ne "" && ($worst eq "" || [slack_ns $path_end] < [slack_ns $worst])} { set worst $path_end }
+    }
+    return $worst
+}
+
+proc judge {label path_end} {
+    if {$path_end eq ""} {
+        check {0} "$label: no path found"
+        return
+    }
+    describe $label $path_end
+    check {[slack_ns $path_end] >= $::loop_slack_min} [format "%s: %.3f ns, at least %.3f" $label [slack_ns $path_end] $::loop_slack_min]
+}
+
+note "loops at the slow corner: slack (ns), logic levels, start -> end"
+
+# tracker update
+set positions [require [sequential u_tracker.trk_pos*] "tracker position register"]
+note "\ntracker, [llength $positions] position flops"
+judge "position register to itself" [worst_path $positions $positions]
+set worst [worst_self_loop $positions]
+if {$worst ne ""} { describe "each flop to itself" $worst }
+
+# compare, hit and reload of each head
+foreach head {0 1 2 3} {
+    set cells [require [sequential u_head$head.u_trigger.*] "trigger generator $head"]
+    set targets [require [named $cells {\.target\[}] "head $head target register"]
+    set reloaded [require [named $cells {\.target(_shift)?\[}] "head $head target registers"]
+    set queue [require [named $cells {\.(queued_target|queued_shift|queue_count)\[}] "head $head queue registers"]
+    set armed [require [named $cells {\.armed\y}] "head $head armed register"]
+    note "\nhead $head, from the [llength $targets] target flops through the compare"
+    describe "to target and shift" [require [worst_path $targets $reloaded] "head $head reload path"]
+    describe "to queue" [require [worst_path $targets $queue] "head $head queue path"]
+    describe "to armed" [require [worst_path $targets $armed] "head $head armed path"]
+    judge "head $head compare, hit, reload" [worst_path $targets [concat $reloaded $queue $armed]]
+    set worst [worst_self_loop $reloaded]
+    if {$worst ne ""} { describe "each flop to itself" $worst }
+}
+
+note ""
+finish

@@ -1,0 +1,2 @@
+source checks/measure_settings.tcl
+set sram_offset_tolerance 0.01
