@@ -42,8 +42,10 @@ runs of the top-level testbench (``+test=NAME``) and runs are records under
      - serious
      - Hit and fire are separate. A hit always reloads and advances the row
        count. The row-complete registers release slots and feed
-       ``SLOT_STATUS`` in the base.
-     - ``early_hit`` (base fires on an incomplete row)
+       ``SLOT_STATUS`` in the base. The rev B guard also checks that the slot
+       holds the hit row, not the row four earlier.
+     - ``early_hit`` (the base fires on an incomplete row), ``check-revb``.
+       The rev B testbench is not written yet.
    * - R4
      - Block and encoder front end restart their time bases from separate
        reset synchronizers, so ages can be a cycle off and every trigger moves
@@ -65,14 +67,14 @@ runs of the top-level testbench (``+test=NAME``) and runs are records under
      - serious
      - Offset tables at the spine's ends and a wider spine. The floorplan
        reports density per region and tracker-to-head distances.
-     - first placement run
+     - placement P5 and the routed check ``check-routed`` (run R3)
    * - R7
      - Rev B's new flops cannot join clock-tree leaves that already drive the
        fanout limit of 8.
      - serious
      - Leaves in the trigger generators' and status register's regions drive
        at most 6 sinks in the base.
-     - open: no clock tree has been built yet
+     - ``check-revb`` on the routed base (run R3)
    * - R8
      - Reading each input word just in time puts two reads in one cycle when
        the shift changes sign between rows 64 cycles apart.
@@ -86,12 +88,12 @@ runs of the top-level testbench (``+test=NAME``) and runs are records under
      - minor
      - The estimate is stated. ``N_PHASES`` is set by the first synthesis and
        the phase port is ``clog2(N_PHASES)`` bits.
-     - first synthesis run
+     - synthesis runs S1 and S2
    * - R10
      - The SRAM input hold figures were misstated.
      - minor
      - The budget gives the ranges from the Liberty tables.
-     - open: no routed run yet
+     - hold repair runs H1 and H2, which count the hold cells
    * - R11
      - The cell ceiling of 62,000 was called a relaxed target.
      - not a fault

@@ -428,6 +428,17 @@ Sizing
 
 The cell count is set by ``N_PHASES``. It is taken at the first synthesis of the
 full design and ``N_PHASES`` is set to the value in 4 to 16 that comes nearest
-31,000 cells. The runs are listed with the run records.
+31,000 cells. The runs are listed with the run records. That value is 4, which
+gives 35,289 cells after synthesis, 14% above the plan, and a trigger
+resolution of 1.82 ns.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``cf7c67e`` with ``N_PHASES`` = 4. From then on an
+RTL change needs a reason from a report, a review or a failing test. The
+outline was fixed at the freeze from the frozen netlist at 50% starting
+utilization: core 2,249.76 x 1,489.32 um, die 2,269.92 x 1,512.00 um
+(3,432,119 um2).
 
 .. include:: floorplan.rst
