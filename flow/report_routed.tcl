@@ -65,17 +65,14 @@ foreach path_end [lrange [lsort -command {apply {{a b} { expr {[get_property $a 
         [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
 }
 
-# single-cycle loops
+# single-cycle loops: worst path from a register group back into it, carries between bits included
 proc loop_slack {pattern} {
-    set worst ""
-    foreach reg [get_cells -filter "is_sequential == true" $pattern] {
-        set path_end [find_timing_paths -from $reg -to $reg -path_delay max]
-        if {[llength $path_end] && ($worst eq "" || [get_property $path_end slack] < [get_property $worst slack])} {
-            set worst $path_end
-        }
-    }
-    if {$worst eq ""} { return "        no single-cycle loop" }
-    format "%8.3f  %s" [get_property $worst slack] [get_full_name [get_property $worst endpoint]]
+    set regs [get_cells -filter "is_sequential == true" $pattern]
+    set path_end [expr {[llength $regs] ? [find_timing_paths -from $regs -to $regs -path_delay max] : ""}]
+    if {[llength $path_end] == 0} { return "        no single-cycle loop" }
+    set worst [lindex $path_end 0]
+    format "%8.3f  %s -> %s" [get_property $worst slack] [get_full_name [get_property $worst startpoint]] \
+        [get_full_name [get_property $worst endpoint]]
 }
 puts $out "\nloop slack"
 puts $out "tracker position  [loop_slack u_tracker.trk_pos*]"

@@ -47,3 +47,42 @@ tracker's error pipeline::
 The floorplan check passed. The equivalence check and the CI constraint
 checks were run on P4 only. The documents keep the P4 figures until
 ``N_PHASES`` is decided.
+
+Correction
+----------
+
+The placed report that printed the P4 and P5 figures had two faults. Its
+regions took the spine's west edge from whichever bank it met last, which is
+a lo bank, so the spine started at x = 712.91 um instead of 1,426.19 um and
+took the east half of both strips. Its loop slack timed each flop only to
+itself, which leaves out the carry from a low bit into a high bit of the
+same register. Both were corrected, and run P6 rebuilt the whole flow from
+the frozen RTL (``cf7c67e``) with the corrected report. The placement
+database of P6 is identical to that of P5, so its figures replace those
+printed for P5. The same rebuild routed P6 as run R5, whose ``final.odb`` and
+``final.def`` are identical to those of R4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P5, as printed
+     - P5, corrected (P6)
+   * - Tracker position loop
+     - +4.564 ns
+     - +1.216 ns (24 levels)
+   * - Worst trigger reload loop
+     - +1.633 ns (head 2)
+     - +1.429 ns (head 3, 28 levels)
+   * - Strip A, strip B density
+     - not recorded
+     - 26.8%, 27.6%
+   * - Spine density
+     - 39.0%
+     - 39.1%
+
+The corrected report also measures the distances from the tracker's position
+register instead of its broadcast registers, which gives 238, 283, 630 and
+614 um to the phase positions of heads 0 to 3. The P4 figures above came
+from the same report and were not measured again. ``N_PHASES`` was set to 4
+at RTL freeze, and the floorplan document now gives the P6 and R5 figures.

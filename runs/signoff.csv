@@ -1,0 +1,17 @@
+name,figure,value
+ete,bench_row_interval_cycles,64
+ete,bench_trigger_latency_cycles,5
+ete,bench_trigger_latency_spread_cycles,0
+ete,cell_area_um2,792855
+ete,core_area_um2,3.35061e+06
+ete,die_area_um2,3.43212e+06
+ete,excepted_endpoints,3168
+ete,exceptions,21
+ete,hold_slack_ns,0.039304
+ete,max_delays_ns,62.2727
+ete,period_ns,7.2727
+ete,power_mw,97.5558
+ete,setup_slack_ns,0.812186
+ete,synth_cells,35277
+ete,timed_endpoints,36334
+ete,wire_length_um,2.78627e+06
