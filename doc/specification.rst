@@ -145,6 +145,10 @@ head ``h`` is armed::
     hit(n)   = exists k : Q_k(n) >= T_arm(n)
     phase(n) = the smallest such k
 
+The compare finds targets that the position reaches from below, so a panel is
+exposed while the position increases, with a positive ``PITCH``. A target that
+already lies below the position hits as soon as it is armed.
+
 A hit takes the row: it reloads ``T_arm`` from the head's target queue, advances
 the head's hit count and decides the row's slot, so the next cycle compares
 against the next queued target. In the base revision every hit fires::
