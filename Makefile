@@ -17,7 +17,7 @@ export SHIFT_SDC
 
 hashes = $(foreach file,$(1),$(HASH)/$(file).sha)
 
-.PHONY: all synth floorplan place reports picture check-floorplan check-floorplan-bad check-function own-checks ci equiv clean FORCE
+.PHONY: all synth floorplan place reports picture check-floorplan check-floorplan-bad check-function own-checks ci equiv handoff clean FORCE
 .PRECIOUS: $(HASH)/%.sha
 .DELETE_ON_ERROR:
 
@@ -107,6 +107,57 @@ $(BUILD)/reports/routed_func.rpt: $(call hashes,flow/report_routed.tcl $(FLOW_CO
 $(BUILD)/reports/routed_shift.rpt: $(call hashes,flow/report_routed.tcl $(FLOW_COMMON) $(SHIFT_SDC) $(BUILD)/final.odb)
 	@mkdir -p $(@D)
 	SDC=$(SHIFT_SDC) REPORT=$@ $(PNR) flow/report_routed.tcl > $(BUILD)/logs/report_routed_shift.log 2>&1
+
+# hand-off views for chip integration, from the routed database as it stands
+HANDOFF = $(BUILD)/handoff
+HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef)
+HANDOFF_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
+HANDOFF_FILES = $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_pg.v \
+    $(HANDOFF_SPEF) $(HANDOFF_LIBERTY) $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc
+
+handoff: $(BUILD)/reports/handoff.rpt
+
+$(HANDOFF)/$(TOP).gds: $(call hashes,$(BUILD)/final.gds)
+	@mkdir -p $(@D)
+	cp $(BUILD)/final.gds $@
+$(HANDOFF)/$(TOP).v: $(call hashes,$(BUILD)/final.v)
+	@mkdir -p $(@D)
+	cp $(BUILD)/final.v $@
+$(HANDOFF)/$(TOP)_func.sdc: $(call hashes,$(FUNC_SDC))
+	@mkdir -p $(@D)
+	cp $(FUNC_SDC) $@
+$(HANDOFF)/$(TOP)_shift.sdc: $(call hashes,$(SHIFT_SDC))
+	@mkdir -p $(@D)
+	cp $(SHIFT_SDC) $@
+
+$(HANDOFF)/$(TOP).lef: $(call hashes,flow/handoff_abstract.tcl $(FLOW_COMMON) $(BUILD)/final.odb)
+	@mkdir -p $(@D)
+	HANDOFF=$(HANDOFF) TOP=$(TOP) $(PNR) flow/handoff_abstract.tcl > $(BUILD)/logs/handoff_abstract.log 2>&1
+$(HANDOFF)/$(TOP)_pg.v: $(HANDOFF)/$(TOP).lef
+
+# one extraction at typical, and slow and fast with every capacitance scaled by 1.12 and 0.88 as sign-off
+# scales the platform's rules (resistance stays as extracted)
+$(HANDOFF)/$(TOP)_typ_1p20V_25C.spef: $(call hashes,flow/handoff_parasitics.tcl $(FLOW_COMMON) $(BUILD)/final.odb)
+	@mkdir -p $(@D)
+	SPEF=$@ $(PNR) flow/handoff_parasitics.tcl > $(BUILD)/logs/handoff_parasitics.log 2>&1
+$(HANDOFF)/$(TOP)_slow_1p08V_125C.spef: $(call hashes,$(HANDOFF)/$(TOP)_typ_1p20V_25C.spef)
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(HANDOFF)/$(TOP)_typ_1p20V_25C.spef > $@
+	grep -q '^\*C_UNIT 1.12 PF$$' $@
+$(HANDOFF)/$(TOP)_fast_1p32V_m40C.spef: $(call hashes,$(HANDOFF)/$(TOP)_typ_1p20V_25C.spef)
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(HANDOFF)/$(TOP)_typ_1p20V_25C.spef > $@
+	grep -q '^\*C_UNIT 0.88 PF$$' $@
+
+# func mode, one corner to a session, because with several loaded every view gets the slow clock-to-output
+$(HANDOFF_LIBERTY): $(HANDOFF)/$(TOP)_%.lib: $(call hashes,flow/handoff_timing.tcl $(FLOW_COMMON) $(FUNC_SDC) $(BUILD)/final.odb $(HANDOFF)/$(TOP)_%.spef)
+	CORNER=$* SDC=$(FUNC_SDC) SPEF=$(HANDOFF)/$(TOP)_$*.spef LIBERTY=$@ TOP=$(TOP) \
+	    $(PNR) flow/handoff_timing.tcl > $(BUILD)/logs/handoff_timing_$*.log 2>&1
+
+# LEF, Liberty and netlist read back in a fresh session, with their pins compared
+$(BUILD)/reports/handoff.rpt: $(call hashes,flow/handoff_check.tcl $(HANDOFF_FILES))
+	@mkdir -p $(@D)
+	HANDOFF=$(HANDOFF) TOP=$(TOP) CORNERS="$(HANDOFF_CORNERS)" REPORT=$@ \
+	    $(PNR) flow/handoff_check.tcl > $(BUILD)/logs/handoff_check.log 2>&1
 
 # the whole sign-off, both modes and every corner, on eight cores
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv

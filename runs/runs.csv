@@ -46,4 +46,5 @@ R2,cf7c67e,4,GDS,0.763,0.000,0.028,0,0,1762408,route_r1.rst,both modes repaired;
 R3,cf7c67e,4,sign-off,0.956,0.000,0.029,0,0,1761515,route_r1.rst,ports buffered; SIGNOFF PASS; SRAM clocks 0.36 to 0.52 ns ahead routed
 R4,cf7c67e,4,sign-off,0.812,0.000,0.039,0,0,1760942,route_r1.rst,SRAM clocks aimed at 0.31 ns and 0.32 to 0.48 ns ahead routed; SIGNOFF PASS; IR drop 0.069%
 P6,cf7c67e,4,detailed placement,0.836,0.000,-0.449,0.0996,not routed,1719666,place_p5.rst,rebuild with the corrected placed report; database identical to P5; tracker loop +1.216; strips 26.8% and 27.6%
-R5,cf7c67e,4,GDS,0.569,0.000,0.055,0,0,1760942,place_p5.rst,rebuild of the whole flow from P6; final.odb and final.def identical to R4 so its SIGNOFF PASS stands; not signed off again; loop check +1.175 tracker and +1.193 head 3
+R5,cf7c67e,4,sign-off,0.812,0.000,0.039,0,0,1760942,signoff_r5.rst,rebuild of the whole flow from P6; final database identical to R4; SIGNOFF PASS with --record; own checks pass; loops +1.175 tracker and +1.193 head 3
+V1,cf7c67e,4,hand-off views,,,,,,,handoff.rst,LEF and Liberty at three corners and SPEF and netlists and SDC from R5; 726 signal pins agree in LEF and Liberty and netlist
