@@ -213,15 +213,15 @@ ci: check-function $(BUILD)/8_scan_stitch.odb
 	$(MAKE) equiv
 	! $(MAKE) check-floorplan-bad > $(BUILD)/logs/check_floorplan_bad.log 2>&1
 
-equiv: $(BUILD)/eqcheck/report.json
-$(BUILD)/eqcheck/report.json: $(call hashes,$(RTL) $(BUILD)/8_scan_stitch.odb $(EQUIV_JOB) flow/equiv_netlist.tcl)
-	rm -rf $(BUILD)/eqcheck && mkdir -p $(BUILD)/eqcheck/in
-	$(EQUIV_REF) $(BUILD)/eqcheck/in/ref.v $(RTL) > $(BUILD)/logs/equiv_ref.log 2>&1
-	EQUIV_NETLIST=$(BUILD)/eqcheck/in/net.v $(PNR) flow/equiv_netlist.tcl > $(BUILD)/logs/equiv_netlist.log 2>&1
-	cp -r $(BUILD)/synth_stages $(BUILD)/eqcheck/in/stages
+equiv: $(BUILD)/equivalence/report.json
+$(BUILD)/equivalence/report.json: $(call hashes,$(RTL) $(BUILD)/8_scan_stitch.odb $(EQUIV_JOB) flow/equiv_netlist.tcl)
+	rm -rf $(BUILD)/equivalence && mkdir -p $(BUILD)/equivalence/in
+	$(EQUIV_REF) $(BUILD)/equivalence/in/ref.v $(RTL) > $(BUILD)/logs/equiv_ref.log 2>&1
+	EQUIV_NETLIST=$(BUILD)/equivalence/in/net.v $(PNR) flow/equiv_netlist.tcl > $(BUILD)/logs/equiv_netlist.log 2>&1
+	cp -r $(BUILD)/synth_stages $(BUILD)/equivalence/in/stages
 	sed -e 's|@KIT@|$(PDK_ROOT)/ihp-sg13g2/libs.ref|g' -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' \
-	    $(EQUIV_JOB) > $(BUILD)/eqcheck/job.yaml
-	cd $(BUILD)/eqcheck && $(EQUIV) job.yaml > run.log 2>&1
+	    $(EQUIV_JOB) > $(BUILD)/equivalence/job.yaml
+	cd $(BUILD)/equivalence && $(EQUIV) job.yaml > run.log 2>&1
 
 clean:
 	rm -rf $(BUILD)

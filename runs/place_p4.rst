@@ -69,7 +69,7 @@ Checks
 
 ``make ci`` passed on this build: no constraint matched nothing, check_setup
 found no unconstrained endpoint in either mode, the macros are legal, the
-grid reaches every supply pin, and eqcheck proved the stitched netlist equal
+grid reaches every supply pin, and the equivalence tool proved the stitched netlist equal
 to the RTL with ``scan_en`` held at 0::
 
     Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace,
