@@ -9,6 +9,12 @@ sign-off command in both modes at the slow, typical and fast corners, then the
 project's own checks, which all passed and all failed on their bad cases.
 ``runs/signoff.csv`` holds the recorded figures.
 
+The same ``make signoff``, run without ``--record`` on a clean checkout of
+commit ``38f96d2`` with an empty build folder, rebuilt a byte-identical
+``final.def`` in about 20 minutes, gave ``SIGNOFF PASS ete: 30 passed``
+with the record check's 18 figures within 2% of ``runs/signoff.csv``, and
+passed the project's own checks.
+
 Verdict
 -------
 
