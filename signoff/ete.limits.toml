@@ -116,3 +116,10 @@ max = 7
 [[goal]]
 figure = "bench_trigger_latency_spread_cycles"
 max = 0
+
+# outline: 3:2, long axis west to east, from 50% starting utilization, fixed at RTL freeze
+# (die 2,269.92 x 1,512.00 um)
+[[goal]]
+figure = "die_area_um2"
+min = 3432118
+max = 3432120
