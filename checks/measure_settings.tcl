@@ -1,6 +1,9 @@
 # routed clock tree
+# lead of the SRAM clock pins over the mean flop arrival at the slow corner, between the read setup
+# and the SRAM input setup bounds, with the planned lead inside
+set sram_offset_min -0.72
+set sram_offset_max 1.80
 set sram_offset_plan 0.4
-set sram_offset_tolerance 0.1
 
 # single-cycle loops at the slow corner
 set loop_slack_min 0.0

@@ -92,8 +92,8 @@ foreach pin [require [sram_clock_pins] "SRAM clock pins"] {
 set low [tcl::mathfunc::min {*}$offsets]
 set high [tcl::mathfunc::max {*}$offsets]
 note ""
-check {$low >= $sram_offset_plan - $sram_offset_tolerance && $high <= $sram_offset_plan + $sram_offset_tolerance} \
-    [format "SRAM clock offset %.3f to %.3f ns at the slow corner (planned %.2f within %.2f)" \
-        $low $high $sram_offset_plan $sram_offset_tolerance]
+check {$low >= $sram_offset_min && $high <= $sram_offset_max} \
+    [format "SRAM clock offset %.3f to %.3f ns at the slow corner (window %.2f to %.2f, planned %.2f)" \
+        $low $high $sram_offset_min $sram_offset_max $sram_offset_plan]
 
 finish

@@ -3,10 +3,12 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it.
 They worked concrete cases through it and reported the faults that they could
-show. A second review of the plan added two cases on the APB bridge. Each
-finding is listed with its fix and the test or run that covers it. Tests are
-runs of the top-level testbench (``+test=NAME``) and runs are records under
-``runs/``.
+show. A second review of the plan added two cases on the APB bridge. The rev B
+plan was reviewed in the same way. Its findings are B1 to B8, and B9 to B12
+are points that it left open. Each finding is listed with its fix and the test
+or run that covers it. Tests are runs of the top-level testbench
+(``+test=NAME``), or of the rev B testbench, which is the same testbench with
+the rev B patch applied. Runs are records under ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -44,8 +46,8 @@ runs of the top-level testbench (``+test=NAME``) and runs are records under
        count. The row-complete registers release slots and feed
        ``SLOT_STATUS`` in the base. The rev B guard also checks that the slot
        holds the hit row, not the row four earlier.
-     - ``early_hit`` (the base fires on an incomplete row), ``check-revb``.
-       The rev B testbench is not written yet.
+     - ``early_hit`` (the base fires on an incomplete row), ``check-revb``,
+       rev B testbench, ``underrun`` run
    * - R4
      - Block and encoder front end restart their time bases from separate
        reset synchronizers, so ages can be a cycle off and every trigger moves
@@ -120,3 +122,105 @@ runs of the top-level testbench (``+test=NAME``) and runs are records under
      - After a clk reset the clk side performs nothing until the pclk side has
        returned the reset state and the request has then been seen low.
      - ``reset_clk``
+   * - B1
+     - A writer stalled on row 0 completes it in cycle ``w`` after rows 0 to 3
+       were hit and skipped, and row 0 is released in ``w + 1``. If the
+       release cleared the bit only from ``w + 2`` on, a hit on row 4 in
+       ``w + 2`` would find slot 0 complete and send row 0's words. A one-word
+       row ``r + 4`` written in the cycle after the release had no stated
+       priority against the clear.
+     - serious
+     - A release in cycle ``n`` advances ``rel`` and clears the bit at the
+       edge that ends cycle ``n``, and both show from ``n + 1``. The writer
+       cannot write row ``rel + 4`` in the release cycle, so a set and a clear
+       of one slot never meet, and the set would win in the RTL and the model.
+       Both cases are rows of the interface's table of meeting requests.
+     - rev B testbench, ``underrun`` run
+   * - B2
+     - "Row ``rel`` has been hit" did not say whether a hit in cycle ``n``
+       counts in cycle ``n``. If it did, a row could be released in its own
+       fire cycle and its slot rewritten while the formatter reads it.
+     - serious
+     - The rule reads the registered counts, ``hit_count(n) > rel(n)``, so a
+       hit counts from the next cycle. A row fired in cycle ``f`` with the
+       writer waiting is released in ``f + 65``.
+     - rev B testbench, ``underrun`` run
+   * - B3
+     - The plan assumed that the underrun flags and their enables exist as
+       flops in the base.
+     - not a fault
+     - None. Synthesis keeps every register, and the R5 netlist holds
+       ``u_regfile.status[16]`` to ``[19]`` and ``u_regfile.irq_en[16]`` to
+       ``[19]``, which already reach the read-back and the interrupt.
+     - ``check-revb`` on the routed base
+   * - B4
+     - The cell estimate rested on the base holding bits 2 to 15 of
+       ``hit_count - release_count``, the hit and the release as nets. The
+       signature search of R5 finds the hit in every head, but all 14 bits
+       only in heads 0 and 2, and no release net in any head.
+     - minor
+     - The plan states what the search finds and itemizes the estimate, about
+       180 cells before repair, of which 80 are cone copies of the release
+       count and the slot bits.
+     - run record of the rev B ECO
+   * - B5
+     - A new flop inserted next to the nearest flop of a chain could follow a
+       synchronizer's first stage.
+     - minor
+     - A new flop follows the nearest scan flop of its own unit that is
+       neither a synchronizer stage nor the last flop of its chain.
+     - ``check-scan`` on the ECO database
+   * - B6
+     - The leaf counts, 4 x 86 + 81 = 425, disagree with the 422 hand-built
+       leaves.
+     - minor
+     - The register file has 78 hand-built leaves, and 4 x 86 + 78 = 422. The
+       tree builder split one of them into four nets, so its flops sit on 81
+       leaf nets, which the tree report counts as leaves.
+     - clock tree runs T1 to T4
+   * - B7
+     - The fire-path argument used a 0.3 ns reserve that the plan did not
+       define, and left the rev B paths untimed after the ECO.
+     - minor
+     - The reserve is the trigger loop budget's 0.3 ns of fire-path slack at
+       the base's sign-off, kept for the guard gate. The trigger-loop record
+       of rev B times the tracker update and each head's compare, hit, reload
+       and fire paths before and after the ECO.
+     - run record of the rev B ECO
+   * - B8
+     - "A row is never sent under another row's trigger" is false in the base,
+       where a hit on row ``r`` while its slot holds row ``r - 4`` sends that
+       row's words, and for a short row, whose tail keeps old words.
+     - minor
+     - The interface says that the base sends the slot as it is, and that a
+       row that rev B fires is complete and sends its own words, followed by
+       the old contents after a short row.
+     - ``early_hit``, rev B testbench, ``underrun`` run
+   * - B9
+     - Whether ``r < rel + 4`` wraps at 2^16.
+     - ambiguity
+     - The guard tests ``hit_count - rel < 4`` on the 16-bit difference, and
+       the writer compares on 17 bits. Neither wraps.
+     - rev B testbench, every run against the model
+   * - B10
+     - What becomes of base gates that the ECO leaves without a load.
+     - ambiguity
+     - They are removed, listed, and named with the reason as exceptions in
+       the frozen table. Sign-off reports them as removed cells, outside the
+       count of 200.
+     - run record of the rev B ECO, sign-off's frozen check
+   * - B11
+     - What the ECO does with a base register that the rev B netlist lacks,
+       and with a patch of more than 200 cells.
+     - ambiguity
+     - Registers are matched by name, and the ECO stops if the rev B netlist
+       lacks a base register, with no match by function instead. A patch of
+       more than 200 cells fails the sign-off goal, and the miss is listed.
+     - run record of the rev B ECO
+   * - B12
+     - Whether the formatter's logic changes with the fire term.
+     - ambiguity
+     - The formatter starts from ``fire_q``, a register, so the fire reaches
+       it only through that register's data input, which is a changed
+       endpoint, and the formatter does not change.
+     - run record of the rev B ECO

@@ -254,20 +254,26 @@ at most 8 sinks and a skew bound of 0.1 ns.
      - 6,999
    * - Leaves built by hand, built by the tree builder
      - 422, 725
-   * - Leaves in each trigger generator, in the register file
-     - 86, 81 (at most 6 flops each)
+   * - Leaves built by hand in each trigger generator, in the register file
+     - 86, 78 (at most 6 flops each)
    * - Free slots under 8 in each trigger generator, in the register file
      - 173, 184
    * - clk latency at the slow corner, routed
      - 1.67 to 1.81 ns, mean 1.73 ns
 
-The SRAM clock pins are taken 0.4 ns ahead of the mean arrival at the
-registers, within 0.1 ns. The offset trades SRAM input setup, which has
-margin, for the read path and the SRAM input hold, which have little. With
-the offset and after hold repair, the sign-off timing of R5 in the func mode
-gives the worst row-bank read +1.07 ns and the worst SRAM input setup
-+1.45 ns at the slow corner, and the worst SRAM input hold +0.05 ns at the
-fast corner.
+The tree builder split one of the register file's hand-built leaves
+(``clkleaf_revb_344``) into four nets of 1 or 2 flops, so the register file's
+464 flops sit on 81 leaf nets, and the free slots are counted on those nets.
+
+The SRAM clock pins are taken ahead of the mean arrival at the registers.
+The lead cuts the hold padding in front of the SRAM inputs and favors the
+read path, and it costs SRAM input setup, which has margin. Timing can be met
+for any lead between -0.72 and 1.80 ns at the slow corner, as derived under
+SRAM clock offset below, and the routed check holds the layout to that
+window. The plan takes 0.4 ns. With the offset and after hold repair, the
+sign-off timing of R5 in the func mode gives the worst row-bank read
++1.07 ns and the worst SRAM input setup +1.45 ns at the slow corner, and the
+worst SRAM input hold +0.05 ns at the fast corner.
 
 Each macro gets a clock buffer of its own beside its clock pins, which keeps
 the pin slew within the macro's 0.38 ns limit. The buffer is fed from the
@@ -275,8 +281,8 @@ macro's leaf net or one of the five levels above it, with the size that
 brings the pins nearest the target, and leaf buffers left without a load are
 removed. The choice is made on placement parasitics, on which the pins
 arrive about 0.09 ns later than routed and extracted, so the flow aims at
-0.31 ns. Routed and extracted, the pins arrive 0.32 to 0.48 ns ahead of the
-mean (R5).
+0.31 ns for a routed 0.4 ns. Routed and extracted, the pins arrive 0.32 to
+0.48 ns ahead of the mean (R5).
 
 SRAM read budget
 ~~~~~~~~~~~~~~~~
@@ -309,9 +315,10 @@ SRAM read budget
 The access time ranges from 5.25 to 5.57 ns over the Liberty table. In the
 worst read of P6 the access took 5.53 ns with the derate and the placed load,
 and the write-read bypass 0.33 ns in two gates, which left +0.87 ns with ideal
-clocks. The bypass must therefore not grow beyond its two gates, the capture
-registers must stand at the DOUT pins, and the clock skew between an SRAM and
-its capture registers must stay well under 0.87 ns.
+clocks. Routed, with 0.05 ns of clock slew at the pins, the access takes
+5.55 ns with the derate, and the worst read keeps +1.07 ns (R5). The bypass
+must therefore not grow beyond its two gates, and the capture registers must
+stand at the DOUT pins.
 
 SRAM input hold
 ~~~~~~~~~~~~~~~
@@ -335,11 +342,155 @@ falls with the data slew. Over the Liberty tables it is:
      - -0.17 to 0.94
      - -0.14 to 0.49
 
-With ideal clocks, 198 SRAM input pins miss hold in P6 by up to 0.45 ns at
-the slow corner, and no other endpoint does. The 0.4 ns SRAM clock offset
-covers most of that, and hold repair pads the rest. The repair keeps 0.1 ns
-of hold slack in hand at the SRAM inputs and 0.05 ns elsewhere, at both
-corners and in both modes. In R5, 339 of the 549 hold cells pad SRAM inputs.
+The slews of R5 narrow these ranges. The SRAM clock pins see 0.04 to
+0.08 ns of slew at the slow corner and 0.02 to 0.03 ns at the fast corner,
+except head 1's offset table at 0.31 and 0.11 ns, whose clock buffer drives a
+long wire. The data pins see 0.06 to 0.37 ns and 0.03 to 0.12 ns. ``A_DIN``
+then needs 0.73 to 1.00 ns of hold at the slow corner and 0.29 to 0.38 ns at
+the fast corner, and the address pins 0.55 to 1.02 ns and 0.24 to 0.40 ns.
+
+The SRAM clock lead covers part of this, and the hold repair pads the rest.
+The repair keeps 0.1 ns of hold slack in hand at the SRAM inputs and 0.05 ns
+elsewhere, at both corners and in both modes. The R5 paths into the 460 SRAM
+input pins that have a hold check, timed without their padding, give the
+number of pins that need it at each lead:
+
+.. list-table:: SRAM input pins that need padding (R5 paths, sign-off parasitics)
+   :header-rows: 1
+
+   * - Lead at the slow corner (ns)
+     - Missing hold at sign-off
+     - Padded by the repair, 0.1 ns in hand
+   * - 0
+     - 242
+     - 317
+   * - 0.4
+     - 128
+     - 212
+   * - 0.5
+     - 79
+     - 180
+   * - 0.7
+     - 0
+     - 98
+   * - 0.9
+     - 0
+     - 0
+
+In R5, 218 SRAM input pins are padded, by 339 of the 549 hold cells.
+
+SRAM clock offset
+~~~~~~~~~~~~~~~~~
+
+The offset ``d`` is the lead of an SRAM clock pin over the mean late arrival
+at the clk flops, at the slow corner, as the routed check measures it. The
+tree is faster at the fast corner, where the same pins lead by 0.38 to 0.44
+times ``d`` (R5). A larger lead helps the read path and the SRAM input hold,
+and it costs SRAM input setup and the hold of the read data at the capture
+flops. Each bound is taken on the binding path of R5, with sign-off's
+parasitics and the Liberty figures at R5's slews, and it moves about one for
+one with ``d``. The figures with a 5% derate are shown derated.
+
+.. list-table:: SRAM clock offset window (ns)
+   :header-rows: 1
+
+   * - Term
+     - Read setup
+     - SRAM input hold
+     - SRAM input setup
+     - Read data hold
+     - Source
+   * - Corner
+     - slow
+     - fast
+     - slow
+     - fast
+     -
+   * - Binding path
+     - head 3 row bank ``B_DOUT`` to the formatter's capture
+     - head 1 row bank ``A_DIN`` from the writer's data register
+     - head 0 row bank ``A_MEN`` from the writer's row count
+     - head 2 offset table ``A_DOUT`` to the target generator's capture
+     - R5
+   * - Period
+     - 7.273
+     -
+     - 7.273
+     -
+     - SDC
+   * - Uncertainty
+     - 0.22
+     - 0.05
+     - 0.22
+     - 0.05
+     - SDC
+   * - SRAM access or check
+     - access 5.29, derated 5.55
+     - hold 0.375
+     - setup 0.667
+     - access 1.85, derated 1.76
+     - Liberty of the 2P or 1P macro at the corner
+   * - Flop check or clock to Q (``sg13g2_sdfrbpq_1``)
+     - setup 0.326
+     - clock to Q 0.142, derated 0.135
+     - clock to Q 0.425, derated 0.446
+     - hold -0.092
+     - cell Liberty at the corner
+   * - Logic and wire, derated
+     - 0.328
+     - 0.081 (hold cells left out)
+     - 4.062 (23 levels)
+     - 0
+     - R5
+   * - Clock terms (derates on the clock branches after the common-path credit, and the flop's clock against the mean)
+     - 0.126
+     - 0.056
+     - 0.083
+     - 0.031
+     - R5
+   * - Bound at the corner
+     - -0.72 or more
+     - 0.265 or more
+     - 1.80 or less
+     - 1.77 or less
+     -
+   * - Bound on ``d``
+     - -0.72 or more
+     - 0.65 or more without padding
+     - 1.80 or less
+     - 3.99 or less
+     - fast bounds over the pin's lead ratio, 0.41 and 0.44 (R5)
+
+The bounds are::
+
+    read setup         d >= access + logic + setup + uncertainty + clock - period
+    SRAM input hold    d >= hold + uncertainty + clock - clock to Q - logic
+    SRAM input setup   d <= period - uncertainty - setup - clock to Q - logic - clock
+    read data hold     d <= access + logic - hold - uncertainty - clock
+
+Hold repair meets the SRAM input hold at any lead, so the hold bound is a
+cost and not a limit. Below 0.65 ns some SRAM inputs need padding, and
+because the repair keeps 0.1 ns in hand it pads up to a lead of 0.90 ns (the
+table under SRAM input hold). The padding fits, since the setup of the same
+paths keeps more than 1 ns of slack at every lead in the window. The window
+in which timing can be met is therefore -0.72 to 1.80 ns, set by the read
+setup and the SRAM input setup. The read path would allow the SRAM clock to
+arrive 0.72 ns after the mean. The SRAM input setup sets the upper bound at
+the row banks' enables, which come from the writer's row count through 23
+levels of logic. The read data hold allows about 4 ns, because even the fast
+access takes 1.85 ns. The routed check requires every SRAM clock pin inside
+this window.
+
+The plan takes a lead of 0.4 ns, which keeps 1.4 ns of the SRAM input setup
+margin and leaves 212 pins to pad. A larger lead was tried in runs T6a and
+T6b. Aimed at 1.0 ns, the feed from the leaf or five levels above reached
+only 0.25 to 0.65 ns at placement, because the tree's early nets run in the
+spine, away from the row banks. With tree nets within 300 um of each macro
+added to the choice, the routed leads spread from 0.35 to 1.22 ns and the
+hold repair placed 419 delay cells against R5's 366. The cause of the
+spread was not analysed further, and R5's tree was kept. Its leads of 0.30 to 0.48 ns with sign-off's parasitics (0.32 to
+0.48 ns with the routed check's own extraction) lie inside the window, and
+339 of its 549 hold cells pad SRAM inputs.
 
 Scan chains
 ~~~~~~~~~~~
@@ -476,3 +627,208 @@ off again.
      - 2,786,273 um
    * - Sign-off setup and hold slack, worst of both modes and all corners
      - +0.812 ns, +0.039 ns
+
+Rev B ECO
+~~~~~~~~~
+
+Rev B is built as an ECO on the routed base R5, whose RTL, scripts and
+database stay as they are. The rev B RTL is the frozen RTL with the ECO patch
+applied in a copy. Its new logic in each trigger generator stands in one small
+module, ``underrun_guard`` (instance ``u_guard``): the fire and skip terms and
+the release rule, with the state that tells the rule which row fired last.
+Synthesis keeps that module as a hierarchy of its own, so its inputs and
+outputs are nets of the rev B netlist. The rev B RTL is synthesized with the
+base's synthesis script and settings.
+
+The patch is found by simulating both netlists:
+
+#. The routed base netlist and the synthesized rev B netlist are simulated
+   with the same random values on every register output, input port and
+   macro output, 8,192 patterns in two sets. In about half of the patterns
+   each head's release count is drawn 0 to 7 rows below its hit count, so that
+   the short leads at which the guard and the release rule decide occur. The
+   values that a net takes over the patterns are its signature.
+#. The endpoints are the register data inputs, the macro and clock-gate
+   inputs and the output ports. An endpoint whose signature differs between
+   the two netlists is a changed endpoint.
+#. In each trigger generator the base nets that carry the hit signal and the
+   base release signal are found by their function of the base registers.
+   Their loads that lead only to changed endpoints are moved onto the new
+   signals that leave the kept module. A gate that leads to both changed and
+   unchanged endpoints is copied, and the copy serves the changed ones.
+#. Each endpoint that still differs takes a copy of its rev B cone. Every rev B
+   net of the cone is matched to a base net of the same function, or of the
+   complement through an inverter, where one exists, and only the gates
+   without a match are copied. Registers that rev B adds keep their rev B
+   names and become scan flops.
+#. The added gates are mapped again by synthesis as one block, which folds
+   inverters and merges copies.
+#. Base gates left without a load are removed and listed.
+#. The patched netlist is simulated again and must equal the rev B netlist at
+   every endpoint, or the ECO stops. The equivalence checker then proves it
+   equal to the rev B netlist, and sign-off proves it against the rev B
+   netlist and the rev B RTL under its own configuration, with the base's
+   limits and a frozen table.
+
+Registers are matched between the two netlists by name. The ECO stops if the
+rev B netlist lacks a register of the base, and a register is never matched
+by function instead. The base cells removed in step 6 are named, with the
+reason, as exceptions in the frozen table, and sign-off reports them as
+removed cells, apart from the budget.
+
+The base logic that rev B can reuse was found in the same way. Synthesis keeps
+every register of the RTL, and the routed netlist of R5 holds
+``u_regfile.status[16]`` to ``[19]`` and ``u_regfile.irq_en[16]`` to ``[19]``.
+The underrun bits already reach the read-back and the interrupt term. A
+signature search of the R5 netlist with the ECO's patterns finds these nets in
+the trigger generators:
+
+.. list-table:: Base nets that the guard can use (R5)
+   :header-rows: 1
+
+   * - Head
+     - Hit signal
+     - Bits 2 to 15 of ``hit_count - release_count`` (inverted)
+     - Release signal
+   * - 0
+     - found
+     - all 14 (11)
+     - none
+   * - 1
+     - found
+     - 13, not bit 14 (11)
+     - none
+   * - 2
+     - found
+     - all 14 (12)
+     - none
+   * - 3
+     - found
+     - 11, not bits 8, 9 and 14 (9)
+     - none
+
+No base net selects the row-complete bit of the release count's slot, so the
+release signal is not a net in any head. Its other terms are nets in every
+head: ``unreleased != 0`` and the base window term, ``unreleased != 1`` or
+``since_fire > 64``. Step 3 therefore finds no release net, and the release
+count and slot bits of each head take cone copies in step 4.
+
+.. list-table:: Cells that rev B is expected to add, before repair (estimate)
+   :header-rows: 1
+
+   * - Logic
+     - Place
+     - Cells
+   * - Slot bit select, zero test of bits 2 to 15 of the difference, fire and
+       skip
+     - Each trigger generator
+     - 8 a head
+   * - Difference bits that the base lacks
+     - Heads 1 and 3
+     - About 8
+   * - Window term of the release rule and the state of the last fired row
+     - Each trigger generator
+     - About 8 a head
+   * - Cone copies of the release count and the slot bits' clear
+     - Each trigger generator
+     - About 20 a head
+   * - Copies of gates that the registers loaded by the fire (``fire_q``,
+       ``phase_q``, ``since_fire``, overrun) share with the hit's other loads
+     - Each trigger generator
+     - About 4 a head
+   * - Set logic of ``STATUS[19:16]``
+     - Register file
+     - About 8
+   * - Revision field of ``ID``
+     - Register file
+     - 1
+
+The estimate is about 180 cells, of which the cone copies of the release take
+80. Repair comes on top, so the release copies are the item that decides
+whether the ECO fits 200 cells.
+
+Each new cell is placed at the mean position of the pins that it connects to,
+which puts it in the whitespace left beside each trigger generator and the
+status register, a 100 um square around the fire and row-complete registers
+of each head and around ``STATUS[19:16]``. The new cells are then legalized
+alone, with every base cell locked, so no base cell moves, and only the nets
+whose pins changed are routed again.
+
+.. list-table:: Rev B room and fire path in the base (R5, ``check-revb``)
+   :header-rows: 1
+
+   * - Place
+     - Fire path slack (ns), endpoint
+     - Row-complete, farthest from a fire register
+     - Free area in the window
+     - Free leaf slots in the window
+   * - Head 0
+     - +1.654, ``phase_q``
+     - 29 um
+     - 4,573 um2
+     - 6
+   * - Head 1
+     - +1.652, ``STATUS[9]``
+     - 120 um
+     - 3,849 um2
+     - 6
+   * - Head 2
+     - +1.868, ``STATUS[10]``
+     - 73 um
+     - 4,077 um2
+     - 6
+   * - Head 3
+     - +1.535, ``phase_q``
+     - 50 um
+     - 4,333 um2
+     - 4
+   * - Status register
+     -
+     -
+     - 3,758 um2
+     - 8
+
+Each window must hold twice the area of 40 cells of mean size (18.1 um2), or
+1,448 um2, and every window holds more than twice that.
+
+New flops join existing clock-tree leaves, and no clock buffer is added. The
+hand-built leaves of the trigger generators and the register file drive at
+most 6 flops each under the fanout limit of 8, which leaves 173 free slots in
+each trigger generator and 184 in the register file (R5). Each new flop joins
+the nearest leaf with a free slot in its own unit. Head 3 has exactly 4 slots
+within its window, so a fifth flop there would join a leaf farther off.
+
+Each new flop is a scan flop. It is inserted into the chain right after the
+nearest scan flop of its own unit that is neither a synchronizer stage nor
+the last flop of its chain. No synchronizer's first stage then feeds a new
+flop, no chain is rebuilt, and chain 15 on pclk is unchanged. The scan shift
+simulation then runs through every chain of the ECO database.
+
+At most 200 cells may be added, resized or moved in the whole ECO, repair
+included. The count is the sum of the added, resized and moved cells that
+sign-off's frozen check reports against R5, and removed cells are not part of
+it. If the count passes 200, the sign-off goal on it fails and the miss is
+listed with its figure. The run record of the rev B ECO gives the actual
+count.
+
+The trigger loop's budget keeps 0.3 ns of slack on the fire path at the
+base's sign-off, for the guard gate that rev B adds. The fire path runs from
+the compare's registers (``target``, ``phase_position`` and ``armed``) through
+the compare and the phase select to the registers that the fire loads:
+``fire_q``, ``phase_q``, ``since_fire`` and the head's overrun flag, and in
+rev B its underrun flag. The formatter starts from ``fire_q``, a register, so
+the fire reaches it only through the data input of ``fire_q``, which is one of
+the changed endpoints, and the formatter's own logic does not change.
+
+In the base the fire path keeps at least +1.535 ns (head 3, R5). The guard's
+inputs come from registers through a few gates, so they settle well before
+the compare, and on the compare path the guard is one gate into the fire
+term. The fire path therefore gains one gate and the wire to the
+row-complete registers, at most 120 um, which costs a drive-1 gate about
+0.09 ns at 0.75 ps per um. The underrun set path runs from the compare to
+``STATUS[16 + h]`` as the overrun set path runs to ``STATUS[8 + h]``, which is
+the worst fire path of heads 1 and 2. The reload loop, from the compare to the
+target, ``armed`` and the queue, does not pass through the guard, so it keeps
+its +1.193 ns (head 3, R5). After the ECO, the trigger-loop record of rev B times the tracker update and each head's
+compare, hit, reload and fire paths on the routed rev B database and sets them
+beside the base figures.

@@ -1,10 +1,16 @@
 Newtown-ETE interface
 =====================
 
-The top module is ``ete`` with the parameter ``N_PHASES`` (4 to 16, default 8).
-``PW`` is ``clog2(N_PHASES)``. Every port is registered at the block edge. Cycle
-behaviour is given in the specification, and this page lists what is seen at the
-ports and registers.
+The top module is ``ete`` with the parameter ``N_PHASES``, the number of
+sub-cycle phases per head. It accepts 4 to 16, and the block is delivered,
+synthesized and laid out at its default of 4. A head's phase is
+``PW = ceil(log2(N_PHASES))`` bits wide, which gives 2 bits at 4 phases, 3 bits
+at 5 to 8 and 4 bits at 9 to 16. The trigger resolution is the clock period over
+``N_PHASES``, 1.82 ns (7.2727 ns / 4) in the delivered block. The requirements'
+3-bit phase and 0.9 ns resolution belong to the planned 8 phases.
+
+Every port is registered at the block edge. Cycle behaviour is given in the
+specification, and this page lists what is seen at the ports and registers.
 
 Ports
 -----
@@ -53,10 +59,11 @@ Ports
      - clk
      - One-cycle trigger strobe
    * - East
-     - ``trig_phase[4*PW-1:0]``
+     - ``trig_phase[4*PW-1:0]``, ``[7:0]`` at 4 phases
      - out
      - clk
-     - Sub-cycle phase of head ``h`` in bits ``PW*h+PW-1:PW*h``, 0 without a strobe
+     - Sub-cycle phase of head ``h`` in bits ``PW*h+PW-1:PW*h`` (``2h+1:2h`` at 4
+       phases), 0 without a strobe
    * - North
      - ``enc_valid``
      - in
@@ -205,6 +212,63 @@ read 0. A write of 1 to a ``STATUS`` bit clears it, and a flag that is set in
 the cycle of the clearing write stays set. ``HEAD_STATUS`` and the tracker
 registers are sampled in the access cycle.
 
+Rev B underrun flags
+--------------------
+
+Rev B has the ports and the address map of the base revision and differs in
+the fields below. The specification gives the guard cycle by cycle in its
+section on the rev B underrun guard.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Access
+     - Base
+     - Rev B
+   * - ``ID``
+     - [15:8] revision
+     - RO
+     - 0
+     - 1
+   * - ``STATUS``
+     - [19:16] ``underrun``, bit ``16 + h`` for head ``h``
+     - RW1C
+     - Reads 0 and is never set
+     - Set by a hit whose row is not complete, which skips that row
+   * - ``IRQ_EN``
+     - [19:16] underrun enables
+     - RW
+     - Stored and read back, with no effect
+     - Enables ``STATUS[16 + h]`` into ``irq``
+
+A skipped row gives no strobe, phase, valid or data. Its target is reloaded as
+for any hit, its slot is released in row order once the row is complete, and
+the following rows are written and fired as usual. The hit count in
+``HEAD_STATUS`` counts skipped rows.
+
+An underrun flag set by a hit in cycle ``n`` reads 1 from cycle ``n + 1``, so
+an access performed in that cycle returns it. After a write of 1 the flag
+reads 0 from the cycle after the access, unless a hit sets it in the access
+cycle, in which case the set wins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``STATUS[19:16]``
+     - ``IRQ_EN[19:16]``
+   * - ``rst_n``
+     - Cleared, and 0 while the clk domain is in reset
+     - Cleared
+   * - ``presetn`` alone
+     - Kept. Underruns go on setting it.
+     - Kept
+   * - Abort of head ``h`` (``head_en[h]`` at 0, or a panel start)
+     - Kept. A hit in the abort cycle can still set bit ``16 + h``.
+     - Kept
+
 Where requests meet
 -------------------
 
@@ -224,10 +288,49 @@ Where requests meet
      - The new row starts at the fixed latency, the old row is cut in the cycle
        before the new row's first word, and ``STATUS.overrun[h]`` is set.
    * - A hit comes before its row is complete
-     - The base fires and sends the slot as the bank holds it at each read. Rev
-       B does not fire, skips the row and sets ``STATUS.underrun[h]``. Rows are
-       counted from the panel start in both, so a row is never sent under
-       another row's trigger.
+     - The base fires and sends the slot as the bank holds it at each read,
+       which can be words of row ``r - 4`` or of the part of row ``r`` written
+       so far. Rev B does not fire, skips the row and sets
+       ``STATUS.underrun[h]``. A row that rev B fires is complete, so it sends
+       its own words, followed by the slot's old contents after a short row.
+   * - A hit on row ``r`` while its slot still holds row ``r - 4``, complete
+       and in its read window (rev B)
+     - Row ``r`` is not complete, since ``r >= rel + 4``. It is skipped and
+       ``STATUS.underrun[h]`` is set.
+   * - Row ``rel`` is released in cycle ``n``, and row ``rel + 4`` is hit in
+       cycle ``n`` or later, before its own last word is written (rev B)
+     - In cycle ``n`` the hit fails ``r < rel + 4``. From cycle ``n + 1``,
+       ``rel`` reads ``rel + 1`` and the slot's bit reads 0 until the cycle
+       after row ``rel + 4``'s last word is written. Row ``rel + 4`` is skipped
+       and ``STATUS.underrun[h]`` is set. No strobe follows the hit.
+   * - The last word of row ``rel + 4`` is written in the cycle after the
+       release of row ``rel`` (a one-word row)
+     - The release clears the slot's bit at the edge that ends its cycle, and
+       the write sets it at the next edge, so the bit reads 0 in the cycle of
+       the write and 1 from the cycle after. The writer cannot write row
+       ``rel + 4`` in the cycle of the release, so a set and a clear of one
+       slot never fall in one cycle.
+   * - The writer waits for the slot of row ``r``, which was fired in cycle
+       ``f``
+     - Row ``r`` is released in cycle ``f + 65``, or in the cycle after a
+       later fire if that comes first, once it is the oldest unreleased row.
+       Its bit reads 1 up to the cycle of the release, and the writer writes
+       row ``r + 4`` from the cycle after.
+   * - The last word of a row is written in the cycle of its hit (rev B)
+     - The row is not complete in that cycle. It is skipped and
+       ``STATUS.underrun[h]`` is set.
+   * - A skipped hit less than 64 cycles after a fire (rev B)
+     - It is not an overrun, and the row being sent goes on whole. The next
+       fire is an overrun only if it comes less than 64 cycles after the last
+       fire.
+   * - A write of 1 to ``STATUS.underrun[h]`` in the cycle in which a skipped
+       hit sets it (rev B)
+     - The flag stays set.
+   * - A hit on an incomplete row in a cycle in which the head is aborted
+       (rev B)
+     - ``STATUS.underrun[h]`` is set and no strobe follows. The abort does not
+       clear the flag. The head is unarmed from the next cycle, so a head that
+       stays disabled sets it no more.
    * - A head is disabled while a row is being sent
      - The head is aborted. Strobe, phase, valid, data and ready of the head are
        0 from the cycle after ``head_en`` reads 0, together.

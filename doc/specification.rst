@@ -155,6 +155,9 @@ against the next queued target. In the base revision every hit fires::
 
     fire(n) = hit(n)
 
+Rev B adds a guard to this term, given in the section on the rev B underrun
+guard.
+
 A fire in cycle ``f`` shows on the east edge as ``trig_strobe[h] = 1`` and
 ``trig_phase`` of head ``h`` equal to ``phase(f)`` in cycle ``f + 2``, for one
 cycle. In every other cycle the head's strobe and phase are 0. A head fires at
@@ -212,9 +215,9 @@ head does nothing.
 
 A panel ends when its last row has been hit (``ROWS`` hits). The head is then
 unarmed, since its queue is empty, and ``STATUS.done[h]`` is set in the cycle of
-the last hit. The panel stays active, and its last row is sent, until the next
-abort. A panel with ``ROWS`` of 0 never arms. The done flag is not cleared by a
-start.
+the last hit. The panel stays active, and its last row is sent unless rev B
+skipped it, until the next abort. A panel with ``ROWS`` of 0 never arms. The
+done flag is not cleared by a start.
 
 Row bank and slots
 ------------------
@@ -225,20 +228,39 @@ Each head's row bank is two 256 x 32 two-port macros, ``lo`` for bits 31:0 and
 port A and the formatter reads through port B. When both address one word in the
 same cycle, the read returns the word being written.
 
-The head counts rows three ways from the panel start: the writer's row, the
-hit count (rows taken by a hit) and the release count ``rel``. Each slot has a
-row-complete bit, kept beside the trigger generator and readable in
-``SLOT_STATUS``. Row ``rel`` is released in cycle ``n``, and ``rel`` advances,
-when all of the following hold in cycle ``n``:
+The head counts rows three ways from the panel start, in registers: the
+writer's row, the hit count ``hit_count`` (rows taken by a hit) and the release
+count ``rel``. Each slot has a row-complete bit, a register beside the trigger
+generator that is readable in ``SLOT_STATUS``. Every rule below reads the
+values that these registers hold in the cycle named. Row ``rel`` is released
+in cycle ``n`` when all of the following hold:
 
-* row ``rel`` has been hit,
-* the row-complete bit of its slot is set,
-* the row's read window is over: the row was fired in cycle ``f`` and
-  ``n > f + 64``, or a later fire in cycle ``f'`` cut it and ``n > f'``, or the
-  row was skipped (rev B).
+* ``hit_count(n) > rel(n)``. A hit in cycle ``n`` counts from cycle ``n + 1``,
+  so a row is never released in the cycle of its own hit.
+* The row-complete bit of slot ``rel mod 4`` reads 1 in cycle ``n``.
+* The row's read window is over. With ``f`` the cycle of the head's last
+  fire of the panel before cycle ``n``, the window is over unless row ``rel``
+  was fired in cycle ``f`` and ``n <= f + 64``.
 
-A release clears the slot's row-complete bit in cycle ``n + 1``. The writer may
-write row ``r`` only while ``r < rel + 4``.
+A fired row is therefore held for 64 cycles after its fire, or until a later
+row fires, and a row that was never fired (a skipped row in rev B) is not held.
+A complete row fired in cycle ``f`` is released in cycle ``f + 65`` if it is
+then the oldest unreleased row and no later row has fired, and its slot's bit
+reads 1 up to that cycle.
+
+A release in cycle ``n`` advances ``rel`` and clears the bit of slot
+``rel mod 4`` together, at the edge that ends cycle ``n``. Both new values
+show from cycle ``n + 1``, so ``rel`` reads ``rel + 1`` and the bit reads 0
+in that cycle. The writer sets a slot's bit at the edge that ends the cycle
+in which it writes the row's last word, as given under the raster writer, so
+the bit reads 1 from the next cycle.
+
+The writer may write row ``r`` in cycle ``n`` only while ``r < rel(n) + 4``.
+The sum is taken without wrap at 2^16, as a 17-bit compare. Because the
+writer reads the registered ``rel``, it cannot write row ``rel + 4``, the next
+row of the released slot, in the cycle of the release. A set and a clear of
+one slot therefore never fall in the same cycle. Were they to, the set would
+win, in the RTL and in the model alike.
 
 Raster writer
 -------------
@@ -265,7 +287,7 @@ the word with ``rs_row_end`` is written or discarded.
 
 A word with ``rs_row_end`` high ends row ``r``. A row is complete when word 63 is written or an earlier word with
 ``rs_row_end`` is written. The slot's row-complete bit is set in the cycle of
-that write. Then:
+that write and reads 1 from the next cycle. Then:
 
 * A row end before word 63 completes the row short. The rest of the slot keeps
   its old contents and ``STATUS.row_length[h]`` is set.
@@ -318,15 +340,82 @@ normal operation and send both rows whole.
 Rev B underrun guard
 --------------------
 
-In rev B, ``fire(n) = hit(n) and complete(r)``, where ``r`` is the hit row.
-Row ``r`` is complete when the row-complete bit of slot ``r mod 4`` is set and
-``r < rel + 4``, so that the bit cannot belong to row ``r - 4``. A hit without
-a fire still reloads the target and advances the hit count, so the reload loop
-is the same in both revisions, and the row is skipped: no strobe, no reads, no
-words. Its slot is released as soon as the row is complete. ``STATUS.underrun[h]``
-is set in the cycle of the hit. In the base revision these four bits read 0, and
-a hit on an incomplete row fires and sends the slot as the bank holds it at each
-read.
+Rev B changes the fire term, sets a sticky underrun flag per head, and reads 1
+in the revision field of ``ID``. Its ports are those of the base revision, and
+everything that this section does not name behaves as in the base.
+
+A hit in cycle ``n`` takes row ``r = hit_count(n)``, the number of rows that
+the head has hit since the panel start. In rev B::
+
+    complete(n) = slot_complete[r mod 4](n) and r < rel(n) + 4
+    fire(n)     = hit(n) and complete(n)
+
+Both terms read the registers of cycle ``n``, under the timing given with the
+row bank. A row whose last word is written in the cycle of its hit is not
+complete, because its bit reads 1 only from the next cycle. A release in
+cycle ``n`` shows as the new ``rel`` and the cleared bit from cycle ``n + 1``.
+The test ``r < rel + 4`` is made as ``hit_count - rel < 4`` on the 16-bit
+difference, not against a wrapping 16-bit sum. Both forms agree, because
+``rel`` never exceeds ``hit_count`` and neither count wraps within a panel of
+at most 65,535 rows.
+
+The second term is needed because a row-complete bit does not say which row
+set it. The writer fills row ``r`` only while ``r < rel + 4``, so while
+``r >= rel + 4`` the bit of slot ``r mod 4`` can still belong to row ``r - 4``
+(or an earlier row of the same slot), which is complete and waits for its
+release. Without the term the head would send that row under row ``r``'s
+trigger.
+
+For example, the writer stalls on row 0 of a panel with 40 of its 64 words
+written, and rows 0 to 3 are hit and skipped. Word 63 of row 0 is written in
+cycle ``w``, so slot 0 reads complete from ``w + 1``, and row 0, hit and never
+fired, is released in ``w + 1``. A hit on row 4 in ``w + 1`` fails
+``r < rel + 4``. From ``w + 2`` on, ``rel`` is 1 and the bit of slot 0 reads
+0 until the cycle after row 4's own last word is written. A hit on row 4 in
+any of these cycles skips the row, so row 0's words are never sent under row
+4's trigger.
+
+A hit without a fire skips its row. The hit does all that a hit does in the
+base. It reloads ``T_arm`` from the queue, advances the hit count and counts
+toward ``ROWS``. The next row is therefore compared against its own target in
+the next cycle, and the last row of a panel sets ``STATUS.done[h]`` whether it
+fires or not. The skip itself has these effects:
+
+* ``trig_strobe[h]`` and the head's ``trig_phase`` are 0 in cycle ``n + 2``.
+* The formatter is not started and reads nothing for the row, so the row sends
+  no SLM word. A row that the formatter is already sending goes on to its end
+  and is not cut.
+* ``since_fire`` and the overrun rule count from the head's last fire, and a
+  skipped hit is not a fire. A skipped hit is never an overrun, and a fire less
+  than 64 cycles after the last fire is an overrun even with skipped hits
+  between the two.
+
+The writer writes a skipped row into its slot as in the base, so every later
+row lands in its own slot and fires against its own target. A skipped row is
+never the head's last fired row, so its read window counts as over. It is
+released in the first cycle in which it is the oldest unreleased row, has
+been hit in an earlier cycle and has its row-complete bit set. As for any
+release, the bit then reads 0 from the next cycle.
+
+``STATUS.underrun[h]`` (bit ``16 + h``) is set in the cycle of the skipped hit
+and reads 1 from the next cycle. Like every status flag it is sticky, it is
+cleared by writing 1, and it stays set when a set and a clearing write meet in
+one cycle. It takes part in ``irq`` with its enable ``IRQ_EN[16 + h]``. Flags
+and enables are registers of the clk domain and are cleared by ``rst_n``. A
+``presetn`` alone leaves them as they are, and neither an abort nor a panel
+start clears them.
+
+A hit in a cycle in which the head is aborted sets the flags as in any other
+cycle. If its row is not complete, ``STATUS.underrun[h]`` is set, in the same
+way as ``STATUS.done[h]`` and ``STATUS.overrun[h]`` are set by such a hit in
+both revisions. The abort still returns the head to its reset state, so no hit
+of that cycle gives a strobe, and the head is unarmed from the next cycle. A
+head that stays disabled therefore sets no further flag.
+
+In the base revision there is no guard. The four underrun bits read 0 and are
+never set, and a hit on an incomplete row fires and sends the slot as the bank
+holds it at each read. ``IRQ_EN[19:16]`` can be written and read back in both
+revisions. ``ID[15:8]`` reads 0 in the base and 1 in rev B.
 
 APB bridge
 ----------
@@ -430,11 +519,19 @@ tied low.
 Sizing
 ------
 
-The cell count is set by ``N_PHASES``. It is taken at the first synthesis of the
-full design and ``N_PHASES`` is set to the value in 4 to 16 that comes nearest
-31,000 cells. The runs are listed with the run records. That value is 4, which
-gives 35,289 cells after synthesis, 14% above the plan, and a trigger
-resolution of 1.82 ns.
+The planned size is 35,277 standard cells after synthesis at ``N_PHASES`` = 4,
+with the 12 SRAM macros beside them. The figure is the synthesized cell count
+that sign-off reports for R5 (``synth_cells``), and synthesis's own report
+counts 35,289 instances with the macros. It replaces the first estimate of
+31,000 cells, which came from the plan's unit estimates. Those estimates were
+low. They add up to 29,000 cells at 8 phases, where synthesis gave 45,120
+instances with the macros (run S2-8, in the run record "Cell count per unit and
+N_PHASES").
+
+``N_PHASES`` was set at the first synthesis of the full design to the value in 4
+to 16 that comes nearest 31,000 cells. That value is 4, the lowest that the
+requirements accept, and it gives a trigger resolution of 1.82 ns. The ceiling
+of 62,000 cells in the limits stays as it is.
 
 RTL freeze
 ----------

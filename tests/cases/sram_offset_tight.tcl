@@ -1,2 +1,3 @@
 source checks/measure_settings.tcl
-set sram_offset_tolerance 0.01
+set sram_offset_min [expr {$sram_offset_plan - 0.01}]
+set sram_offset_max [expr {$sram_offset_plan + 0.01}]
