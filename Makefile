@@ -17,7 +17,7 @@ export SHIFT_SDC
 
 hashes = $(foreach file,$(1),$(HASH)/$(file).sha)
 
-.PHONY: all synth floorplan place reports picture check-floorplan check-floorplan-bad check-function own-checks ci equiv handoff clean FORCE
+.PHONY: all synth floorplan place reports picture check-floorplan check-floorplan-bad check-function own-checks ci equiv handoff drc-extra clean FORCE
 .PRECIOUS: $(HASH)/%.sha
 .DELETE_ON_ERROR:
 
@@ -108,56 +108,7 @@ $(BUILD)/reports/routed_shift.rpt: $(call hashes,flow/report_routed.tcl $(FLOW_C
 	@mkdir -p $(@D)
 	SDC=$(SHIFT_SDC) REPORT=$@ $(PNR) flow/report_routed.tcl > $(BUILD)/logs/report_routed_shift.log 2>&1
 
-# hand-off views for chip integration, from the routed database as it stands
-HANDOFF = $(BUILD)/handoff
-HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef)
-HANDOFF_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
-HANDOFF_FILES = $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_pg.v \
-    $(HANDOFF_SPEF) $(HANDOFF_LIBERTY) $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc
-
-handoff: $(BUILD)/reports/handoff.rpt
-
-$(HANDOFF)/$(TOP).gds: $(call hashes,$(BUILD)/final.gds)
-	@mkdir -p $(@D)
-	cp $(BUILD)/final.gds $@
-$(HANDOFF)/$(TOP).v: $(call hashes,$(BUILD)/final.v)
-	@mkdir -p $(@D)
-	cp $(BUILD)/final.v $@
-$(HANDOFF)/$(TOP)_func.sdc: $(call hashes,$(FUNC_SDC))
-	@mkdir -p $(@D)
-	cp $(FUNC_SDC) $@
-$(HANDOFF)/$(TOP)_shift.sdc: $(call hashes,$(SHIFT_SDC))
-	@mkdir -p $(@D)
-	cp $(SHIFT_SDC) $@
-
-$(HANDOFF)/$(TOP).lef: $(call hashes,flow/handoff_abstract.tcl $(FLOW_COMMON) $(BUILD)/final.odb)
-	@mkdir -p $(@D)
-	HANDOFF=$(HANDOFF) TOP=$(TOP) $(PNR) flow/handoff_abstract.tcl > $(BUILD)/logs/handoff_abstract.log 2>&1
-$(HANDOFF)/$(TOP)_pg.v: $(HANDOFF)/$(TOP).lef
-
-# one extraction at typical, and slow and fast with every capacitance scaled by 1.12 and 0.88 as sign-off
-# scales the platform's rules (resistance stays as extracted)
-$(HANDOFF)/$(TOP)_typ_1p20V_25C.spef: $(call hashes,flow/handoff_parasitics.tcl $(FLOW_COMMON) $(BUILD)/final.odb)
-	@mkdir -p $(@D)
-	SPEF=$@ $(PNR) flow/handoff_parasitics.tcl > $(BUILD)/logs/handoff_parasitics.log 2>&1
-$(HANDOFF)/$(TOP)_slow_1p08V_125C.spef: $(call hashes,$(HANDOFF)/$(TOP)_typ_1p20V_25C.spef)
-	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(HANDOFF)/$(TOP)_typ_1p20V_25C.spef > $@
-	grep -q '^\*C_UNIT 1.12 PF$$' $@
-$(HANDOFF)/$(TOP)_fast_1p32V_m40C.spef: $(call hashes,$(HANDOFF)/$(TOP)_typ_1p20V_25C.spef)
-	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(HANDOFF)/$(TOP)_typ_1p20V_25C.spef > $@
-	grep -q '^\*C_UNIT 0.88 PF$$' $@
-
-# func mode, one corner to a session, because with several loaded every view gets the slow clock-to-output
-$(HANDOFF_LIBERTY): $(HANDOFF)/$(TOP)_%.lib: $(call hashes,flow/handoff_timing.tcl $(FLOW_COMMON) $(FUNC_SDC) $(BUILD)/final.odb $(HANDOFF)/$(TOP)_%.spef)
-	CORNER=$* SDC=$(FUNC_SDC) SPEF=$(HANDOFF)/$(TOP)_$*.spef LIBERTY=$@ TOP=$(TOP) \
-	    $(PNR) flow/handoff_timing.tcl > $(BUILD)/logs/handoff_timing_$*.log 2>&1
-
-# LEF, Liberty and netlist read back in a fresh session, with their pins compared
-$(BUILD)/reports/handoff.rpt: $(call hashes,flow/handoff_check.tcl $(HANDOFF_FILES))
-	@mkdir -p $(@D)
-	HANDOFF=$(HANDOFF) TOP=$(TOP) CORNERS="$(HANDOFF_CORNERS)" REPORT=$@ \
-	    $(PNR) flow/handoff_check.tcl > $(BUILD)/logs/handoff_check.log 2>&1
+include handoff.mk
 
 # the whole sign-off, both modes and every corner, on eight cores
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
@@ -166,6 +117,14 @@ SIGNOFF_FLAGS =
 signoff: $(BUILD)/final.gds $(BUILD)/final.def
 	signoff run signoff/$(TOP).toml -j 8 -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff.log 2>&1
 	$(MAKE) own-checks
+
+# the kit's extra DRC rules, once, from a copy of the configuration with that one setting on
+drc-extra: $(BUILD)/final.gds $(BUILD)/final.def
+	mkdir -p $(BUILD)/extra_rules
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(TOP).toml > $(BUILD)/extra_rules/$(TOP).toml
+	grep -q '^extra_rules = true$$' $(BUILD)/extra_rules/$(TOP).toml
+	signoff run $(BUILD)/extra_rules/$(TOP).toml --only drc -D build=$(BUILD) --out $(BUILD)/extra_rules/out \
+	    > $(BUILD)/extra_rules/run.log 2>&1
 
 # the project's own checks on the routed layout, and each one failing on its bad case
 own-checks: $(BUILD)/final.odb $(BUILD)/final.v
@@ -225,3 +184,5 @@ $(BUILD)/equivalence/report.json: $(call hashes,$(RTL) $(BUILD)/8_scan_stitch.od
 
 clean:
 	rm -rf $(BUILD)
+
+include revb.mk

@@ -13,6 +13,23 @@ proc compare {out name reference other} {
     expr {[llength $missing] + [llength $extra]}
 }
 
+# the folder holds exactly the views that the build writes
+set expected [lmap file $::env(FILES) { file tail $file }]
+set present [lmap file [glob -nocomplain -directory $handoff *] { file tail $file }]
+foreach file $expected {
+    if {$file ni $present} {
+        puts $out "missing view $file"
+        incr faults
+    }
+}
+foreach file $present {
+    if {$file ni $expected} {
+        puts $out "view $file is no longer written, remove it"
+        incr faults
+    }
+}
+puts $out "$handoff: [llength $present] views"
+
 # netlist ports, bit by bit
 set netlist {}
 set source [open $handoff/$top.v]
@@ -88,7 +105,7 @@ foreach corner $::env(CORNERS) {
 }
 
 # a top with one instance of the block links against the LEF and the first Liberty
-set top_file $::env(BUILD)/handoff_work/handoff_top.v
+set top_file $::env(WORK)/handoff_top.v
 file mkdir [file dirname $top_file]
 set sink [open $top_file w]
 puts $sink "module handoff_top;\n  $top u_$top ();\nendmodule"
@@ -99,6 +116,15 @@ set inst [[ord::get_db_block] findInst u_$top]
 puts $out "handoff_top: u_$top of [[$inst getMaster] getName], block [[$inst getMaster] isBlock], [llength [$inst getITerms]] pins,\
     Liberty [get_name [get_property [get_cells u_$top] liberty_cell]]"
 
-puts $out [expr {$faults ? "HANDOFF FAIL, $faults faults" : "HANDOFF PASS"}]
+# parasitics source, and timing of the netlist and the views against sign-off
+foreach file $::env(REPORTS) {
+    set source [open $file]
+    set text [string trimright [read $source]]
+    close $source
+    puts $out "\n$text"
+    incr faults [regexp -all -line {^\s*FAULT} $text]
+}
+
+puts $out [expr {$faults ? "\nHANDOFF FAIL, $faults faults" : "\nHANDOFF PASS"}]
 close $out
 exit [expr {$faults ? 1 : 0}]

@@ -1,11 +1,13 @@
-V1: hand-off views of the signed-off base
-=========================================
+V2: hand-off views that stand alone and time as sign-off
+=========================================================
 
 ``make handoff`` writes the views for chip integration into
-``build/ete/handoff`` from the routed database of run R5
-(``build/ete/final.odb`` and ``final.gds``, 4 phases). The layout is not
-rebuilt. The whole target took 26 s with one or two threads per session, and
-a later run redoes only the views whose inputs changed.
+``$(BUILD)/handoff`` from the routed database as it stands and from the
+parasitics that sign-off extracted, in ``$(SIGNOFF_OUT)`` (by default
+``$(BUILD)/signoff``). It never rebuilds the layout. For the base it ran on
+R5 (``build/ete``, 4 phases) and took 12 minutes with four threads, most of
+it in the eighteen timing sessions. ``make handoff BUILD=build/ete_revb``
+writes the same files for rev B once its layout and sign-off exist.
 
 .. list-table:: Views written
    :header-rows: 1
@@ -15,7 +17,7 @@ a later run redoes only the views whose inputs changed.
      - Source
    * - ``ete.gds``
      - 64.1 MB
-     - copy of ``final.gds`` (same SHA-256)
+     - copy of ``final.gds``
    * - ``ete.lef``
      - 276 kB
      - ``write_abstract_lef -bloat_occupied_layers``
@@ -25,107 +27,230 @@ a later run redoes only the views whose inputs changed.
    * - ``ete_pg.v``
      - 8.5 MB
      - ``write_verilog -include_pwr_gnd``, without fill cells
-   * - ``ete_slow_1p08V_125C.lib``
-     - 2.2 MB
-     - ``write_timing_model``, func mode
-   * - ``ete_typ_1p20V_25C.lib``
-     - 2.2 MB
-     - as above
-   * - ``ete_fast_1p32V_m40C.lib``
-     - 2.3 MB
-     - as above
-   * - ``ete_typ_1p20V_25C.spef``
-     - 68.8 MB
-     - ``extract_parasitics`` with the platform's rules
-   * - ``ete_slow_1p08V_125C.spef``, ``ete_fast_1p32V_m40C.spef``
-     - 68.8 MB each
-     - the typical SPEF with ``*C_UNIT`` at 1.12 and 0.88 pF
-   * - ``ete_func.sdc``, ``ete_shift.sdc``
-     - 3.4 kB each
-     - copies of the committed constraints
+   * - ``ete_CORNER.spef``
+     - 49.2 MB each
+     - copy of sign-off's ``parasitics/CORNER.spef``
+   * - ``ete_func_CORNER.sdc``, ``ete_shift_CORNER.sdc``
+     - 3.8 to 3.9 kB each
+     - the committed constraints with every port budget written as a plain
+       delay from the clock port
+   * - ``ete_CORNER.lib``
+     - 2.2 MB each
+     - ``write_timing_model`` in func mode, from the corner's SPEF and SDC
 
-The LEF is a block of 2,269.92 x 1,512.00 um. Its signal pins lie on Metal3
-(540) and Metal4 (186), and VDD and VSS are the TopMetal1 straps. Metal1 to
-Metal5 and TopMetal1 are each blocked over the whole die, because the grid and
-the signal routing cover them. TopMetal2 is left free for the chip's grid.
+CORNER is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``.
 
-Each Liberty view is written in a session of its own, with the corner's cell
-and SRAM views alone loaded (the SRAMs at -55 C for the fast corner, as in the
-flow). The session reads the corner's SPEF and a copy of the func SDC without
-its ``set_driving_cell`` line, because the writer would otherwise add the
-buffer's delay to every arc. The three views differ as they should. The
-clock-to-output of ``irq`` from ``pclk`` at the smallest slew and load is
-1.142, 0.713 and 0.478 ns at slow, typical and fast, and the hold
-requirement at ``enc_count[31]`` is 1.348, 0.887 and 0.623 ns. The hold
-requirements are positive because the block's clock tree delays the capture
-by about 0.7 ns, so the top must allow for that latency.
+Constraints
+-----------
 
-The extraction puts back the kit's resistance per cut (20 ohms on Via1 to
-Via4), because the database still holds the 2 ohms that ``setRC.tcl`` gave
-it. The slow and fast SPEF scale every capacitance by 1.12 and 0.88, as
-sign-off does with these rules, and keep the resistance as extracted.
+V1 handed off copies of ``constraints/ete_func.sdc`` and ``ete_shift.sdc``.
+Both source the sign-off helper from its installed tree for
+``at_mean_arrival``, which chip integration does not have. The helper picks
+the register whose clock arrival lies nearest the mean of all registers on the
+clock, and the timer then counts each port budget from that register's
+arrival (``-reference_pin``). The arrival differs by corner, so the hand-off
+now has one SDC for each mode and corner.
+
+``flow/handoff_sdc.tcl`` reads the netlist, the corner's SPEF and the
+committed SDC with the helper, in the timer and order that sign-off uses. It
+then writes the SDC again with each ``-reference_pin`` delay resolved. The
+timer adds the late arrival at the reference register to a maximum delay and
+the early one to a minimum delay, for inputs and outputs alike. This rule was
+found by comparing the worst path at each of 1,399 port endpoints between the
+committed SDC and the written one. Outputs were first 0.175 ns off, the spread
+between the late and early arrival, until they took the same rule as inputs.
+All now agree within 0.05 ps at the slow and fast corners. The writer stops on any line that still needs the helper or a Tcl
+variable.
+
+.. list-table:: Clock arrival at the chosen register, late and early (ns)
+   :header-rows: 1
+
+   * - Corner
+     - clk
+     - pclk
+     - Register chosen for clk, as in sign-off
+   * - slow
+     - 1.8389, 1.6637
+     - 0.8084, 0.7314
+     - ``u_tracker.error_2[31]``
+   * - typical
+     - 1.1767, 1.0647
+     - 0.5121, 0.4634
+     - ``u_head1.u_writer.buffer_data[101]``
+   * - fast
+     - 0.8041, 0.7275
+     - 0.3471, 0.3140
+     - ``u_head3.raster_data[61]``
+
+The east outputs at the slow corner, for example, read
+``set_output_delay -clock clk -max 2.1611`` (4.0 ns less 1.8389 ns). Each
+file says in a comment which register and arrival its budgets come from.
+
+Parasitics
+----------
+
+V1 extracted the typical corner in the flow and scaled ``*C_UNIT`` to 1.12 and
+0.88 for slow and fast. That extraction reads 412.9 pF of wire capacitance
+against sign-off's 402.7 pF, and 5.3% more on the median net. The rules file
+and the cut resistances are the same in both. The difference lies in the
+router's extractor, which gave the same 412.9 pF on a database read from
+``final.def``, while OpenROAD's extraction of that database equals sign-off's
+SPEF byte for byte below the header. Sign-off's own slow and fast SPEF are its
+typical extraction with ``*C_UNIT`` at 1.12 and 0.88, so the scaling itself
+was not the fault.
+
+The hand-off now copies sign-off's ``parasitics/CORNER.spef``. The copy is
+made only after ``flow/handoff_signoff.tcl`` finds in sign-off's
+``report.json`` that it read ``final.def`` with the SHA-256 that the file has
+now, which keeps a sign-off of an older layout out of the hand-off::
+
+    sign-off report build/ete/signoff/report.json: verdict PASS, version 1.6d
+    sign-off read build/ete/final.def as it stands (SHA-256 938f6f88201655eface9f8c4c3cecee17aba12aeb1a160d63d86475c8647d333)
+
+Timer and cell views
+--------------------
+
+The sessions that resolve the constraints and check the slack run in
+OpenROAD, the timer that sign-off runs, and read the platform's cell Liberty
+as sign-off does. The kit's cell Liberty is a later release whose delay tables
+differ. With sign-off's SPEF and the committed SDC at the slow corner, func
+mode, the worst setup slack was
+
+* +0.812 ns in OpenROAD with the platform's Liberty, as sign-off,
+* +0.778 ns in the router with the same files, because one ``o21ai_1`` arc on
+  the tracker path is 32 ps slower there (typical +1.945 ns against +2.021 ns),
+* +0.527 ns in the router with the kit's Liberty.
+
+With the platform's Liberty the router's hold slack came within 1.2 ps of
+sign-off's at every corner, and with the kit's it was 44 ps short at the slow
+corner. The Liberty views are still written by the router, because at the
+block's ports they agree with the netlist to a few picoseconds (below).
 
 Checks
 ------
 
-``flow/handoff_check.tcl`` reads the technology LEF, the block's LEF and the
-three Liberty views in a fresh session, compares their pins bit by bit with
-the ports of ``ete.v``, and links a top that holds one instance of ``ete``. It
-writes ``build/ete/reports/handoff.rpt`` and fails on a missing, extra or
-reversed pin::
+``make handoff`` runs these checks, and ``build/ete/reports/handoff.rpt``
+gathers them. Each session starts fresh, and a warning or error while it
+reads the hand-off files counts as a fault.
 
-    LEF against netlist                       726 pins, 0 missing, 0 extra
-    Liberty slow_1p08V_125C against netlist   726 pins, 0 missing, 0 extra
-    Liberty typ_1p20V_25C against netlist     726 pins, 0 missing, 0 extra
-    Liberty fast_1p32V_m40C against netlist   726 pins, 0 missing, 0 extra
-    handoff_top: u_ete of ete, block 1, 728 pins, Liberty ete
+* The folder holds exactly the views listed above. The LEF, the three Liberty
+  views and the netlist have the same 726 pins with the same directions, and a
+  top with one instance links to the LEF (``flow/handoff_check.tcl``).
+* For each mode and corner, the netlist with that corner's SPEF and SDC gives
+  the worst setup and hold slack within 0.005 ns of sign-off's figure in
+  ``report.json`` (``flow/handoff_slack.tcl``, netlist view).
+* For each corner, a top with the block's own ports and one instance of the
+  Liberty view, under the same func SDC, gives each port's worst setup and
+  hold slack within 0.010 ns of the netlist's (liberty view).
+
+Lines from the report::
+
+    func slow_1p08V_125C, netlist view
+      read ete.v, ete_func_slow_1p08V_125C.sdc, ete_slow_1p08V_125C.spef with 0 warnings
+      setup +0.8122 ns, sign-off +0.8122 ns, difference +0.0000 ns
+      hold  +0.2090 ns, sign-off +0.2090 ns, difference +0.0000 ns
+    func fast_1p32V_m40C, liberty view
+      setup largest difference from the netlist -0.0024 ns at prdata[4], over 686 ports
+            not compared, bound by set_max_delay: presetn, rst_n, scan_out (16 bits)
+      hold  largest difference from the netlist -0.0035 ns at pwdata[7], over 686 ports
     HANDOFF PASS
 
-The check was also run once by hand on a copy of the netlist without
-``test_mode``, and it failed with four faults as expected.
-
-.. list-table:: Handoff SPEF against the sign-off's, typical corner
+.. list-table:: Worst slack against sign-off (ns)
    :header-rows: 1
 
-   * - Figure
-     - Sign-off
-     - Handoff
-   * - Nets
-     - 44,579
-     - 44,581
-   * - Total capacitance
-     - 402.7 pF
-     - 412.9 pF
-   * - Capacitance per net, median ratio
-     - 1
-     - 1.053
+   * - Mode, corner
+     - Sign-off setup, hold
+     - V1 SPEF, setup, hold
+     - V2 netlist, setup, hold
+     - V2 Liberty, largest port difference
+   * - func, slow
+     - +0.8122, +0.2090
+     - +0.7499, +0.2100
+     - +0.8122, +0.2090
+     - -0.0033, -0.0082
+   * - func, typical
+     - +2.0211, +0.1035
+     - +2.0183, +0.1037
+     - +2.0211, +0.1036
+     - -0.0029, -0.0055
+   * - func, fast
+     - +2.4163, +0.0393
+     - +2.4147, +0.0392
+     - +2.4164, +0.0393
+     - -0.0024, -0.0035
+   * - shift, slow
+     - +1.2517, +0.3053
+     -
+     - +1.2517, +0.3053
+     -
+   * - shift, typical
+     - +3.7435, +0.1635
+     -
+     - +3.7435, +0.1636
+     -
+   * - shift, fast
+     - +5.0827, +0.0773
+     -
+     - +5.0827, +0.0774
+     -
 
-The two extra nets are ``paddr[0]`` and ``paddr[1]``, the unread address
-bits. The handoff extraction reads 5% more capacitance on a typical net than
-the sign-off's, although both use the same rules and cut resistances. The
-Liberty views are built from the handoff SPEF, not from the sign-off's.
+The V1 column times V1's SPEF with the V2 constraints, so that only the
+parasitics differ. The V2 netlist differs from sign-off by the rounding of
+the SDC to 0.1 ps. The Liberty differences are per port, the view against the
+netlist, and negative where the view is pessimistic.
 
-The report in the fast session shows a hold slack of -0.01 ns from
-``enc_count[31]`` to ``u_tracker.sample_count[31]``. This is expected,
-because the input has no driver in that session.
-Sign-off, with the ``sg13g2_buf_2`` driver, gives +0.039 ns as the worst hold
-slack. The view carries this path as the hold requirement at the pin.
+The views are written without derates on their delay arcs, and agree with the
+netlist only when the top applies the SDC's 5% derates to the block's arcs as
+to any cell. The ports bound by ``set_max_delay -ignore_clock_latency``
+(``rst_n``, ``presetn`` and ``scan_out`` in func mode) are not compared. The
+view folds the block's clock latency into every arc, which that exception
+cannot take out again. At the fast corner the view reads ``rst_n`` 0.64 ns and
+``presetn`` 0.29 ns more optimistic than the netlist, and ``scan_out`` 0.32 to
+0.81 ns more pessimistic, so the top must judge these ports on the netlist
+and SPEF.
+
+Each check failed once on a bad input from ``tests/cases/``. ``make handoff``
+runs these expected-fail targets after the checks and stops if one of them
+passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Case
+     - Result
+   * - ``handoff-signoff-bad``
+     - sign-off's report with another SHA-256 for ``final.def``
+     - ``FAULT sign-off read another build/ete/final.def``
+   * - ``handoff-sdc-bad``
+     - the APB inputs with a ``pstrb`` port that the block lacks
+     - ``FAULT read: [WARNING STA-0366] port 'pstrb' not found.``
+   * - ``handoff-slack-bad``
+     - the east outputs' budget of 4.0 ns counted from the clock port
+     - setup +1.6123 ns against +2.4163 ns, ``FAIL, 1 fault``
+   * - ``handoff-view-bad``
+     - the slow view labelled as the fast one
+     - setup -2.1957 ns and hold +1.8839 ns from the netlist at ``rs_ready[2]``
+
+A missing file was tried once by hand, with the netlist session given an SDC
+that does not exist. It failed with
+``FAULT read: [ERROR STA-0340] cannot open``.
+
+The whole target was also run once with the build folder set to a scratch
+folder of links to ``build/ete``'s routed files and sign-off output, with the
+report's DEF entry renamed to match. It wrote the same SDC and Liberty files
+byte for byte and passed.
 
 Not checked
 -----------
 
-- The LEF pins were not compared with the pin shapes in the GDS, and no top
-  was routed to them. The pins lie at the die edge inside the Metal3 and
-  Metal4 blockages, where ``write_abstract_lef`` places them with this
-  option.
-- The Liberty views were not compared with flat timing of the block inside a
-  top, since no top exists yet. Whether the writer applies the SDC's 5%
-  derates was not checked.
-- There are no views of the shift mode. In the func views ``scan_in``,
-  ``scan_en``, ``test_mode`` and ``paddr[1:0]`` have no arcs, because case
-  analysis holds the first three and the last two are unread.
 - ``ete_pg.v`` was written but not read back or compared.
-- The SDC copies source the sign-off's ``sdc.tcl`` for ``at_mean_arrival``,
-  so they can only be read where that helper is installed.
-- The slow and fast SPEF are scaled from one extraction, not extracted with
-  rules of their own.
+- The LEF pins were not compared with the pin shapes in the GDS, and no top
+  was routed to them.
+- There are no Liberty views of the shift mode. In the func views
+  ``scan_in``, ``scan_en``, ``test_mode`` and ``paddr[1:0]`` have no arcs.
+- The Liberty views were checked at the block's own ports under the block's
+  SDC, with an ideal clock at the top. Their clock latency arcs were not
+  compared with a top's clock tree.
+- Rev B has neither layout nor sign-off yet, so ``BUILD=build/ete_revb`` was
+  not run.

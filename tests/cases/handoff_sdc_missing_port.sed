@@ -1,0 +1,1 @@
+s/{psel penable pwrite/{psel pstrb penable pwrite/
