@@ -48,3 +48,6 @@ R4,cf7c67e,4,sign-off,0.812,0.000,0.039,0,0,1760942,route_r1.rst,SRAM clocks aim
 P6,cf7c67e,4,detailed placement,0.836,0.000,-0.449,0.0996,not routed,1719666,place_p5.rst,rebuild with the corrected placed report; database identical to P5; tracker loop +1.216; strips 26.8% and 27.6%
 R5,cf7c67e,4,sign-off,0.812,0.000,0.039,0,0,1760942,signoff_r5.rst,rebuild of the whole flow from P6; final database identical to R4; SIGNOFF PASS with --record; own checks pass; loops +1.175 tracker and +1.193 head 3
 V1,cf7c67e,4,hand-off views,,,,,,,handoff.rst,LEF and Liberty at three corners and SPEF and netlists and SDC from R5; 726 signal pins agree in LEF and Liberty and netlist
+L1,cf7c67e,4,release sign-off,0.812,0.000,0.039,0,0,1760942,release_base.rst,SIGNOFF PASS with the release bars; die-area goal met
+D1,cf7c67e,4,extra DRC rules,,,,,0,,drc_extra.rst,the kit's extra rules on the R5 GDS; 862 rules; no marker
+V2,cf7c67e,4,hand-off views,0.812,,0.039,,,,handoff.rst,standalone SDC by mode and corner and sign-off's own SPEF; hand-off timing equals sign-off's in every mode and corner

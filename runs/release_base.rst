@@ -1,0 +1,48 @@
+L1: release bars on the base
+============================
+
+L1 ran ``signoff run signoff/ete.toml --release`` on the routed base R5
+(RTL ``cf7c67e``, ``final.def`` of R5 unchanged), with the limits that hold
+the frozen die area as a goal (commit ``9226e33``). A release allows no
+pending row, counts no extra bench and leaves out the kit's extra DRC rules
+at this size. Those rules were run once on the same GDS (run D1).
+
+::
+
+    SIGNOFF PASS ete: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - L1
+   * - Setup slack, slow corner (func)
+     - +0.812 ns
+   * - Hold slack, fast corner (func)
+     - +0.039 ns
+   * - Clock skew, port skew
+     - 0.166 ns, 0.060 ns
+   * - Static IR drop, power on the workload
+     - 0.069%, 97.6 mW
+   * - Die area (goal 3,432,118 to 3,432,120 um2)
+     - 3,432,119 um2
+   * - Cells after synthesis
+     - 35,277
+   * - Row interval, trigger latency, latency spread
+     - 64, 5, 0 cycles
+   * - DRC, LVS
+     - 0 markers (main rules), clean
+
+The notes that the run printed and what they leave out:
+
+* drc: the extra rules were not run by the release (see D1), density was not
+  checked, and the SRAMs are the kit's black boxes.
+* rtl: 43 of 24,680 compare points, all in the tracker's error pipeline, rest
+  on 20,000 random cycles rather than a proof.
+* mutants: survivor 14 flips bit 36 of a difference whose sign bit alone is
+  read, so no test can observe it.
+* power: the activity comes from a run without cell delays, so glitch power is
+  left out.
+* ir: static, with ideal supplies at the assumed TopMetal2 crossings.
+
+The run took 25 minutes on six cores.
