@@ -34,7 +34,7 @@ $(REVB)/eco_edits.tcl: $(call hashes,$(REVB)/synth.v $(BUILD)/final.v flow/eco_m
 	@mkdir -p $(REVB)/logs $(REVB)/reports
 	PYTHONPATH=flow python3 flow/eco_match.py --roles eco_roles --base $(BUILD)/final.v --revised $(REVB)/synth.v \
 	    --liberty $(KIT_LIBERTY) --remap "$(ECO_REMAP)" --work $(REVB)/patch \
-	    --tcl $@ --summary $(REVB)/reports/eco_patch.rpt > $(REVB)/logs/eco_patch.log 2>&1
+	    --mend --tcl $@ --summary $(REVB)/reports/eco_patch.rpt > $(REVB)/logs/eco_patch.log 2>&1
 
 # the ECO stage on the base's final database
 revb-layout: $(REVB)/final.gds

@@ -460,9 +460,12 @@ def main():
     parser.add_argument('--prefix', default='eco_revb')
     parser.add_argument('--remap', help='command that maps {source} to {out} with the library')
     parser.add_argument('--work', default='.', help='folder for the remapping files')
+    parser.add_argument('--mend', action='store_true',
+                        help='let one gate mend an endpoint, from nets that read only what the rev B function reads')
     arguments = parser.parse_args()
 
     os.makedirs(arguments.work, exist_ok=True)
+    sys.setrecursionlimit(100000)
     library = read_liberty(arguments.liberty)
     base = Netlist(arguments.base, library)
     revised = Netlist(arguments.revised, library)
@@ -508,14 +511,29 @@ def main():
     base_registers = {register_key(name): name for name, (master, _) in base.instances.items() if is_register(master)}
     revised_registers = {register_key(name): name for name, (master, _) in revised.instances.items() if is_register(master)}
 
-    # base nets by signature, preferring nets not behind hold delay cells
+    # logic levels from the registers, ports and macros, so that of nets that look alike the
+    # nearest to the sources is taken: a far one may only agree in states that were not drawn
+    depth = {}
+
+    def level(net):
+        if net in depth:
+            return depth[net]
+        depth[net] = 0
+        driver = base.driver.get(net)
+        if driver is not None:
+            master, pins = base.instances[driver[0]]
+            if not (is_register(master) or is_macro(master) or 'gcp' in master):
+                depth[net] = 1 + max((level(other) for pin, other in pins.items() if pin != driver[1]), default=0)
+        return depth[net]
+
+    # base nets by signature, preferring nets not behind hold delay cells, then the shallowest
     def index_signatures(values):
         table = {}
 
         def rank(net):
             driver = base.driver.get(net)
             master = base.instances[driver[0]][0] if driver else ''
-            return ('dlygate' in master, len(base.loads.get(net, [])), net)
+            return ('dlygate' in master, level(net), len(base.loads.get(net, [])), net)
 
         for net in sorted(values[0], key=rank):
             if net in ("1'b0", "1'b1"):
@@ -815,12 +833,34 @@ def main():
     def rank(net):
         driver = base.driver.get(net)
         master = base.instances[driver[0]][0] if driver else ''
-        return ('dlygate' in master, len(base.loads.get(net, [])), net)
+        return ('dlygate' in master, level(net), len(base.loads.get(net, [])), net)
 
     candidates = sorted((net for net in patched_values[0] if net not in ("1'b0", "1'b1")), key=rank)
     matrix = np.stack([signature(patched_values, net) for net in candidates])
+    # registers, ports and macro pins in a net's fan-in, by the names common to both netlists
+    def support(netlist, net, memo):
+        if net in memo:
+            return memo[net]
+        memo[net] = frozenset()
+        driver = netlist.driver.get(net)
+        if driver is None:
+            found = frozenset([net])
+        else:
+            master, pins = netlist.instances[driver[0]]
+            if is_register(master):
+                found = frozenset([register_key(driver[0])])
+            elif is_macro(master) or 'gcp' in master:
+                found = frozenset([f'{driver[0]}/{driver[1]}'])
+            else:
+                found = frozenset().union(*(support(netlist, other, memo)
+                                            for pin, other in pins.items() if pin != driver[1]))
+        memo[net] = found
+        return found
+
+    base_memo = {}
+    revised_memo = {}
     mended = 0
-    for name in sorted(still):
+    for name in sorted(still) if arguments.mend else []:
         instance, pin, net = endpoints(base, library)[name]
         if instance is None:
             raise SystemExit(f'output port {net} changes function')
@@ -828,9 +868,21 @@ def main():
         new = signature(revised_values, revised_endpoints[name][2])
         if minority(new) < MIN_MINORITY:
             continue
-        same = np.flatnonzero((matrix == new).all(axis=1))
-        if len(same):
-            patch.rewire(instance, pin, candidates[same[0]])
+        # a mending net may only read what the rev B function reads, and new nets come first
+        allowed = support(revised, revised_endpoints[name][2], revised_memo)
+
+        def fits(index):
+            return support(base, candidates[index], base_memo) <= allowed
+
+        def first(found):
+            found = sorted(found, key=lambda index: (not candidates[index].startswith(arguments.prefix), index))
+            return next((index for index in found if fits(index)), None)
+
+        if support(base, net, base_memo) - allowed:
+            continue
+        same = first(np.flatnonzero((matrix == new).all(axis=1)))
+        if same is not None:
+            patch.rewire(instance, pin, candidates[same])
             mended += 1
             continue
         for gate, test, pins in (('sg13g2_or2_1', lambda: (old | matrix) == new, ('A', 'B')),
@@ -838,11 +890,11 @@ def main():
                                  ('sg13g2_nand2b_1', lambda: (old | ~matrix) == new, ('A_N', 'B')),
                                  ('sg13g2_nor2b_1', lambda: (old & ~matrix) == new, ('B_N', 'A')),
                                  ('sg13g2_xor2_1', lambda: (old ^ matrix) == new, ('A', 'B'))):
-            found = np.flatnonzero(test().all(axis=1))
-            if len(found):
+            found = first(np.flatnonzero(test().all(axis=1)))
+            if found is not None:
                 out = patch.new_net()
                 output = 'X' if gate in ('sg13g2_or2_1', 'sg13g2_and2_1', 'sg13g2_xor2_1') else 'Y'
-                patch.add_cell(gate, {pins[0]: net, pins[1]: candidates[found[0]], output: out})
+                patch.add_cell(gate, {pins[0]: net, pins[1]: candidates[found], output: out})
                 patch.rewire(instance, pin, out)
                 mended += 1
                 break

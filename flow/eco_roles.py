@@ -101,6 +101,14 @@ def bias(registers, salt):
     def draw(words):
         return generator.integers(0, 2**64, words, dtype=np.uint64, endpoint=False)
 
+    # near the reset state in an eighth of the patterns: every register 0 but a few
+    keys = sorted(registers)
+    words = registers[keys[0]].shape[0]
+    sparse = draw(words) & draw(words) & draw(words)
+    for key in keys:
+        few = draw(words) & draw(words) & draw(words) & draw(words)
+        registers[key] = (registers[key] & ~sparse) | (few & sparse)
+
     # every bus all zero in an eighth of the patterns and all one in another, so that decodes
     # such as a register address of 0 are drawn
     buses = {}
@@ -111,8 +119,26 @@ def bias(registers, salt):
         words = registers[keys[0]].shape[0]
         zeros = draw(words) & draw(words) & draw(words)
         ones = draw(words) & draw(words) & draw(words) & ~zeros
-        for key in keys:
+        small = draw(words) & draw(words) & draw(words) & ~zeros & ~ones
+        for index, key in enumerate(sorted(keys, key=lambda name: int(name[name.rindex('[') + 1:-1]))):
             registers[key] = (registers[key] & ~zeros) | ones
+            # a value under 64 in another eighth, such as a register's address
+            if index >= 6:
+                registers[key] &= ~small
+
+    # register accesses in a quarter of the patterns: the global page's first eight words
+    # (ID, control, gains, status, interrupt enables, slot status), writes and reads alike
+    chosen = draw(words) & draw(words)
+    word = [draw(words) for _ in range(3)]
+    for bit in range(2, 13):
+        key = f'\\u_bridge.held_address[{bit}]'
+        value = word[bit - 2] if bit < 5 else np.zeros(words, np.uint64)
+        registers[key] = (registers[key] & ~chosen) | (value & chosen)
+    # the request taken by the clk side: seen low once, synchronized high, no ack, no read pending
+    for key, level in (('\\u_bridge.req_low_seen', 1), ('\\u_bridge.u_req_sync.stage[1]', 1), ('\\u_bridge.ack', 0),
+                       ('\\u_regfile.read_pending[0]', 0), ('\\u_regfile.read_pending[1]', 0)):
+        if key in registers:
+            registers[key] = (registers[key] | chosen) if level else (registers[key] & ~chosen)
 
     for head in range(HEADS):
         unit = f'\\u_head{head}.u_trigger'
