@@ -23,12 +23,14 @@ check-scan-bad:
 	@! cmp -s $(BUILD)/final.v $(CHECKS)/bad/final.v || { echo "the case matches nothing in the netlist"; exit 2; }
 	$(call scan_shift,$(CHECKS)/bad/final.v,$(CHECKS)/bad)
 
+# REVISION=1 for rev B, whose ID register reads revision 1
+REVISION = 0
 check-reset-x:
 	@mkdir -p $(CHECKS)
-	$(call sim_rtl,reset_x_tb,$(RTL) checks/reset_x_tb.sv) > $(CHECKS)/reset_x_rtl.log 2>&1 \
+	$(call sim_rtl,reset_x_tb,$(RTL) checks/reset_x_tb.sv +revision=$(REVISION)) > $(CHECKS)/reset_x_rtl.log 2>&1 \
 	    && grep -q '^reset x PASS$$' $(CHECKS)/reset_x_rtl.log || { tail -n 16 $(CHECKS)/reset_x_rtl.log; exit 1; }
 	@test -s $(BUILD)/final.v || { echo "no netlist $(BUILD)/final.v"; exit 1; }
-	$(call sim_gates,reset_x_tb,$(BUILD)/final.v checks/reset_x_tb.sv) > $(CHECKS)/reset_x_netlist.log 2>&1 \
+	$(call sim_gates,reset_x_tb,$(BUILD)/final.v checks/reset_x_tb.sv +revision=$(REVISION)) > $(CHECKS)/reset_x_netlist.log 2>&1 \
 	    && grep -q '^reset x PASS$$' $(CHECKS)/reset_x_netlist.log || { tail -n 16 $(CHECKS)/reset_x_netlist.log; exit 1; }
 
 # expected to fail, the case leaves rst_n floating

@@ -49,6 +49,11 @@ foreach head {0 1 2 3} {
     judge "head $head compare, hit, reload" [worst_path $targets [concat $reloaded $queue $armed]]
     set worst [worst_self_loop $reloaded]
     if {$worst ne ""} { describe "each flop to itself" $worst }
+
+    # fire: the registers that the fire term loads, from any register of the trigger generator
+    set fired [require [named $cells {\.(fire_q|phase_q|since_fire)\y}] "head $head fire registers"]
+    set flags [named [sequential u_regfile.status*] [format {status\\?\[(%d|%d)\\?\]} [expr {8 + $head}] [expr {16 + $head}]]]
+    judge "head $head fire" [worst_path $cells [concat $fired $flags]]
 }
 
 note ""

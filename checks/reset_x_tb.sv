@@ -9,7 +9,15 @@ module reset_x_tb;
   localparam int SETTLE_PCLK_CYCLES = 6;
   localparam int QUIET_PCLK_CYCLES = 20;
   localparam int APB_BOUND = 40;
-  localparam logic [31:0] ID_VALUE = {16'hE7E0, 8'h00, 8'd4};
+  // the revision field of the ID register, 0 for the base and 1 for rev B (+revision=1)
+  logic [7:0] revision = 8'h00;
+  logic [31:0] id_value;
+  initial begin
+    int given;
+    if ($value$plusargs("revision=%d", given))
+      revision = 8'(given);
+  end
+  assign id_value = {16'hE7E0, revision, 8'd4};
 
   localparam int OUTPUTS = 11;
   localparam int CONTROL_OUTPUTS = 8;
@@ -176,9 +184,9 @@ module reset_x_tb;
       if (index < JUDGED_OUTPUTS && unknown_samples[index] != 0)
         failed++;
     end
-    $display("ID read 0x%08h, pslverr %b, expected 0x%08h  %s", id, id_error, ID_VALUE,
-             id === ID_VALUE && id_error === 1'b0 ? "PASS" : "FAIL");
-    if (id !== ID_VALUE || id_error !== 1'b0)
+    $display("ID read 0x%08h, pslverr %b, expected 0x%08h  %s", id, id_error, id_value,
+             id === id_value && id_error === 1'b0 ? "PASS" : "FAIL");
+    if (id !== id_value || id_error !== 1'b0)
       failed++;
     if (failed == 0 && samples > 0)
       $display("reset x PASS");
