@@ -633,126 +633,155 @@ Rev B ECO
 
 Rev B is built as an ECO on the routed base R5, whose RTL, scripts and
 database stay as they are. The rev B RTL is the frozen RTL with the ECO patch
-applied in a copy. Its new logic in each trigger generator stands in one small
-module, ``underrun_guard`` (instance ``u_guard``): the fire and skip terms and
-the release rule, with the state that tells the rule which row fired last.
-Synthesis keeps that module as a hierarchy of its own, so its inputs and
-outputs are nets of the rev B netlist. The rev B RTL is synthesized with the
-base's synthesis script and settings.
+applied in a copy, and it is synthesized with the base's synthesis script and
+settings. The new logic of each trigger generator stands in one small module,
+``underrun_guard`` (instance ``u_guard``), which holds the fire and skip terms
+and the release rule. It tells whether the oldest unreleased row is the last
+row fired from the formatter's read slot (``read_address[7:6]``) and
+``since_fire``, so it holds no register. Synthesis keeps the module as a
+hierarchy of its own, and its inputs and outputs are nets of the rev B
+netlist.
+
+Registers are matched between the two netlists by name, never by function,
+and the rev B netlist holds exactly the registers of the base. Rev B therefore
+adds no flop, no clock-leaf sink and no scan flop. The leaf slots that the
+base keeps free (173 in each trigger generator and 184 in the register file,
+R5) stay free, and no scan chain changes.
 
 The patch is found by simulating both netlists:
 
 #. The routed base netlist and the synthesized rev B netlist are simulated
-   with the same random values on every register output, input port and
-   macro output, 8,192 patterns in two sets. In about half of the patterns
-   each head's release count is drawn 0 to 7 rows below its hit count, so that
-   the short leads at which the guard and the release rule decide occur. The
+   with the same drawn values on every register output, input port and macro
+   output, in two sets of 4,096 patterns shaped as in the table below. The
    values that a net takes over the patterns are its signature.
 #. The endpoints are the register data inputs, the macro and clock-gate
    inputs and the output ports. An endpoint whose signature differs between
    the two netlists is a changed endpoint.
-#. In each trigger generator the base nets that carry the hit signal and the
-   base release signal are found by their function of the base registers.
-   Their loads that lead only to changed endpoints are moved onto the new
-   signals that leave the kept module. A gate that leads to both changed and
+#. In each trigger generator the base nets of the hit, and the base net of
+   the release AND the inverted abort, are found by their function of the
+   base registers. The base folds the head's abort into its release net,
+   whereas the guard's release does not hold it. Loads of these nets that
+   lead only to changed endpoints are moved onto the guard's fire and onto a
+   new release net. The new release net is an AND gate of the terms that
+   both revisions share and the rev B window, each term taken from a base net
+   of its function where one exists. A gate that leads to both changed and
    unchanged endpoints is copied, and the copy serves the changed ones.
+#. An endpoint that still differs takes one gate beside its base logic (OR,
+   AND, either of them with one input inverted, or XOR) when a net of the
+   right function exists whose fan-in registers all lie in the fan-in of the
+   endpoint's rev B function. In E1 this mended three endpoints,
+   ``phase_q[0]`` of head 1 and ``phase_q[1:0]`` of head 2, each with an AND
+   gate.
 #. Each endpoint that still differs takes a copy of its rev B cone. Every rev B
    net of the cone is matched to a base net of the same function, or of the
    complement through an inverter, where one exists, and only the gates
-   without a match are copied. Registers that rev B adds keep their rev B
-   names and become scan flops.
-#. The added gates are mapped again by synthesis as one block, which folds
-   inverters and merges copies.
-#. Base gates left without a load are removed and listed.
+   without a match are copied. Among base nets of equal signature, a net not
+   behind a hold delay cell is preferred, then the shallowest (fewest logic
+   levels from the registers), because a deeper net can agree only in states
+   that were not drawn. In E1 the underrun flags ``STATUS[19:16]`` and the
+   bridge's read-data bit that carries the ID revision took cone copies.
+#. The added gates are mapped again by synthesis as one block, for depth
+   under a 1 ns virtual clock on its inputs and outputs
+   (``constraints/eco_patch.sdc``), which also folds inverters and merges
+   copies. Mapped for area, the block's paths were 2.9 ns short in the
+   attempts before E1.
+#. Base gates left without a load are removed.
 #. The patched netlist is simulated again and must equal the rev B netlist at
-   every endpoint, or the ECO stops. The equivalence checker then proves it
-   equal to the rev B netlist, and sign-off proves it against the rev B
-   netlist and the rev B RTL under its own configuration, with the base's
-   limits and a frozen table.
+   every endpoint, or the ECO stops.
 
-Registers are matched between the two netlists by name. The ECO stops if the
-rev B netlist lacks a register of the base, and a register is never matched
-by function instead. The base cells removed in step 6 are named, with the
-reason, as exceptions in the frozen table, and sign-off reports them as
-removed cells, apart from the budget.
+.. list-table:: Shaped values of the simulation
+   :header-rows: 1
 
-The base logic that rev B can reuse was found in the same way. Synthesis keeps
-every register of the RTL, and the routed netlist of R5 holds
+   * - Patterns
+     - Values
+   * - A quarter, in each head
+     - Long runs of ones from bit 0 in ``hit_count``, ``release_count`` and
+       ``since_fire``
+   * - Half, in each head
+     - ``release_count`` 0 to 7 rows below ``hit_count``
+   * - An eighth
+     - Every register 0 but a few, near the reset state
+   * - An eighth each, on every register bus
+     - All zero, all one, and a value under 64
+   * - A quarter
+     - A register access to the first eight words of the global page, with
+       the request taken by the clk side
+
+The near counts make the short leads at which the guard and the release rule
+decide occur. The register values are shaped because two earlier patches that
+passed every drawn pattern failed the equivalence check. One took a register
+read from the register's next value, and the other missed a ``STATUS`` clear
+that was never drawn.
+
+The equivalence checker proves the E1 netlist equal to the rev B RTL (verdict
+EQUIVALENT, with ``scan_en`` held at 0). Sign-off's ``equiv`` and ``rtl``
+checks pass on E1 under the rev B configuration, with the base's limits and a
+frozen table. The ``rtl`` check leaves 43 of its 24,680 compare points to
+20,000 random cycles instead of a proof (E1).
+
+The base logic that rev B can reuse was found by signature searches of R5.
+Synthesis keeps every register of the RTL, and the routed netlist of R5 holds
 ``u_regfile.status[16]`` to ``[19]`` and ``u_regfile.irq_en[16]`` to ``[19]``.
-The underrun bits already reach the read-back and the interrupt term. A
-signature search of the R5 netlist with the ECO's patterns finds these nets in
-the trigger generators:
+The underrun bits already reach the read-back and the interrupt term. The
+trigger generators of R5 hold these nets:
 
 .. list-table:: Base nets that the guard can use (R5)
    :header-rows: 1
 
    * - Head
-     - Hit signal
+     - Hit
      - Bits 2 to 15 of ``hit_count - release_count`` (inverted)
-     - Release signal
+     - Release AND the inverted abort
    * - 0
      - found
      - all 14 (11)
-     - none
+     - found
    * - 1
      - found
      - 13, not bit 14 (11)
-     - none
+     - found
    * - 2
      - found
      - all 14 (12)
-     - none
+     - found
    * - 3
      - found
      - 11, not bits 8, 9 and 14 (9)
-     - none
+     - found
 
-No base net selects the row-complete bit of the release count's slot, so the
-release signal is not a net in any head. Its other terms are nets in every
-head: ``unreleased != 0`` and the base window term, ``unreleased != 1`` or
-``since_fire > 64``. Step 3 therefore finds no release net, and the release
-count and slot bits of each head take cone copies in step 4.
-
-.. list-table:: Cells that rev B is expected to add, before repair (estimate)
+.. list-table:: Cells of the rev B ECO (E1)
    :header-rows: 1
 
-   * - Logic
-     - Place
+   * - Kind
      - Cells
-   * - Slot bit select, zero test of bits 2 to 15 of the difference, fire and
-       skip
-     - Each trigger generator
-     - 8 a head
-   * - Difference bits that the base lacks
-     - Heads 1 and 3
-     - About 8
-   * - Window term of the release rule and the state of the last fired row
-     - Each trigger generator
-     - About 8 a head
-   * - Cone copies of the release count and the slot bits' clear
-     - Each trigger generator
-     - About 20 a head
-   * - Copies of gates that the registers loaded by the fire (``fire_q``,
-       ``phase_q``, ``since_fire``, overrun) share with the hit's other loads
-     - Each trigger generator
-     - About 4 a head
-   * - Set logic of ``STATUS[19:16]``
-     - Register file
-     - About 8
-   * - Revision field of ``ID``
-     - Register file
-     - 1
+   * - Logic of the patch, mapped for depth
+     - 140
+   * - Buffers of the repair
+     - 40
+   * - Base cells resized
+     - 0
+   * - Base cells moved
+     - 0
+   * - Added, resized and moved, against the budget of 200
+     - 180
+   * - Base cells removed, named in the frozen table
+     - 77
 
-The estimate is about 180 cells, of which the cone copies of the release take
-80. Repair comes on top, so the release copies are the item that decides
-whether the ECO fits 200 cells.
+At most 200 cells may be added, resized or moved in the whole ECO, repair
+included. The count is the sum of the added, resized and moved cells that
+sign-off's frozen check reports against R5. Removed cells are named, with the
+reason, as exceptions in the frozen table and are not part of the count. If
+the count passes 200, the sign-off goal on it fails and the miss is listed
+with its figure.
 
-Each new cell is placed at the mean position of the pins that it connects to,
-which puts it in the whitespace left beside each trigger generator and the
-status register, a 100 um square around the fire and row-complete registers
-of each head and around ``STATUS[19:16]``. The new cells are then legalized
-alone, with every base cell locked, so no base cell moves, and only the nets
-whose pins changed are routed again.
+Each new cell is placed at the median of the pins that it connects to, so
+that one far load does not pull it away from the rest. The new cells are then
+legalized alone with every base cell held, so no base cell moves, and only
+the nets whose pins changed are routed again. The repair then runs on
+extracted wires with every base cell and net held, first on slew,
+capacitance and fanout, with margins on slew and capacitance, then on setup
+and hold. Its cells are
+legalized alone in the same way, and the changed nets are routed again.
 
 .. list-table:: Rev B room and fire path in the base (R5, ``check-revb``)
    :header-rows: 1
@@ -788,47 +817,24 @@ whose pins changed are routed again.
      - 3,758 um2
      - 8
 
-Each window must hold twice the area of 40 cells of mean size (18.1 um2), or
-1,448 um2, and every window holds more than twice that.
+The window is the whitespace left beside each trigger generator and the
+status register, a 100 um square around the fire and row-complete registers
+of each head and around ``STATUS[19:16]``. Each window must hold twice the
+area of 40 cells of mean size (18.1 um2), or 1,448 um2, and every window holds
+more than twice that.
 
-New flops join existing clock-tree leaves, and no clock buffer is added. The
-hand-built leaves of the trigger generators and the register file drive at
-most 6 flops each under the fanout limit of 8, which leaves 173 free slots in
-each trigger generator and 184 in the register file (R5). Each new flop joins
-the nearest leaf with a free slot in its own unit. Head 3 has exactly 4 slots
-within its window, so a fifth flop there would join a leaf farther off.
+The trigger loop's budget keeps 0.3 ns of slack on the hit path at the
+base's sign-off, for the guard. The hit path runs from the compare's
+registers (``target``, ``phase_position`` and ``armed``) through the compare
+and the phase select to the registers that the fire loads: ``fire_q``,
+``phase_q``, ``since_fire`` and the head's overrun flag. In the base the fire
+is the hit, so the table above gives it as the fire path. The formatter starts
+from ``fire_q``, a register, so the fire reaches it only through the data
+input of ``fire_q``, and the formatter's own logic does not change.
 
-Each new flop is a scan flop. It is inserted into the chain right after the
-nearest scan flop of its own unit that is neither a synchronizer stage nor
-the last flop of its chain. No synchronizer's first stage then feeds a new
-flop, no chain is rebuilt, and chain 15 on pclk is unchanged. The scan shift
-simulation then runs through every chain of the ECO database.
-
-At most 200 cells may be added, resized or moved in the whole ECO, repair
-included. The count is the sum of the added, resized and moved cells that
-sign-off's frozen check reports against R5, and removed cells are not part of
-it. If the count passes 200, the sign-off goal on it fails and the miss is
-listed with its figure. The run record of the rev B ECO gives the actual
-count.
-
-The trigger loop's budget keeps 0.3 ns of slack on the fire path at the
-base's sign-off, for the guard gate that rev B adds. The fire path runs from
-the compare's registers (``target``, ``phase_position`` and ``armed``) through
-the compare and the phase select to the registers that the fire loads:
-``fire_q``, ``phase_q``, ``since_fire`` and the head's overrun flag, and in
-rev B its underrun flag. The formatter starts from ``fire_q``, a register, so
-the fire reaches it only through the data input of ``fire_q``, which is one of
-the changed endpoints, and the formatter's own logic does not change.
-
-In the base the fire path keeps at least +1.535 ns (head 3, R5). The guard's
-inputs come from registers through a few gates, so they settle well before
-the compare, and on the compare path the guard is one gate into the fire
-term. The fire path therefore gains one gate and the wire to the
-row-complete registers, at most 120 um, which costs a drive-1 gate about
-0.09 ns at 0.75 ps per um. The underrun set path runs from the compare to
-``STATUS[16 + h]`` as the overrun set path runs to ``STATUS[8 + h]``, which is
-the worst fire path of heads 1 and 2. The reload loop, from the compare to the
-target, ``armed`` and the queue, does not pass through the guard, so it keeps
-its +1.193 ns (head 3, R5). After the ECO, the trigger-loop record of rev B times the tracker update and each head's
-compare, hit, reload and fire paths on the routed rev B database and sets them
-beside the base figures.
+The reserve was measured on the hit path, but the guard's inputs come
+through the count difference instead, so in rev B the fire path starts at the
+row counts. Its worst slack is +0.231 ns (head 0, E1, ``check-loops``), under
+the 0.3 ns reserve. The reload loop, from the compare to the target,
+``armed`` and the queue, does not pass through the guard. The run record of
+E1 sets each head's compare, hit, reload and fire slack beside the base's.
