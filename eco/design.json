@@ -54,17 +54,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=reset_clk",
-      "+test=reset_pclk",
+      "+test=reset_clk+reset_pclk",
       "+test=disable",
-      "+test=early_hit",
+      "+test=early_hit+underrun",
       "+test=timebase",
       "+test=overrun",
       "+test=shifts",
       "+test=row_length",
       "+test=table",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=underrun_reset"
     ]
   },
   "spec": "doc/specification.rst",
