@@ -110,13 +110,14 @@ $(BUILD)/reports/routed_shift.rpt: $(call hashes,flow/report_routed.tcl $(FLOW_C
 
 include handoff.mk
 
-# the whole sign-off, both modes and every corner, on eight cores
+# the whole sign-off, both modes and every corner, on eight cores, then rev B's
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_FLAGS =
 signoff: $(BUILD)/final.gds $(BUILD)/final.def
 	signoff run signoff/$(TOP).toml -j 8 -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff.log 2>&1
 	$(MAKE) own-checks
+	$(MAKE) revb-signoff
 
 # the kit's extra DRC rules, once, from a copy of the configuration with that one setting on
 drc-extra: $(BUILD)/final.gds $(BUILD)/final.def
@@ -171,6 +172,7 @@ ci: check-function $(BUILD)/8_scan_stitch.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/8_scan_stitch.def > $(BUILD)/logs/early.log 2>&1
 	$(MAKE) equiv
 	! $(MAKE) check-floorplan-bad > $(BUILD)/logs/check_floorplan_bad.log 2>&1
+	$(MAKE) revb-ci
 
 equiv: $(BUILD)/equivalence/report.json
 $(BUILD)/equivalence/report.json: $(call hashes,$(RTL) $(BUILD)/8_scan_stitch.odb $(EQUIV_JOB) flow/equiv_netlist.tcl)

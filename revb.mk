@@ -17,10 +17,12 @@ $(REVB)/sources.stamp: $(call hashes,$(RTL) model/ete_model.sv tb/ete_tb.sv $(RE
 	rm -rf $(REVB)/patched && mkdir -p $(REVB)/patched
 	cp -r rtl model tb $(REVB)/patched/
 	for patch in $(REVB_PATCHES); do patch -p1 -s -d $(REVB)/patched < $$patch || exit 1; done
-	mkdir -p $(REVB)/rtl $(REVB)/model $(REVB)/tb
-	rsync -rc --delete $(REVB)/patched/rtl/ $(REVB)/rtl/
-	rsync -rc --delete $(REVB)/patched/model/ $(REVB)/model/
-	rsync -rc --delete $(REVB)/patched/tb/ $(REVB)/tb/
+	for folder in rtl model tb; do \
+	    mkdir -p $(REVB)/$$folder; \
+	    for file in $(REVB)/patched/$$folder/*; do \
+	        cmp -s $$file $(REVB)/$$folder/$${file##*/} || cp $$file $(REVB)/$$folder/ || exit 1; \
+	    done; \
+	done
 	touch $@
 $(REVB_SOURCES): | $(REVB)/sources.stamp
 
