@@ -159,17 +159,19 @@ the rev B patch applied. Runs are records under ``runs/``.
        signature search of R5 finds the hit in every head, but all 14 bits
        only in heads 0 and 2, and no release net in any head.
      - minor
-     - The plan states what the search finds and itemizes the estimate, about
-       180 cells before repair, of which 80 are cone copies of the release
-       count and the slot bits.
-     - run record of the rev B ECO
+     - The plan states what the search finds. The base folds the abort into
+       its release net, and that net is found in every head, so the ECO moves
+       its loads to a new release instead of copying the release count's
+       logic. E1 adds 140 cells of patch and 40 of repair, 180 against 200.
+     - run record of the rev B ECO (E1)
    * - B5
      - A new flop inserted next to the nearest flop of a chain could follow a
        synchronizer's first stage.
      - minor
-     - A new flop follows the nearest scan flop of its own unit that is
-       neither a synchronizer stage nor the last flop of its chain.
-     - ``check-scan`` on the ECO database
+     - The ECO stage puts a new flop after the nearest scan flop of its own
+       unit that is neither a synchronizer stage nor the last flop of its
+       chain. The built rev B needs no new flop, so its chains are the base's.
+     - ``check-scan`` on the ECO database (E1)
    * - B6
      - The leaf counts, 4 x 86 + 81 = 425, disagree with the 422 hand-built
        leaves.
@@ -184,9 +186,10 @@ the rev B patch applied. Runs are records under ``runs/``.
      - minor
      - The reserve is the trigger loop budget's 0.3 ns of fire-path slack at
        the base's sign-off, kept for the guard gate. The trigger-loop record
-       of rev B times the tracker update and each head's compare, hit, reload
-       and fire paths before and after the ECO.
-     - run record of the rev B ECO
+       of both revisions times the tracker update and each head's compare,
+       hit, reload and fire paths. Rev B's fire paths start at the row counts
+       and keep +0.231 ns at worst.
+     - trigger-loop record of both revisions, ``check-loops``
    * - B8
      - "A row is never sent under another row's trigger" is false in the base,
        where a hit on row ``r`` while its slot holds row ``r - 4`` sends that

@@ -945,6 +945,9 @@ def main():
     left = changed_endpoints(final_values)
     new_keys = {register_key(name) for name, _ in added_registers}
     missing = sorted(set(revised_registers) - set(base_registers) - new_keys)
+    lost = sorted(set(base_registers) - set(revised_registers))
+    if lost:
+        raise SystemExit(f'the rev B netlist lacks {len(lost)} base registers, such as {lost[0]}')
 
     def database_name(name):
         if name.startswith('\\'):
