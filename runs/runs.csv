@@ -51,3 +51,5 @@ V1,cf7c67e,4,hand-off views,,,,,,,handoff.rst,LEF and Liberty at three corners a
 L1,cf7c67e,4,release sign-off,0.812,0.000,0.039,0,0,1760942,release_base.rst,SIGNOFF PASS with the release bars; die-area goal met
 D1,cf7c67e,4,extra DRC rules,,,,,0,,drc_extra.rst,the kit's extra rules on the R5 GDS; 862 rules; no marker
 V2,cf7c67e,4,hand-off views,0.812,,0.039,,,,handoff.rst,standalone SDC by mode and corner and sign-off's own SPEF; hand-off timing equals sign-off's in every mode and corner
+T6a,cf7c67e,4,clock tree,,,,,not routed,,sram_offset_t6.rst,SRAM clock aim 1.0 ns from the leaf and five levels above; 0.25 to 0.65 ns at placement; rejected
+T6b,cf7c67e,4,detailed route,,,,,,,sram_offset_t6.rst,SRAM clock aim 1.0 ns with nearby tree nets as feeds; 0.35 to 1.22 ns routed and 419 delay cells; rejected
