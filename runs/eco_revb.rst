@@ -119,3 +119,53 @@ Failed attempts
   one took a register's next value for the register, one missed the STATUS
   clear. The stimulus now draws register accesses and near counts, and the
   equivalence checker proves the E1 netlist equal to the rev B RTL.
+
+Sign-off
+--------
+
+``signoff run signoff/ete_revb.toml --record`` on E1 gave::
+
+    SIGNOFF PASS ete_revb: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (R5)
+     - Rev B (E1)
+   * - Setup slack, slow corner, func and shift
+     - +0.812, +1.252 ns
+     - +0.316, +0.658 ns
+   * - Hold slack, fast corner, func and shift
+     - +0.039, +0.077 ns
+     - +0.036, +0.074 ns
+   * - Clock skew, port skew
+     - 0.166, 0.060 ns
+     - 0.168, 0.063 ns
+   * - Static IR drop, power on the workload
+     - 0.069%, 97.6 mW
+     - 0.069%, 97.6 mW
+   * - Cells added, resized, moved (goal: at most 200)
+     -
+     - 180, 0, 0
+   * - Coverage, lines and branches
+     - 99.8%, 99.1%
+     - 99.8%, 98.7%
+   * - Mutants caught, all and control
+     - 29 of 30, 20 of 20
+     - 29 of 30, 19 of 20
+
+Frozen: ports, pins, pin order, outline, clock tree and placement pass, the
+last with the 77 removed cells allowed by name. Equiv and rtl prove the E1
+netlist against the rev B netlist and RTL, rtl leaving the same 43 tracker
+points to random cycles as in the base. The own checks pass on E1: the scan
+shift through all 16 chains (7,091 flops), the four-state reset check with
+ID 0xE7E00104, the routed measurements (SRAM clock lead 0.320 to 0.476 ns),
+the loop slack, and the ECO budget (180 of 200, and the bad case with a
+budget of 10 fails).
+
+Rev B's setup slack falls from +0.812 to +0.316 ns because its worst path is
+now the fire path through the row counts (see the trigger-loop record).
+Rev B's one lost branch is the formatter's write bypass, which rev B should
+not reach, since a fired row is complete and its slot is not written again
+until its read window ends.

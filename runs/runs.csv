@@ -53,3 +53,5 @@ D1,cf7c67e,4,extra DRC rules,,,,,0,,drc_extra.rst,the kit's extra rules on the R
 V2,cf7c67e,4,hand-off views,0.812,,0.039,,,,handoff.rst,standalone SDC by mode and corner and sign-off's own SPEF; hand-off timing equals sign-off's in every mode and corner
 T6a,cf7c67e,4,clock tree,,,,,not routed,,sram_offset_t6.rst,SRAM clock aim 1.0 ns from the leaf and five levels above; 0.25 to 0.65 ns at placement; rejected
 T6b,cf7c67e,4,detailed route,,,,,,,sram_offset_t6.rst,SRAM clock aim 1.0 ns with nearby tree nets as feeds; 0.35 to 1.22 ns routed and 419 delay cells; rejected
+E1,cf7c67e+eco,4,ECO sign-off,0.316,0.000,0.036,0,0,1761920,eco_revb.rst,rev B ECO on R5: 140 patch and 40 repair cells added; none resized or moved; 77 removed; proved equal to the rev B RTL
+V3,cf7c67e+eco,4,hand-off views,0.316,,0.036,,,,handoff.rst,rev B views from E1; hand-off timing equals sign-off's in every mode and corner

@@ -15,3 +15,20 @@ ete,setup_slack_ns,0.812186
 ete,synth_cells,35277
 ete,timed_endpoints,36334
 ete,wire_length_um,2.78627e+06
+ete_revb,bench_row_interval_cycles,64
+ete_revb,bench_trigger_latency_cycles,5
+ete_revb,bench_trigger_latency_spread_cycles,0
+ete_revb,cell_area_um2,793833
+ete_revb,core_area_um2,3.35061e+06
+ete_revb,die_area_um2,3.43212e+06
+ete_revb,eco_cells,180
+ete_revb,excepted_endpoints,3168
+ete_revb,exceptions,21
+ete_revb,hold_slack_ns,0.036441
+ete_revb,max_delays_ns,62.2727
+ete_revb,period_ns,7.2727
+ete_revb,power_mw,97.5732
+ete_revb,setup_slack_ns,0.316258
+ete_revb,synth_cells,35320
+ete_revb,timed_endpoints,36334
+ete_revb,wire_length_um,2.80925e+06
