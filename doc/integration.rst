@@ -67,7 +67,7 @@ by the revision field of ``ID`` (address 0x000, bits 15:8).
      - ECO on R5, in ``build/ete_revb``
    * - Sign-off
      - ``SIGNOFF PASS`` in both modes at every corner (R5)
-     - @REVB_SIGNOFF_SHORT@ (E1)
+     - ``SIGNOFF PASS`` in both modes at every corner (E1)
 
 The low byte of ``ID`` is ``N_PHASES``, which is 4 in both revisions. The
 reset check read 0xE7E00004 from the routed base netlist (R5) and 0xE7E00104
