@@ -1,5 +1,5 @@
-L1: release bars on the base
-============================
+L1 and L2: release bars on both revisions
+=========================================
 
 L1 ran ``signoff run signoff/ete.toml --release`` on the routed base R5
 (RTL ``cf7c67e``, ``final.def`` of R5 unchanged), with the limits that hold
@@ -46,3 +46,19 @@ The notes that the run printed and what they leave out:
 * ir: static, with ideal supplies at the assumed TopMetal2 crossings.
 
 The run took 25 minutes on six cores.
+
+L2: release bars on rev B
+-------------------------
+
+L2 ran ``signoff run signoff/ete_revb.toml --release`` on E1, after its
+figures were recorded, with the same limits as the base, the frozen table and
+the ECO's budget goal::
+
+    SIGNOFF PASS ete_revb: 31 passed; not applicable: rebuilt, levels, faults
+
+It passed every check that L1 passed on the base, plus the frozen check
+(ports, pins, pin order, outline, clock tree and placement with the 77
+removed cells named) and the record check, whose 19 figures lie within 2% of
+rev B's recorded ones. Its notes are the base's, and the kit's extra DRC rules
+were again left out by the release at this size. The run took 26 minutes on
+eight cores.

@@ -56,3 +56,4 @@ T6b,cf7c67e,4,detailed route,,,,,,,sram_offset_t6.rst,SRAM clock aim 1.0 ns with
 E1,cf7c67e+eco,4,ECO sign-off,0.316,0.000,0.036,0,0,1761920,eco_revb.rst,rev B ECO on R5: 140 patch and 40 repair cells added; none resized or moved; 77 removed; proved equal to the rev B RTL
 V3,cf7c67e+eco,4,hand-off views,0.316,,0.036,,,,handoff.rst,rev B views from E1; hand-off timing equals sign-off's in every mode and corner
 K1,cf7c67e,4,clean checkout,0.812,0.000,0.039,0,0,1760942,clean_checkout.rst,make ci then make signoff from a clean checkout of 831d7fd; base and rev B SIGNOFF PASS; both DEF files byte for byte
+L2,cf7c67e+eco,4,release sign-off,0.316,0.000,0.036,0,0,1761920,release_base.rst,SIGNOFF PASS with the release bars on rev B (E1); 31 checks including frozen and record
