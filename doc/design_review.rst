@@ -45,9 +45,14 @@ the rev B patch applied. Runs are records under ``runs/``.
      - Hit and fire are separate. A hit always reloads and advances the row
        count. The row-complete registers release slots and feed
        ``SLOT_STATUS`` in the base. The rev B guard also checks that the slot
-       holds the hit row, not the row four earlier.
+       holds the hit row, not the row four earlier. After a skip the
+       following rows fire aligned only where the stream can catch up, at a
+       row pitch over 64 cycles or after short rows. At the full rate of one
+       row every 64 cycles every later row of the panel is skipped, as the
+       specification's rev B section states.
      - ``early_hit`` (the base fires on an incomplete row), ``check-revb``,
-       rev B testbench, ``underrun`` run
+       rev B runs ``early_hit+underrun`` (pitches of 128 and 80 cycles, and
+       24-cycle short rows) and ``underrun_reset``
    * - R4
      - Block and encoder front end restart their time bases from separate
        reset synchronizers, so ages can be a cycle off and every trigger moves
@@ -135,7 +140,7 @@ the rev B patch applied. Runs are records under ``runs/``.
        cannot write row ``rel + 4`` in the release cycle, so a set and a clear
        of one slot never meet, and the set would win in the RTL and the model.
        Both cases are rows of the interface's table of meeting requests.
-     - rev B testbench, ``underrun`` run
+     - rev B runs ``early_hit+underrun`` and ``underrun_reset``
    * - B2
      - "Row ``rel`` has been hit" did not say whether a hit in cycle ``n``
        counts in cycle ``n``. If it did, a row could be released in its own
@@ -144,7 +149,7 @@ the rev B patch applied. Runs are records under ``runs/``.
      - The rule reads the registered counts, ``hit_count(n) > rel(n)``, so a
        hit counts from the next cycle. A row fired in cycle ``f`` with the
        writer waiting is released in ``f + 65``.
-     - rev B testbench, ``underrun`` run
+     - rev B runs ``early_hit+underrun`` and ``underrun_reset``
    * - B3
      - The plan assumed that the underrun flags and their enables exist as
        flops in the base.
@@ -198,7 +203,7 @@ the rev B patch applied. Runs are records under ``runs/``.
      - The interface says that the base sends the slot as it is, and that a
        row that rev B fires is complete and sends its own words, followed by
        the old contents after a short row.
-     - ``early_hit``, rev B testbench, ``underrun`` run
+     - ``early_hit``, rev B runs ``early_hit+underrun`` and ``underrun_reset``
    * - B9
      - Whether ``r < rel + 4`` wraps at 2^16.
      - ambiguity

@@ -10,7 +10,8 @@ and scan sit on the south edge. Every port is registered at the block edge.
 Each figure below names the run that gave it. R5 is the signed-off routed
 layout of the base revision, V2 the hand-off views written from it, D1 the
 run of the kit's extra DRC rules and C2 the first run of the scan shift and
-reset checks.
+reset checks. E1 is the rev B ECO on R5, and V3 the hand-off views written
+from it.
 
 The block
 ---------
@@ -125,8 +126,10 @@ The hand-off rules take every path from the build folder. ``make handoff
 BUILD=build/ete_revb`` therefore writes the same views for rev B into
 ``build/ete_revb/handoff``, from the rev B layout and from the rev B sign-off
 output in ``build/ete_revb/signoff``, which ``make revb-signoff`` writes. The
-target stops when that output is missing. It has not been run for rev B
-(V2).
+target stops when that output is missing. Rev B's views were built so from
+E1 and read back with no warning. Its netlist gives sign-off's slack in every
+mode and corner, and its Liberty views agree with the netlist within
+0.010 ns at 686 ports, as the base's do (V3).
 
 Clocks
 ------
