@@ -17,7 +17,7 @@ export SHIFT_SDC
 
 hashes = $(foreach file,$(1),$(HASH)/$(file).sha)
 
-.PHONY: all synth floorplan place reports picture check-floorplan check-floorplan-bad check-function own-checks ci equiv handoff drc-extra clean FORCE
+.PHONY: all synth floorplan place reports picture check-floorplan check-floorplan-bad check-function own-checks ci equiv handoff drc-extra decap-trial clean FORCE
 .PRECIOUS: $(HASH)/%.sha
 .DELETE_ON_ERROR:
 
@@ -126,6 +126,27 @@ drc-extra: $(BUILD)/final.gds $(BUILD)/final.def
 	grep -q '^extra_rules = true$$' $(BUILD)/extra_rules/$(TOP).toml
 	signoff run $(BUILD)/extra_rules/$(TOP).toml --only drc -D build=$(BUILD) --out $(BUILD)/extra_rules/out \
 	    > $(BUILD)/extra_rules/run.log 2>&1
+
+# decap trial: a copy of the routed base refilled with decap cells, streamed and checked by DRC alone
+DECAP = build/ete_decap
+decap-trial: $(DECAP)/signoff/report.json
+$(DECAP)/final.def: $(call hashes,flow/decap_trial.tcl flow/settings.tcl $(BUILD)/final.odb)
+	@mkdir -p $(DECAP)/logs
+	BASE_BUILD=$(BUILD) BUILD=$(DECAP) $(PNR) flow/decap_trial.tcl > $(DECAP)/logs/decap_trial.log 2>&1
+$(DECAP)/klayout.lyt: $(call hashes,$(PLATFORM_DIR)/sg13g2.lyt)
+	@mkdir -p $(DECAP)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt --output $@ \
+	    --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef) \
+	    --reference-dir $(DECAP) --map-files $(PLATFORM_DIR)/sg13g2.map
+$(DECAP)/final.gds: $(call hashes,$(DECAP)/final.def $(DECAP)/klayout.lyt)
+	klayout -zz -rd design_name=$(TOP) -rd in_def=$(DECAP)/final.def -rd in_files="$(GDS_CELLS)" -rd seal_file="" \
+	    -rd out_file=$@ -rd tech_file=$(DECAP)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(DECAP)/logs/gds.log 2>&1
+$(DECAP)/signoff/report.json: $(DECAP)/final.gds $(DECAP)/final.def
+	cp $(BUILD)/synth.v $(DECAP)/synth.v
+	signoff run signoff/$(TOP).toml --only drc -j 6 -D build=$(DECAP) --out $(DECAP)/signoff > $(DECAP)/logs/drc.log 2>&1 || true
+	test -s $@
 
 # the project's own checks on the routed layout, and each one failing on its bad case
 own-checks: $(BUILD)/final.odb $(BUILD)/final.v

@@ -599,9 +599,12 @@ again on the global routes before antenna repair with ``sg13g2_antennanp``
 diodes. The narrowest place is the east end of strip B just south of row 2,
 where the register file's nets run north along the spine's west edge (runs
 G1 to G3). After detailed routing the rows are filled with
-``sg13g2_fill_1`` to ``sg13g2_fill_8``. Decap cells are left out, because
-they break rule M1.b. The GDS is the routed DEF streamed by KLayout with the
-kit's cell and SRAM layouts.
+``sg13g2_fill_1`` to ``sg13g2_fill_8``. The signed-off layouts hold no decap
+cells, which were left out on a note that they break rule M1.b. A copy of R5
+refilled after routing with 101,892 of the kit's decap cells (1.26 mm2)
+passed DRC with no marker, M1.b included (run DC2). Decap is therefore the
+first change for the next layout. The GDS is the routed DEF streamed by
+KLayout with the kit's cell and SRAM layouts.
 
 R5 and P6 are one rebuild of the whole flow from the frozen RTL, made after
 the placed report's regions and loop slack were corrected. Its placement

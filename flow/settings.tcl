@@ -69,5 +69,5 @@ set layer_adjustments {Metal2 0.45 Metal3 0.4 Metal4 0.1 Metal5 0.1}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 
-# fill, plain fill cells only, since the decap cells break rule M1.b
+# fill, plain fill cells only, as signed off; decap cells passed DRC in the trial DC2
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

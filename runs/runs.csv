@@ -57,3 +57,5 @@ E1,cf7c67e+eco,4,ECO sign-off,0.316,0.000,0.036,0,0,1761920,eco_revb.rst,rev B E
 V3,cf7c67e+eco,4,hand-off views,0.316,,0.036,,,,handoff.rst,rev B views from E1; hand-off timing equals sign-off's in every mode and corner
 K1,cf7c67e,4,clean checkout,0.812,0.000,0.039,0,0,1760942,clean_checkout.rst,make ci then make signoff from a clean checkout of 831d7fd; base and rev B SIGNOFF PASS; both DEF files byte for byte
 L2,cf7c67e+eco,4,release sign-off,0.316,0.000,0.036,0,0,1761920,release_base.rst,SIGNOFF PASS with the release bars on rev B (E1); 31 checks including frozen and record
+DC1,cf7c67e,4,decap trial,,,,,0,,decap_trial.rst,R5 refilled with decap cells ahead of the whole fill list; 5110 decap cells; sign-off drc alone passed
+DC2,cf7c67e,4,decap trial,,,,,0,,decap_trial.rst,R5 refilled with decap cells first; 101892 decap cells (1.26 mm2); sign-off drc alone passed with no M1.b marker; released layouts unchanged
