@@ -53,8 +53,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=reset_clk",
-      "+test=reset_pclk",
+      "+test=reset_clk+reset_pclk",
       "+test=disable",
       "+test=early_hit",
       "+test=timebase",
@@ -62,6 +61,7 @@
       "+test=shifts",
       "+test=row_length",
       "+test=table",
+      "+test=table_race",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

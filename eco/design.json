@@ -58,10 +58,10 @@
       "+test=disable",
       "+test=early_hit+underrun",
       "+test=timebase",
-      "+test=overrun",
-      "+test=shifts",
+      "+test=overrun+shifts",
       "+test=row_length",
       "+test=table",
+      "+test=table_race",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=underrun_reset"

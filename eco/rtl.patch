@@ -1,3 +1,15 @@
+diff -ruN a/rtl/frame_formatter.sv b/rtl/frame_formatter.sv
+--- a/rtl/frame_formatter.sv	2026-12-21 04:18:55.617540729 +0000
++++ b/rtl/frame_formatter.sv	2026-12-21 04:18:57.390705848 +0000
+@@ -218,4 +218,8 @@
+   assign word_data = word_valid ? ((newer_word & newer_mask & {64{newer_ok}}) | (older_word & ~newer_mask & {64{older_ok}}))
+                                 : 64'd0;
+ 
++  // rev B fires complete rows only and holds a fired row's slot until its read window ends
++  write_read_apart: assert property (@(posedge clk) disable iff (!rst_n)
++    !(read_enable && write_enable && write_address == read_address));
++
+ endmodule
 diff -ruN a/rtl/head.sv b/rtl/head.sv
 --- a/rtl/head.sv	2026-12-20 21:28:10.431830525 +0000
 +++ b/rtl/head.sv	2026-12-20 21:28:10.435721875 +0000

@@ -1,28 +1,29 @@
---- a/tb/ete_tb.sv	2026-12-21 00:04:25.187814270 +0000
-+++ b/tb/ete_tb.sv	2026-12-21 00:04:25.191230853 +0000
-@@ -1,9 +1,9 @@
--// runs, one plusargs entry per line
+--- a/tb/ete_tb.sv
++++ b/tb/ete_tb.sv
+@@ -1,17 +1,17 @@
+-// runs, one plusargs entry per line, where a plus sign joins tests that run one after the other
+-// from power-up
 +// runs of rev B, one plusargs entry per line, where a plus sign joins tests that run one after
 +// the other from power-up
  //   +test=workload
--//   +test=reset_clk
--//   +test=reset_pclk
-+//   +test=reset_clk+reset_pclk
+ //   +test=reset_clk+reset_pclk
  //   +test=disable
 -//   +test=early_hit
 +//   +test=early_hit+underrun
  //   +test=timebase
- //   +test=overrun
- //   +test=shifts
-@@ -11,6 +11,7 @@
+-//   +test=overrun
+-//   +test=shifts
++//   +test=overrun+shifts
+ //   +test=row_length
  //   +test=table
+ //   +test=table_race
  //   +test=random +seed=1
  //   +test=random +seed=2
 +//   +test=underrun_reset
  
  module ete_tb;
    timeunit 1ns;
-@@ -24,7 +25,7 @@
+@@ -25,7 +25,7 @@
    localparam int STROBE_TO_WORD = 5;
    localparam int RING = 8;
    localparam int APB_BOUND = 40;
@@ -31,7 +32,7 @@
    localparam realtime PCLK_HALF = 10.0;
    localparam realtime PCLK_OFFSET = 3.317;
  
-@@ -158,7 +159,7 @@
+@@ -159,7 +159,7 @@
      .irq(irq)
    );
  
@@ -40,7 +41,15 @@
      .clk(clk),
      .rst_n(rst_n),
      .pclk(pclk),
-@@ -277,6 +278,9 @@
+@@ -206,6 +206,7 @@
+   longint pclk_cycle = 0;
+   bit clk_compare_on = 1'b0;
+   bit pclk_compare_on = 1'b0;
++  bit model_compare = 1'b1;
+   bit measure_on = 1'b0;
+   bit finished = 1'b0;
+ 
+@@ -278,6 +279,9 @@
    always @(posedge clk) clk_cycle <= clk_cycle + 1;
    always @(posedge pclk) pclk_cycle <= pclk_cycle + 1;
  
@@ -50,7 +59,25 @@
    function automatic real fmod(real value, real modulus);
      return value - modulus * $floor(value / modulus);
    endfunction
-@@ -594,6 +598,7 @@
+@@ -318,7 +322,7 @@
+ 
+   // output comparison against the model
+   always @(negedge clk) begin
+-    if (clk_compare_on) begin
++    if (clk_compare_on && model_compare) begin
+       if (rs_ready !== model_rs_ready)
+         fail($sformatf("mismatch rs_ready: dut %h model %h", rs_ready, model_rs_ready));
+       if (slm_valid !== model_slm_valid)
+@@ -336,7 +340,7 @@
+   end
+ 
+   always @(negedge pclk) begin
+-    if (pclk_compare_on && {prdata, pready, pslverr, irq} !== {model_prdata, model_pready, model_pslverr, model_irq})
++    if (pclk_compare_on && model_compare && {prdata, pready, pslverr, irq} !== {model_prdata, model_pready, model_pslverr, model_irq})
+       fail($sformatf("mismatch on APB or irq: dut prdata %h pready %b pslverr %b irq %b, model prdata %h pready %b pslverr %b irq %b",
+                      prdata, pready, pslverr, irq, model_prdata, model_pready, model_pslverr, model_irq));
+   end
+@@ -595,6 +599,7 @@
    int record_row [HEADS][RING];
    bit record_complete [HEADS][RING];
    longint record_end [HEADS][RING];
@@ -58,7 +85,7 @@
    logic [63:0] bank_word [HEADS][4][ROW_WORDS];
    logic [63:0] bank_known [HEADS][4];
    int bank_row [HEADS][4];
-@@ -633,6 +638,7 @@
+@@ -634,6 +639,7 @@
        record_row[h][i] = -1;
        record_mask[h][i] = '0;
        record_complete[h][i] = 1'b0;
@@ -66,7 +93,7 @@
      end
      for (int i = 0; i < 3; i++) last_slot[h][i] = -1;
      for (int s = 0; s < 4; s++) bank_row[h][s] = -1;
-@@ -652,7 +658,10 @@
+@@ -653,7 +659,10 @@
            record_row[h][entry_in] = source_row[h];
            record_mask[h][entry_in] = '0;
            record_complete[h][entry_in] = 1'b0;
@@ -77,7 +104,7 @@
          if (source_word[h] < ROW_WORDS) begin
            record_word[h][entry_in][source_word[h]] = word_in;
            record_mask[h][entry_in][source_word[h]] = 1'b1;
-@@ -716,11 +725,34 @@
+@@ -717,11 +726,34 @@
    int start_count [HEADS];
    longint strobe_cycle_first [HEADS];
  
@@ -112,7 +139,7 @@
    function automatic logic [PW-1:0] phase_of(int h);
      return trig_phase[PW*h +: PW];
    endfunction
-@@ -765,6 +797,7 @@
+@@ -766,6 +798,7 @@
        expect_known[h][index][k] = &known[64*k +: 64];
      end
      rows_checked++;
@@ -120,7 +147,7 @@
      if (measure_on)
        for (int k = 0; k < row_size; k++)
          if (expect_known[h][index][k] && expect_word[h][index][k] != '0) begin
-@@ -791,6 +824,7 @@
+@@ -792,6 +825,7 @@
    realtime previous_check_time = 0.0;
  
    logic [63:0] data_out;
@@ -128,7 +155,7 @@
    bit covered;
    longint word_index;
    int latency;
-@@ -812,10 +846,14 @@
+@@ -813,10 +847,14 @@
        end
        previous_check_time = $realtime;
  
@@ -143,7 +170,7 @@
          if (!slm_valid[h] && data_out != '0)
            fail($sformatf("head %0d slm_data %h while slm_valid is low", h, data_out));
          if (!trig_strobe[h] && phase_of(h) != '0)
-@@ -829,13 +867,32 @@
+@@ -830,13 +868,32 @@
            last_strobe[h] = clk_cycle;
            window_strobes[h]++;
            if (head_clean[h]) begin
@@ -177,7 +204,7 @@
          for (int i = 0; i < ring_size; i++) begin
            word_index = clk_cycle - expect_strobe[h][i] - STROBE_TO_WORD;
            if (head_clean[h] && expect_length[h][i] > 0 && word_index >= 0 && word_index < expect_length[h][i]) begin
-@@ -933,6 +990,14 @@
+@@ -934,6 +991,14 @@
        window_strobes[h] = 0;
        head_off[h] = 1'b1;
        head_strobes[h] = 0;
@@ -192,7 +219,7 @@
        expect_next[h] = 0;
        latency_pending[h] = -1;
        start_count[h] = 0;
-@@ -945,6 +1010,7 @@
+@@ -946,6 +1011,7 @@
          record_mask[h][i] = '0;
          record_complete[h][i] = 1'b0;
          record_end[h][i] = 0;
@@ -200,33 +227,13 @@
          expect_length[h][i] = 0;
          expect_strobe[h][i] = 0;
        end
-@@ -971,15 +1037,34 @@
-     rst_n = 1'b1;
-     clk_compare_on = 1'b1;
-     pclk_compare_on = 1'b1;
-+    clear_counters();
-     pclk_cycles(30);
-     check_id();
-   endtask
- 
-+  // a run of several tests counts each one alone
-+  function automatic void clear_counters();
-+    rows_checked = 0;
-+    rows_unchecked = 0;
-+    words_checked = 0;
-+    samples_sent = 0;
-+    stale_injected = 0;
-+    apb_count = 0;
-+    apb_errors = 0;
-+    apb_dropped = 0;
-+    apb_max_wait = 0;
-+    apb_min_wait = 1000;
-+    clk_resets = 0;
-+    pclk_resets = 0;
-+    status_seen = '0;
+@@ -992,13 +1058,14 @@
+     clk_resets = 0;
+     pclk_resets = 0;
+     status_seen = '0;
 +    skips_total = 0;
-+  endfunction
-+
+   endfunction
+ 
    task automatic check_id();
      logic [31:0] id;
      apb_read(A_ID, id);
@@ -237,7 +244,7 @@
      if (id[7:0] != 8'(N_PHASES))
        fail($sformatf("ID gives N_PHASES %0d but the bench is built for %0d", id[7:0], N_PHASES));
    endtask
-@@ -1028,7 +1113,8 @@
+@@ -1047,7 +1114,8 @@
    // first strobe can come before that write completes. The source waits for the completion,
    // since the old panel may still take words until the abort.
    task automatic start_panel(int h, int rows, longint start, longint pitch, int zone_shift, bit source = 1'b1);
@@ -247,7 +254,7 @@
      source_on[h] = 1'b0;
      if (!quiet) begin
        head_clean[h] = 1'b0;
-@@ -1046,6 +1132,13 @@
+@@ -1065,6 +1133,13 @@
      head_rows[h] = rows;
      head_zone_shift[h] = zone_shift;
      head_strobes[h] = 0;
@@ -261,7 +268,7 @@
      source_row[h] = 0;
      source_word[h] = 0;
      source_rows[h] = rows;
-@@ -1061,11 +1154,12 @@
+@@ -1080,11 +1155,12 @@
  
    task automatic wait_strobes(int h, int count, int limit_cycles);
      int waited = 0;
@@ -276,7 +283,7 @@
      end
    endtask
  
-@@ -1130,11 +1224,13 @@
+@@ -1149,11 +1225,13 @@
               strobe_count[0], strobe_count[1], strobe_count[2], strobe_count[3],
               word_count[0], word_count[1], word_count[2], word_count[3],
               transfer_count[0], transfer_count[1], transfer_count[2], transfer_count[3]);
@@ -292,7 +299,7 @@
    endtask
  
    function automatic longint total_strobes();
-@@ -1164,8 +1260,9 @@
+@@ -1183,8 +1261,9 @@
      measure_on = 1'b0;
  
      read_status(status);
@@ -304,7 +311,7 @@
  
      for (int h = 0; h < head_count; h++) begin
        if (start_count[h] < rows) fail($sformatf("head %0d: %0d row starts measured of %0d", h, start_count[h], rows));
-@@ -1513,9 +1610,12 @@
+@@ -1532,9 +1611,12 @@
      $display("SLOT_STATUS %h while head 1 row 3 is incomplete", data);
      wait_panels(4'b0111, 2500);
      read_status(data);
@@ -319,7 +326,7 @@
    endtask
  
    // encoder time base
-@@ -1614,12 +1714,15 @@
+@@ -1633,12 +1715,15 @@
      start_panel(0, 10, start_ahead(240, 1), pitch, 8);
      start_panel(1, 10, start_ahead(230, 2), stage_vel * 63, 8);
      start_panel(2, 12, start_ahead(220, 3), pitch, 0);
@@ -336,7 +343,7 @@
      clear_status();
  
      start_panel(0, 6, start_ahead(240, 6), stage_vel * 3, 8);
-@@ -1791,7 +1894,7 @@
+@@ -1810,7 +1895,7 @@
        logic [31:0] value = test_random();
        apb_write(table_address(h, zone), value);
        apb_read_check(table_address(h, zone));
@@ -345,7 +352,7 @@
      end
      $display("table accesses during generator reads: pready after %0d to %0d pclk cycles", apb_min_wait, apb_max_wait);
      for (int h = 0; h < head_count; h++) begin
-@@ -1801,19 +1904,24 @@
+@@ -1820,19 +1905,24 @@
      set_ctrl(1'b1, 4'h0);
      for (int z = 0; z < 16; z++) apb_read_check(table_address(z % 4, z));
  
@@ -377,8 +384,8 @@
      pclk_cycles(8);
      if (irq) fail("irq high after its flag was cleared");
      inject_age = 50000;
-@@ -1828,6 +1936,391 @@
-     require(apb_count > 300, "APB accesses");
+@@ -2073,6 +2163,404 @@
+             "a table read at a generator read with the queue empty");
    endtask
  
 +  task automatic wait_cycle(longint cycle);
@@ -514,6 +521,9 @@
 +    longint hit;
 +    longint perform;
 +    longint call_cycle;
++    longint until_cycle;
++    logic [31:0] data;
++    int window_reads = 0;
 +    int same_cycle = 0;
 +    int after_hit = 0;
 +    int before_hit = 0;
@@ -624,9 +634,19 @@
 +
 +    // Head 0 fires rows 0 to 3 12 cycles apart from a full bank, then misses every later row.
 +    // Rows 7 and 8 find the slots of rows 3 and 4 complete before row 3 is released.
++    // The slot of row 3, the last row fired, stays complete through its read window while the
++    // later rows are skipped.
 +    clear_status();
 +    start_panel(0, 12, start_ahead(450, 1), stage_vel * 12, 8);
-+    watch_slots(clk_cycle + 500);
++    until_cycle = clk_cycle + 500;
++    while (clk_cycle < until_cycle) begin
++      apb_read(A_SLOT_STATUS, data);
++      if (strobe_time[0].size() == 4 && perform_log[$] > strobe_time[0][3] - 2 && perform_log[$] <= strobe_time[0][3] - 2 + 64) begin
++        window_reads++;
++        if (!data[3]) fail($sformatf("SLOT_STATUS %h in cycle %0d, within the read window of row 3 of head 0", data, perform_log[$]));
++      end
++    end
++    require(window_reads >= 2, "reads of SLOT_STATUS within the read window of row 3");
 +    wait_panels(4'h1, 1500);
 +    rows_late = '{4, 5, 6, 7, 8, 9, 10, 11};
 +    check_rows(0, 12, 12, rows_late);
@@ -769,7 +789,7 @@
    // seeded mix of all of the above
    task automatic run_random();
      logic [31:0] data;
-@@ -1903,33 +2396,47 @@
+@@ -2148,7 +2636,7 @@
      end
      stage_acc = 0;
      clk_cycles(2000);
@@ -778,61 +798,34 @@
      require(rows_checked > 10, "checked rows");
    endtask
  
-   initial begin
-+    string tests [$];
-+    int first;
-+
-     void'($value$plusargs("test=%s", test_name));
+@@ -2160,6 +2648,11 @@
      void'($value$plusargs("seed=%d", seed));
      test_rng ^= 64'(seed) * 64'h2545_F491_4F6C_DD1D;
      source_rng ^= 64'(seed) * 64'h9E37_79B9_7F4A_7C15;
--    $display("run %s, seed %0d, clk period %0.4f ns", test_name, seed, 2.0 * clk_half);
--    power_up();
--    case (test_name)
--      "workload": run_workload();
--      "reset_clk": run_reset_clk();
--      "reset_pclk": run_reset_pclk();
--      "disable": run_disable();
--      "early_hit": run_early_hit();
--      "timebase": run_timebase();
--      "overrun": run_overrun();
--      "shifts": run_shifts();
--      "row_length": run_row_length();
--      "table": run_table();
--      "random": run_random();
--      default: fail($sformatf("unknown test %s", test_name));
--    endcase
--    clk_cycles(100);
--    print_summary();
-+    first = 0;
-+    for (int i = 0; i <= test_name.len(); i++)
-+      if (i == test_name.len() || test_name[i] == "+") begin
-+        tests.push_back(test_name.substr(first, i - 1));
-+        first = i + 1;
-+      end
 +
-+    foreach (tests[i]) begin
-+      $display("run %s, seed %0d, clk period %0.4f ns", tests[i], seed, 2.0 * clk_half);
-+      power_up();
-+      case (tests[i])
-+        "workload": run_workload();
-+        "reset_clk": run_reset_clk();
-+        "reset_pclk": run_reset_pclk();
-+        "disable": run_disable();
-+        "early_hit": run_early_hit();
++    // +model_compare=0 turns the comparison with the model off, so that the bench's own checks
++    // can be measured alone against hand-made faults
++    void'($value$plusargs("model_compare=%d", model_compare));
++
+     first = 0;
+     for (int i = 0; i <= test_name.len(); i++)
+       if (i == test_name.len() || test_name[i] == "+") begin
+@@ -2168,7 +2661,8 @@
+       end
+ 
+     foreach (tests[i]) begin
+-      $display("run %s, seed %0d, clk period %0.4f ns", tests[i], seed, 2.0 * clk_half);
++      $display("run %s, seed %0d, clk period %0.4f ns%s", tests[i], seed, 2.0 * clk_half,
++               model_compare ? "" : ", model comparison off");
+       power_up();
+       case (tests[i])
+         "workload": run_workload();
+@@ -2176,6 +2670,8 @@
+         "reset_pclk": run_reset_pclk();
+         "disable": run_disable();
+         "early_hit": run_early_hit();
 +        "underrun": run_underrun();
 +        "underrun_reset": run_underrun_reset();
-+        "timebase": run_timebase();
-+        "overrun": run_overrun();
-+        "shifts": run_shifts();
-+        "row_length": run_row_length();
-+        "table": run_table();
-+        "random": run_random();
-+        default: fail($sformatf("unknown test %s", tests[i]));
-+      endcase
-+      clk_cycles(100);
-+      print_summary();
-+    end
-     $display("BENCH PASS");
-     $finish;
-   end
+         "timebase": run_timebase();
+         "overrun": run_overrun();
+         "shifts": run_shifts();

@@ -156,6 +156,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
 
+# the formatter's write bypass serves the base, which can fire a row that is still being written
+[[coverage.exclude]]
+module = "frame_formatter"
+text = ["capture_word <= bypass ? bypass_word : read_data"]
+reason = "rev B fires complete rows only and holds a fired row's slot until its read window ends (specification, Row bank and slots), so the writer and the formatter never address one word in one cycle. The assertion write_read_apart in frame_formatter checks this in every rev B run."
+
 # the extra rules run on one core and take over an hour on a die of this size
 [decks]
 extra_rules = false

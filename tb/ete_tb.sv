@@ -1,7 +1,7 @@
-// runs, one plusargs entry per line
+// runs, one plusargs entry per line, where a plus sign joins tests that run one after the other
+// from power-up
 //   +test=workload
-//   +test=reset_clk
-//   +test=reset_pclk
+//   +test=reset_clk+reset_pclk
 //   +test=disable
 //   +test=early_hit
 //   +test=timebase
@@ -9,6 +9,7 @@
 //   +test=shifts
 //   +test=row_length
 //   +test=table
+//   +test=table_race
 //   +test=random +seed=1
 //   +test=random +seed=2
 
@@ -971,9 +972,27 @@ module ete_tb;
     rst_n = 1'b1;
     clk_compare_on = 1'b1;
     pclk_compare_on = 1'b1;
+    clear_counters();
     pclk_cycles(30);
     check_id();
   endtask
+
+  // a run of several tests counts each one alone
+  function automatic void clear_counters();
+    rows_checked = 0;
+    rows_unchecked = 0;
+    words_checked = 0;
+    samples_sent = 0;
+    stale_injected = 0;
+    apb_count = 0;
+    apb_errors = 0;
+    apb_dropped = 0;
+    apb_max_wait = 0;
+    apb_min_wait = 1000;
+    clk_resets = 0;
+    pclk_resets = 0;
+    status_seen = '0;
+  endfunction
 
   task automatic check_id();
     logic [31:0] id;
@@ -1828,6 +1847,232 @@ module ete_tb;
     require(apb_count > 300, "APB accesses");
   endtask
 
+  // Table reads as the model's clk side makes them. A read waits in every cycle in which its
+  // head's generator reads the table, and its word reaches the register beside the table, which
+  // takes the generator's words too, two cycles after the read is made. Bit q of race_cases[h]
+  // marks a read of head h that waited at a generator read with q entries queued, and bit 2 one
+  // whose word then met two queued entries, the second with an offset at least a phase step away.
+  logic [2:0] race_cases [HEADS];
+  int race_close [HEADS];
+  longint race_strobe [HEADS];
+  int pair_row [HEADS];
+  int race_waits = 0;
+  int race_aimed = 0;
+  int race_on_time = 0;
+  longint race_aim = -1;
+  bit race_arrived = 1'b0;
+  bit race_waiting = 1'b0;
+  longint race_landing = -1;
+  int race_head = 0;
+  int race_zone = 0;
+  logic [15:0] race_hits = '0;
+  bit race_two = 1'b0;
+  bit race_pending;
+  bit race_reading;
+  int race_table;
+  int race_row;
+  int race_step;
+
+  always @(negedge clk) begin
+    if (clk_compare_on && rst_n) begin
+      race_table = int'(model.held_addr[11:10]);
+      race_pending = model.req_low_seen && model.req_stage[1] && !model.ack && model.table_read_stage == 2'b00
+                     && model.held_addr[12] && !model.held_write;
+      race_reading = model.active[race_table] && model.next_row[race_table] < model.cfg_rows[race_table]
+                     && model.credit[race_table] < 2'd2;
+      if (race_pending && !race_arrived) begin
+        race_arrived = 1'b1;
+        if (clk_cycle == race_aim) race_on_time++;
+      end
+      if (race_pending && race_reading) begin
+        race_waiting = 1'b1;
+        if (model.queue_count[race_table] < 2'd2) race_cases[race_table][model.queue_count[race_table]] = 1'b1;
+      end else if (race_pending) begin
+        if (race_waiting) begin
+          race_waits++;
+          race_landing = clk_cycle + 2;
+          race_head = race_table;
+          race_zone = int'(model.held_addr[9:2]);
+        end
+        race_waiting = 1'b0;
+        race_arrived = 1'b0;
+      end
+
+      // a hit in the landing cycle takes the second entry before the word can replace it
+      if (clk_cycle == race_landing) begin
+        race_hits = model.hit_count[race_head];
+        race_two = model.queue_count[race_head] == 2'd2;
+      end
+      if (clk_cycle == race_landing + 1 && race_two && model.hit_count[race_head] == race_hits) begin
+        race_row = ((int'(race_hits) + 2) >> head_zone_shift[race_head]) % 256;
+        race_step = int'($signed(table_shadow[race_head][race_row][15:0]))
+                    - int'($signed(table_shadow[race_head][race_zone][15:0]));
+        if (table_known[race_head][race_row] && table_known[race_head][race_zone] && (race_step >= 256 || race_step <= -256))
+          race_cases[race_head][2] = 1'b1;
+      end
+
+      // strobes closer than a row
+      for (int h = 0; h < head_count; h++)
+        if (trig_strobe[h]) begin
+          if (clk_cycle - race_strobe[h] < ROW_WORDS) race_close[h]++;
+          race_strobe[h] = clk_cycle;
+        end
+    end
+  end
+
+  function automatic realtime cycle_start(longint cycle);
+    return real'(2 * cycle - 1) * clk_half;
+  endfunction
+
+  // An access reaches the clk side in the cycle that the second clk edge after its request starts,
+  // and the bridge raises the request at the second pclk edge of the access. This gives the pclk
+  // edge that begins an access arriving in the given cycle, or -1 if there is none.
+  function automatic realtime access_begin(longint cycle);
+    realtime period = 2.0 * PCLK_HALF;
+    realtime first_edge = PCLK_OFFSET + PCLK_HALF;
+    realtime earliest = cycle_start(cycle - 2) + 0.3;
+    realtime request = first_edge + period * $ceil((earliest - first_edge) / period);
+    return request < cycle_start(cycle - 1) - 0.3 ? request - 2.0 * period : -1.0;
+  endfunction
+
+  // Hit cycle of a target armed no earlier than armed_from, from the model's tracker in the middle
+  // of a cycle. Two cycles on, the last phase position is the position now plus N - 1 phase steps.
+  function automatic longint hit_cycle(logic [47:0] target, longint armed_from);
+    logic [47:0] last_phase = model.position + 48'(N_PHASES - 1) * {{16{model.step[31]}}, model.step};
+    longint distance = longint'($signed(target - last_phase));
+    longint travel = longint'($signed(model.velocity));
+    longint cycle = clk_cycle + 2;
+    if (travel <= 0) return -1;
+    if (distance > 0) cycle += (distance + travel - 1) / travel;
+    return cycle > armed_from ? cycle : armed_from;
+  endfunction
+
+  // A read aimed at the cycle after a hit, in which the generator refills the queue, or after the
+  // first hit of a close pair at either of the next two cycles, the second of which finds the queue
+  // empty. Heads that still lack a case come first.
+  task automatic race_read(int zone);
+    realtime best = -1.0;
+    int best_rank = 2;
+    int best_head = 0;
+    longint best_cycle = 0;
+    longint hit;
+    realtime begin_time;
+    int rank;
+    int row;
+    logic [31:0] data;
+    bit error;
+    bit dropped;
+
+    @(negedge clk);
+    for (int h = 0; h < head_count; h++)
+      if (model.armed[h]) begin
+        row = int'(model.hit_count[h]);
+        hit = hit_cycle(model.armed_target[h], clk_cycle);
+        for (int i = 0; i <= int'(model.queue_count[h]); i++) begin
+          if (i > 0) hit = hit_cycle(model.queue_target[h][i - 1], hit + 1);
+          for (int delay = 1; delay <= (row + i == pair_row[h] ? 2 : 1); delay++) begin
+            begin_time = access_begin(hit + delay);
+            rank = (row + i == pair_row[h] && !race_cases[h][0]) || race_cases[h][2:1] != 2'b11 ? 0 : 1;
+            if (begin_time > $realtime + 6.0 * PCLK_HALF && hit + delay < clk_cycle + 200
+                && (rank < best_rank || (rank == best_rank && begin_time < best))) begin
+              best = begin_time;
+              best_rank = rank;
+              best_head = h;
+              best_cycle = hit + delay;
+            end
+          end
+        end
+      end
+    if (best < 0.0) begin
+      clk_cycles(4);
+      return;
+    end
+
+    while ($realtime < best - 1.0) @(posedge pclk);
+    race_aim = best_cycle;
+    race_aimed++;
+    apb_access(1'b0, table_address(best_head, zone), '0, data, error, dropped);
+    if (error || dropped || data !== table_shadow[best_head][zone])
+      fail($sformatf("read of table %0d entry %0d returned %h (pslverr %b, dropped %b), expected %h",
+                     best_head, zone, data, error, dropped, table_shadow[best_head][zone]));
+    pclk_cycles(2);
+  endtask
+
+  function automatic bit panels_hit(int rows);
+    for (int h = 0; h < head_count; h++)
+      if (model.hit_count[h] != 16'(rows)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // offset-table reads against the generator of a running head
+  task automatic run_table_race();
+    int rows = 24;
+    int offset;
+    int reads = 0;
+    longint deadline;
+    logic [31:0] status;
+
+    bring_up(4'hF);
+    for (int h = 0; h < head_count; h++) race_cases[h] = '0;
+
+    // Rows are 64 cycles apart and each offset is one to four counts above the one before, so
+    // that no row overruns, apart from one close pair. The pair's first row is moved 128 counts
+    // late and its second 128 counts early, and the second is hit in the cycle after the first.
+    // Since that hit can come up to a cycle after the second target is passed, the row after the
+    // pair gets eight counts more. The entries read lie 40 to 120 counts late, away from every
+    // entry that is queued.
+    for (int round = 0; round < 2; round++) begin
+      for (int h = 0; h < head_count; h++) begin
+        pair_row[h] = 6 + h + 2 * round;
+        offset = -40 * 256;
+        for (int z = 0; z < rows; z++) begin
+          if (z == pair_row[h]) offset = 32767;
+          if (z == pair_row[h] + 1) offset = -32768;
+          apb_write(table_address(h, z), {4'(test_random()), 12'(test_range(-2048, 2047)), 16'(offset)});
+          offset += test_range(256, 1024) + (z == pair_row[h] + 1 ? 8 * 256 : 0);
+        end
+        for (int z = 64; z < 68; z++)
+          apb_write(table_address(h, z), {4'(test_random()), 12'(test_range(-2048, 2047)),
+                                          16'(test_range(40 * 256, 120 * 256))});
+      end
+      for (int h = 0; h < head_count; h++) begin
+        for (int z = 0; z < rows; z++) apb_read_check(table_address(h, z));
+        for (int z = 64; z < 68; z++) apb_read_check(table_address(h, z));
+      end
+      clear_status();
+
+      for (int h = 0; h < head_count; h++) begin
+        race_close[h] = 0;
+        race_strobe[h] = -ROW_WORDS;
+        start_panel(h, rows, start_ahead(300, h), stage_vel * 64, 0);
+      end
+      deadline = clk_cycle + 3000;
+      while (!panels_hit(rows) && clk_cycle < deadline) begin
+        race_read(64 + reads % 4);
+        reads++;
+      end
+      wait_panels(4'hF, 1500);
+
+      read_status(status);
+      if (status[S_DONE +: 4] != 4'hF || status[S_OVERRUN +: 4] != 4'hF || status[S_ROW_LENGTH +: 4] != 0
+          || status[S_UNDERRUN +: 4] != 0)
+        fail($sformatf("STATUS %h, expected done and overrun on every head and no other flag", status));
+      for (int h = 0; h < head_count; h++)
+        if (race_close[h] != 1)
+          fail($sformatf("head %0d gave %0d strobes less than a row apart, expected only the close pair", h, race_close[h]));
+    end
+
+    $display("table reads: %0d aimed, %0d arriving in the aimed cycle, %0d waiting for the generator",
+             race_aimed, race_on_time, race_waits);
+    for (int h = 0; h < head_count; h++)
+      $display("head %0d: a read waited with the queue empty %b, with one entry %b, and met two entries %b",
+               h, race_cases[h][0], race_cases[h][1], race_cases[h][2]);
+    for (int h = 0; h < head_count; h++)
+      require(race_cases[h][2:1] == 2'b11, $sformatf("head %0d table reads at generator reads", h));
+    require(race_cases[0][0] || race_cases[1][0] || race_cases[2][0] || race_cases[3][0],
+            "a table read at a generator read with the queue empty");
+  endtask
+
   // seeded mix of all of the above
   task automatic run_random();
     logic [31:0] data;
@@ -1908,28 +2153,41 @@ module ete_tb;
   endtask
 
   initial begin
+    string tests [$];
+    int first;
+
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     test_rng ^= 64'(seed) * 64'h2545_F491_4F6C_DD1D;
     source_rng ^= 64'(seed) * 64'h9E37_79B9_7F4A_7C15;
-    $display("run %s, seed %0d, clk period %0.4f ns", test_name, seed, 2.0 * clk_half);
-    power_up();
-    case (test_name)
-      "workload": run_workload();
-      "reset_clk": run_reset_clk();
-      "reset_pclk": run_reset_pclk();
-      "disable": run_disable();
-      "early_hit": run_early_hit();
-      "timebase": run_timebase();
-      "overrun": run_overrun();
-      "shifts": run_shifts();
-      "row_length": run_row_length();
-      "table": run_table();
-      "random": run_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    clk_cycles(100);
-    print_summary();
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == "+") begin
+        tests.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+
+    foreach (tests[i]) begin
+      $display("run %s, seed %0d, clk period %0.4f ns", tests[i], seed, 2.0 * clk_half);
+      power_up();
+      case (tests[i])
+        "workload": run_workload();
+        "reset_clk": run_reset_clk();
+        "reset_pclk": run_reset_pclk();
+        "disable": run_disable();
+        "early_hit": run_early_hit();
+        "timebase": run_timebase();
+        "overrun": run_overrun();
+        "shifts": run_shifts();
+        "row_length": run_row_length();
+        "table": run_table();
+        "table_race": run_table_race();
+        "random": run_random();
+        default: fail($sformatf("unknown test %s", tests[i]));
+      endcase
+      clk_cycles(100);
+      print_summary();
+    end
     $display("BENCH PASS");
     $finish;
   end
