@@ -193,6 +193,8 @@ ci: check-function $(BUILD)/8_scan_stitch.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/8_scan_stitch.def > $(BUILD)/logs/early.log 2>&1
 	$(MAKE) equiv
 	! $(MAKE) check-floorplan-bad > $(BUILD)/logs/check_floorplan_bad.log 2>&1
+	$(MAKE) check-compare-mutant
+	! $(MAKE) check-compare-mutant-bad > $(BUILD)/logs/check_compare_mutant_bad.log 2>&1
 	$(MAKE) revb-ci
 
 equiv: $(BUILD)/equivalence/report.json

@@ -9,7 +9,8 @@ KIT_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: revb-sources revb-synth revb-layout revb-signoff revb-own-checks revb-check-function revb-ci check-eco-budget check-eco-budget-bad
+.PHONY: revb-sources revb-synth revb-layout revb-signoff revb-own-checks revb-check-function revb-ci check-eco-budget check-eco-budget-bad \
+    revb-guard-mutants check-revb-bypass-bad
 
 # patched copies, rewritten only where their content changes
 revb-sources: $(REVB)/sources.stamp
@@ -80,5 +81,85 @@ check-eco-budget-bad:
 revb-check-function: $(REVB_SOURCES)
 	signoff run signoff/$(TOP)_revb.toml --only lock,design,bench,coverage,mutants -D build=$(REVB) -D base=$(BUILD)
 
+REVB_COMPARE = BUILD=$(REVB) COMPARE_RTL=$(REVB)/rtl/trigger_generator.sv COMPARE_MODULES=$(REVB)/rtl/underrun_guard.sv
 revb-ci: revb-check-function $(REVB)/synth.v
 	signoff run signoff/$(TOP)_revb.toml --early $(REVB)/synth.v -D build=$(REVB) -D base=$(BUILD) > $(REVB)/logs/early.log 2>&1
+	$(MAKE) check-revb-bypass-bad > $(REVB)/logs/check_revb_bypass_bad.log 2>&1
+	$(MAKE) check-compare-mutant $(REVB_COMPARE)
+	! $(MAKE) check-compare-mutant-bad $(REVB_COMPARE) > $(REVB)/logs/check_compare_mutant_bad.log 2>&1
+
+# the rev B bench on an RTL copy in folder $(1), built as sign-off builds it but without optimization,
+# because its runs take seconds and its build minutes
+REVB_BENCH_MODELS = $(foreach model,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
+        RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(KIT)/sg13g2_sram/verilog/$(model).v) \
+    tests/cases/revb_guard/sg13g2_slgcp_1.sv
+revb_bench = verilator --binary --timing -Wno-fatal -j 1 --x-initial unique --x-assign unique \
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --timescale 1ns/1ps --top-module ete_tb --Mdir $(1)/obj -o bench \
+    $(REVB_BENCH_MODELS) $(addprefix $(1)/rtl/,$(notdir $(REVB_RTL))) $(REVB)/model/ete_model.sv $(REVB)/tb/ete_tb.sv
+REVB_PERIOD = +period_ns=7.2727
+
+# Hand-made faults of the guard, the release rule and the underrun flags, one patch each on the rev B RTL.
+# The directed runs go without the comparison against the model, so only the bench's own checks and the
+# RTL's assertions can catch them. Run with make -j 4.
+GUARD = $(REVB)/guard
+GUARD_MUTANTS = abort_clears bits_rotated clear_wins flag_never flag_on_fire flag_reset_lost guard_inverted \
+    guard_removed heads_1_2_swapped irq_en_reversed overrun_on_hit rel4_dropped rel4_off_by_one release_base_rule \
+    release_skipped_after_window release_skipped_at_once strobe_on_hit underrun_at_bit_20
+GUARD_RUNS = $(shell python3 -c 'import json; print(" ".join(entry for entry in json.load(open("eco/design.json"))["bench"]["plusargs"] if "seed=" not in entry))')
+
+# one line a run: mutant, run, pass or FAIL, and the first failure line
+define guard_runs
+rm -rf $(GUARD)/$(1) && mkdir -p $(GUARD)/$(1)
+cp -r $(REVB)/rtl $(GUARD)/$(1)/rtl
+$(if $(2),patch -p1 -s -d $(GUARD)/$(1) < $(2))
+if $(call revb_bench,$(GUARD)/$(1)) > $(GUARD)/$(1)/build.log 2>&1; then \
+    for run in $(GUARD_RUNS); do \
+        log=$(GUARD)/$(1)/$${run#+test=}.log; \
+        timeout 120 $(GUARD)/$(1)/obj/bench $$run +model_compare=0 $(REVB_PERIOD) > $$log 2>&1; \
+        status=$$?; \
+        if [ $$status = 0 ] && grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL\|%Error\|%Fatal' $$log; then \
+            printf '%s\t%s\tpass\t\n' $(1) $${run#+test=}; \
+        else \
+            first=$$(grep -m1 '%Error\|%Fatal' $$log | cut -c 1-160); \
+            printf '%s\t%s\tFAIL\t%s\n' $(1) $${run#+test=} "$${first:-exit status $$status}"; \
+        fi; \
+    done; \
+else \
+    printf '%s\tbuild\tFAIL\t%s\n' $(1) "$$(grep -m1 '%Error' $(GUARD)/$(1)/build.log | cut -c 1-160)"; \
+fi > $@
+endef
+
+$(GUARD)/unpatched/runs.txt: $(REVB_SOURCES) $(REVB_BENCH_MODELS)
+	$(call guard_runs,unpatched,)
+$(GUARD)/%/runs.txt: tests/cases/revb_guard/%.patch $(REVB_SOURCES) $(REVB_BENCH_MODELS)
+	$(call guard_runs,$*,$<)
+
+# fails on a build failure, a failing run without a mutant, or a mutant that passes every run
+GUARD_TABLE = $(REVB)/reports/guard_mutants.txt
+revb-guard-mutants: $(GUARD)/unpatched/runs.txt $(foreach name,$(GUARD_MUTANTS),$(GUARD)/$(name)/runs.txt)
+	@mkdir -p $(REVB)/reports
+	awk -F '\t' 'BEGIN { printf "%-30s %-24s %-5s %s\n", "mutant", "run", "result", "first failure line" } \
+	    { printf "%-30s %-24s %-5s %s\n", $$1, $$2, $$3, $$4 } \
+	    $$1 != "unpatched" && !($$1 in seen) { seen[$$1] = 1; total++ } \
+	    $$1 != "unpatched" && $$3 == "FAIL" && !($$1 in caught) { caught[$$1] = 1; count++ } \
+	    $$1 == "unpatched" && $$3 == "FAIL" { clean++ } \
+	    $$2 == "build" { builds++ } \
+	    END { for (name in seen) if (!(name in caught)) printf "survivor: %s\n", name; \
+	          printf "mutants caught: %d of %d, unpatched runs failing: %d, builds failing: %d\n", count, total, clean, builds }' \
+	    $^ > $(GUARD_TABLE)
+	@tail -n 1 $(GUARD_TABLE)
+	grep -q '^mutants caught: $(words $(GUARD_MUTANTS)) of $(words $(GUARD_MUTANTS)), unpatched runs failing: 0, builds failing: 0$$' $(GUARD_TABLE)
+
+# The guard releases a fired row's slot in the cycle after its hit, so the writer fills the slot while
+# the formatter reads it. Passes only when the bypass assertion fails, since a fault that the
+# testbench catches otherwise proves nothing about the assertion. The run goes without the model
+# comparison, which would stop it at the first early rs_ready.
+REVB_BYPASS_BAD = $(REVB)/bypass_bad
+REVB_BYPASS_RUN = +test=workload
+check-revb-bypass-bad: tests/cases/revb_release_at_once.patch $(REVB_SOURCES) $(REVB_BENCH_MODELS)
+	rm -rf $(REVB_BYPASS_BAD) && mkdir -p $(REVB_BYPASS_BAD)
+	cp -r $(REVB)/rtl $(REVB_BYPASS_BAD)/rtl
+	patch -p1 -s -d $(REVB_BYPASS_BAD) < $<
+	$(call revb_bench,$(REVB_BYPASS_BAD)) > $(REVB_BYPASS_BAD)/build.log 2>&1
+	! timeout 120 $(REVB_BYPASS_BAD)/obj/bench $(REVB_BYPASS_RUN) +model_compare=0 $(REVB_PERIOD) > $(REVB_BYPASS_BAD)/run.log 2>&1
+	grep -m1 'Assertion failed in .*\.write_read_apart' $(REVB_BYPASS_BAD)/run.log

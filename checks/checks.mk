@@ -39,3 +39,22 @@ check-reset-x-bad:
 	$(call sim_rtl,reset_x_tb,$(RTL) checks/reset_x_tb.sv tests/cases/reset_x_rst_n_floating.sv) \
 	    > $(CHECKS)/bad/reset_x_rtl.log 2>&1 \
 	    && grep -q '^reset x PASS$$' $(CHECKS)/bad/reset_x_rtl.log || { tail -n 16 $(CHECKS)/bad/reset_x_rtl.log; exit 1; }
+
+# The surviving mutant of the phase compare (bit 36 of the difference stuck at 1) proved equivalent on
+# the trigger generator alone, since only the sign bit of the difference is read. Sign-off's own proof
+# runs on the whole block and does not finish. The bad case forces the sign bit and must fail.
+.PHONY: check-compare-mutant check-compare-mutant-bad
+COMPARE_LINE = reached[k] = signed'(phase_position[k] - target) >= 48'sd0;
+COMPARE_RTL = rtl/trigger_generator.sv
+COMPARE_MODULES =
+compare_proof = mkdir -p $(2) && python3 checks/compare_copy.py $(1) trigger_generator "$(COMPARE_LINE)" \
+    "reached[k] = signed'((phase_position[k] - target) | 48'h$(3)) >= 48'sd0;" --out $(2) && \
+    cd $(2) && yosys -q -l proof.log -p 'read_slang --top gold --top gate -G N_PHASES=$(N_PHASES) gold.sv gate.sv $(abspath $(COMPARE_MODULES)); \
+    proc; flatten gold gate; opt_clean; async2sync; equiv_make gold gate equiv; hierarchy -top equiv; \
+    equiv_simple -seq 2; equiv_induct -seq 2; equiv_status -assert' > /dev/null
+check-compare-mutant:
+	$(call compare_proof,$(COMPARE_RTL),$(CHECKS)/compare_mutant,0010_0000_0000)
+	grep -q 'Equivalence successfully proven' $(CHECKS)/compare_mutant/proof.log
+
+check-compare-mutant-bad:
+	$(call compare_proof,$(COMPARE_RTL),$(CHECKS)/bad/compare_mutant,8000_0000_0000)
