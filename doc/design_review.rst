@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it.
 They worked concrete cases through it and reported the faults that they could
 show. A second review of the plan added two cases on the APB bridge. The rev B
 plan was reviewed in the same way. Its findings are B1 to B8, and B9 to B12
-are points that it left open. Each finding is listed with its fix and the test
+are points that it left open. A review of release 1.0 found Q1 to Q5 in the
+testbench and the documents. Each finding is listed with its fix and the test
 or run that covers it. Tests are runs of the top-level testbench
 (``+test=NAME``), or of the rev B testbench, which is the same testbench with
 the rev B patch applied. Runs are records under ``runs/``.
@@ -232,3 +233,54 @@ the rev B patch applied. Runs are records under ``runs/``.
        it only through that register's data input, which is a changed
        endpoint, and the formatter does not change.
      - run record of the rev B ECO
+   * - Q1
+     - No run read a running head's offset table over APB while targets were
+       queued, so rev B's control mutant 111 (the queue's second entry loaded
+       in every cycle) survived. An APB read changes the register beside the
+       table, from which that entry is loaded.
+     - minor
+     - Run ``table_race`` in both testbenches. APB reads of the running
+       heads' tables are timed to meet the generator's reads, with one entry
+       queued, with the read word landing while two are queued, and with the
+       queue empty after a deliberate close pair. New table values are
+       written and read back between panels. A generator read with two
+       entries queued cannot occur, since the generator issues a row only
+       while fewer than two are queued or in flight.
+     - ``table_race``, mutant runs of F1
+   * - Q2
+     - The rev B testbench had no explicit check of the release rule. With
+       the model comparison off, a guard that released a fired row's slot by
+       the base rule went unseen.
+     - minor
+     - ``early_hit+underrun`` reads ``SLOT_STATUS`` through the read window
+       of the last fired row. ``make revb-guard-mutants`` runs 18 hand-made
+       faults of the guard, the release rule and the flags with the model
+       comparison off (``+model_compare=0``).
+     - ``early_hit+underrun``, ``revb-guard-mutants`` (F1)
+   * - Q3
+     - That rev B never takes the formatter's write bypass rested on
+       reasoning, and its branch was left uncovered.
+     - minor
+     - Assertion ``write_read_apart`` in rev B's formatter, active in every
+       rev B run. Rev B's coverage excludes the branch with that reason.
+     - every rev B run, ``check-revb-bypass-bad`` (F1)
+   * - Q4
+     - The specification did not say that a skip at the full row rate leaves
+       every later row of the panel skipped, that slots are released in row
+       order, or which revision the same-word write and read rule applies
+       to. The integration notes said that rev B's hand-off views had not
+       been built.
+     - minor
+     - Stated in the specification's rev B section and row bank section, in
+       R3 above and in the interface's table of meeting requests. The
+       integration notes cite V3.
+     - rev B runs against the model; no run sets up a skip at a 64-cycle
+       pitch on purpose
+   * - Q5
+     - Decap cells were left out of the fill on a note that they break rule
+       M1.b, which no run had shown.
+     - minor
+     - R5 refilled with 101,892 decap cells passed DRC with no marker. Decap
+       is the first change for the next layout, and the released layouts
+       stay as they are.
+     - DC1, DC2

@@ -278,7 +278,10 @@ Where requests meet
    * - Case
      - Outcome
    * - The writer and the formatter address the same row-bank word in one cycle
-     - The read returns the word being written, by a bypass in logic.
+     - The read returns the word being written, by a bypass in logic. In the
+       base this happens when a row fires before it is complete. Rev B fires
+       only complete rows and keeps a fired row's slot until its read window
+       is over, so the two never meet there.
    * - The target generator and an APB access want the offset table in one cycle
      - The target generator is served. The APB access waits with ``pready`` low
        and is served in the next cycle in which the generator does not read.

@@ -225,8 +225,13 @@ Row bank and slots
 Each head's row bank is two 256 x 32 two-port macros, ``lo`` for bits 31:0 and
 ``hi`` for bits 63:32 of each word. Row ``r`` of a panel lives in slot
 ``r mod 4`` at word addresses ``64 * (r mod 4) + k``. The writer writes through
-port A and the formatter reads through port B. When both address one word in the
-same cycle, the read returns the word being written.
+port A and the formatter reads through port B. In the base, both can address
+one word in the same cycle when a row fires before it is complete, and the
+read then returns the word being written. In rev B this never happens,
+because a fired row is complete and its slot is not written again until its
+read window is over. The bypass stays in rev B's logic, and the assertion
+``write_read_apart`` in its formatter fails any rev B simulation in which the
+two meet.
 
 The head counts rows three ways from the panel start, in registers: the
 writer's row, the hit count ``hit_count`` (rows taken by a hit) and the release
@@ -392,10 +397,22 @@ fires or not. The skip itself has these effects:
 
 The writer writes a skipped row into its slot as in the base, so every later
 row lands in its own slot and fires against its own target. A skipped row is
-never the head's last fired row, so its read window counts as over. It is
-released in the first cycle in which it is the oldest unreleased row, has
-been hit in an earlier cycle and has its row-complete bit set. As for any
+never the head's last fired row, so its read window counts as over. Slots are
+released in row order, so a skipped row waits while it is not the oldest
+unreleased row, for example while the last fired row's read window is open.
+It is released in the first cycle in which it is the oldest unreleased row,
+has been hit in an earlier cycle and has its row-complete bit set. As for any
 release, the bit then reads 0 from the next cycle.
+
+A skip does not bring the raster stream back in step. The skipped row must
+still be written in full, and the raster port carries at most one word a
+cycle, which is exactly the rate at which rows are sent at a pitch of 64
+cycles. When a row is skipped while rows come every 64 cycles, every later row
+of that panel completes at least as late after its own hit, so it is skipped
+too. With a row pitch of ``p > 64`` cycles and the stream at full rate, each
+row gains ``p - 64`` cycles, and rows fire again from the first row that is
+complete at its hit. Rows that the stream ends early (``rs_row_end``) gain the
+words that they leave out.
 
 ``STATUS.underrun[h]`` (bit ``16 + h``) is set in the cycle of the skipped hit
 and reads 1 from the next cycle. Like every status flag it is sticky, it is
