@@ -32,3 +32,37 @@ signoff SIGNOFF_FLAGS=--record`` ran, one after the other.
 The record that K1 wrote for rev B equals the one committed from E1, and its
 base figures equal R5's. The GDS of the base differs from R5's only in the
 dates that the stream writer puts into its records.
+
+K2: release 1.0.1 from a clean checkout
+---------------------------------------
+
+K2 repeated K1 on a clean checkout of commit ``b1da6f2`` (release 1.0.1),
+with an empty build folder and an empty home folder: ``.ci/run`` and then
+``make signoff``, without ``--record``, so that sign-off's record check
+compared both revisions with the committed figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``.ci/run`` (``make ci``): as in K1, with ``table_race`` in both
+       testbenches, the compare mutant's proof and rev B's bypass case
+     - passed
+     - 10 minutes (617 s)
+   * - Base layout, sign-off and own checks
+     - ``final.def`` byte for byte R5's (sha256 ``938f6f88...``),
+       ``SIGNOFF PASS ete: 30 passed``, own checks and their bad cases pass
+     - 48 minutes (2,903 s) for the base and rev B together
+   * - Rev B sources, synthesis, ECO, sign-off and own checks
+     - ``final.def`` byte for byte E1's (sha256 ``a7a27dbb...``),
+       ``SIGNOFF PASS ete_revb: 31 passed``, own checks pass, the budget's
+       bad case fails
+     -
+
+Both record checks passed (18 and 19 figures within 2% of
+``runs/signoff.csv``), so the recorded figures stand: setup +0.812 and
++0.316 ns, hold +0.039 and +0.036 ns, 97.6 mW in both. Rev B's synthesized
+netlist with the assertion ``write_read_apart`` is the one E1 was built
+from, so the ECO came out the same.

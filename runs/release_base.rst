@@ -62,3 +62,21 @@ removed cells named) and the record check, whose 19 figures lie within 2% of
 rev B's recorded ones. Its notes are the base's, and the kit's extra DRC rules
 were again left out by the release at this size. The run took 26 minutes on
 eight cores.
+
+L3 and L4: release bars on release 1.0.1
+----------------------------------------
+
+L3 and L4 ran ``signoff run --release`` on the base and on rev B in the clean
+checkout of run K2 (commit ``b1da6f2``), from K2's own layouts, which are R5's
+and E1's byte for byte, side by side on seven cores each::
+
+    SIGNOFF PASS ete: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ete_revb: 31 passed; not applicable: rebuilt, levels, faults
+
+The testbench that they ran holds ``table_race``, and rev B's holds the
+release-window check and the assertion ``write_read_apart``. Their notes are
+those of L1 and L2, with two changes on rev B. Coverage leaves out the two
+points of the formatter's write bypass, with the reason that names the
+assertion, and the one mutant survivor of each revision is the compare
+mutant that ``make check-compare-mutant`` proves equivalent (run F1). The
+two runs took 23 minutes together.

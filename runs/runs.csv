@@ -60,3 +60,6 @@ L2,cf7c67e+eco,4,release sign-off,0.316,0.000,0.036,0,0,1761920,release_base.rst
 DC1,cf7c67e,4,decap trial,,,,,0,,decap_trial.rst,R5 refilled with decap cells ahead of the whole fill list; 5110 decap cells; sign-off drc alone passed
 DC2,cf7c67e,4,decap trial,,,,,0,,decap_trial.rst,R5 refilled with decap cells first; 101892 decap cells (1.26 mm2); sign-off drc alone passed with no M1.b marker; released layouts unchanged
 F1,cf7c67e+eco,4,function checks,,,,,,,function_f1.rst,design bench coverage mutants gatesim on both revisions with table_race; base 29/30 and 20/20; rev B 29/30 and 20/20 (111 caught); rev B branches 219 of 221 with the bypass excluded; guard mutants 18 of 18 without the model comparison
+K2,cf7c67e,4,clean checkout,0.812,0.000,0.039,0,0,1760942,clean_checkout.rst,.ci/run then make signoff from a clean checkout of b1da6f2 (release 1.0.1); base and rev B SIGNOFF PASS with the record check; both DEF files byte for byte
+L3,cf7c67e,4,release sign-off,0.812,0.000,0.039,0,0,1760942,release_base.rst,SIGNOFF PASS with the release bars on the base in K2 (release 1.0.1); 30 checks
+L4,cf7c67e+eco,4,release sign-off,0.316,0.000,0.036,0,0,1761920,release_base.rst,SIGNOFF PASS with the release bars on rev B in K2 (release 1.0.1); 31 checks
