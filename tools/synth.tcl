@@ -31,7 +31,7 @@ if {[llength $clock_gates] == 0} { error "no clock gate found" }
 set_dont_touch $clock_gates
 puts "clock gates held: [llength $clock_gates]"
 
-read_sdc -read_dir /opt/signoff constraints/ete_func.sdc
+read_sdc -read_dir /opt/signoff $::env(SDC)
 
 synthesize -stages $build/synth_stages
 write_netlist -flat -paths $build/synth.v
