@@ -10,6 +10,7 @@ RTL = $(sort $(wildcard rtl/*.sv))
 FUNC_SDC = constraints/ete_func.sdc
 SHIFT_SDC = constraints/ete_shift.sdc
 FLOW_COMMON = flow/libs.tcl flow/settings.tcl
+SIGNOFF_CONFIG = signoff/$(TOP).toml
 
 export BUILD
 export SDC = $(FUNC_SDC)
@@ -17,7 +18,8 @@ export SHIFT_SDC
 
 hashes = $(foreach file,$(1),$(HASH)/$(file).sha)
 
-.PHONY: all synth floorplan place reports picture check-floorplan check-floorplan-bad check-function own-checks ci equiv handoff drc-extra decap-trial clean FORCE
+.PHONY: all synth floorplan place reports picture check-floorplan check-floorplan-bad check-function own-checks ci ci-flow equiv handoff \
+    drc-extra decap-trial signoff signoff-base layout-picture groups clean FORCE
 .PRECIOUS: $(HASH)/%.sha
 .DELETE_ON_ERROR:
 
@@ -110,14 +112,18 @@ $(BUILD)/reports/routed_shift.rpt: $(call hashes,flow/report_routed.tcl $(FLOW_C
 
 include handoff.mk
 
-# the whole sign-off, both modes and every corner, on eight cores, then rev B's
+# the whole sign-off, both modes and every corner, on eight cores, then rev B's, then the 160 MHz grade's
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_FLAGS =
-signoff: $(BUILD)/final.gds $(BUILD)/final.def
-	signoff run signoff/$(TOP).toml -j 8 -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff.log 2>&1
+signoff: signoff-base
 	$(MAKE) own-checks
 	$(MAKE) revb-signoff
+	$(MAKE) grade-signoff
+	$(MAKE) grade-revb-signoff
+
+signoff-base: $(BUILD)/final.gds $(BUILD)/final.def
+	signoff run $(SIGNOFF_CONFIG) -j 8 -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff.log 2>&1
 
 # the kit's extra DRC rules, once, from a copy of the configuration with that one setting on
 drc-extra: $(BUILD)/final.gds $(BUILD)/final.def
@@ -168,8 +174,9 @@ doc/ete_placement.png: $(call hashes,flow/picture.tcl $(BUILD)/9_place_detail.de
 	PICTURE=$@ PICTURE_DEF=$(BUILD)/9_place_detail.def QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
 
-layout-picture: doc/ete_layout.png
-doc/ete_layout.png: $(call hashes,flow/picture.tcl $(BUILD)/final.def)
+LAYOUT_PICTURE = doc/ete_layout.png
+layout-picture: $(LAYOUT_PICTURE)
+$(LAYOUT_PICTURE): $(call hashes,flow/picture.tcl $(BUILD)/final.def)
 	PICTURE=$@ PICTURE_DEF=$(BUILD)/final.def QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/picture.tcl > $(BUILD)/logs/layout_picture.log 2>&1
 
@@ -184,18 +191,21 @@ check-floorplan-bad: $(BUILD)/9_place_detail.odb
 
 # RTL checks: lock, design, the testbench on the RTL, coverage and mutants
 check-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -D build=$(BUILD)
 
 # CI: the RTL checks, synthesis through global placement and stitching, the flow's checks, then equivalence
-ci: check-function $(BUILD)/8_scan_stitch.odb
-	SDC=$(FUNC_SDC) CHECK_DB=$(BUILD)/8_scan_stitch.odb $(PNR) flow/ci_checks.tcl > $(BUILD)/logs/ci_func.log 2>&1
-	SDC=$(SHIFT_SDC) CHECK_DB=$(BUILD)/8_scan_stitch.odb $(PNR) flow/ci_checks.tcl > $(BUILD)/logs/ci_shift.log 2>&1
-	signoff run signoff/$(TOP).toml --early $(BUILD)/8_scan_stitch.def > $(BUILD)/logs/early.log 2>&1
-	$(MAKE) equiv
-	! $(MAKE) check-floorplan-bad > $(BUILD)/logs/check_floorplan_bad.log 2>&1
+ci: check-function ci-flow
 	$(MAKE) check-compare-mutant
 	! $(MAKE) check-compare-mutant-bad > $(BUILD)/logs/check_compare_mutant_bad.log 2>&1
 	$(MAKE) revb-ci
+	$(MAKE) grade-ci
+
+ci-flow: $(BUILD)/8_scan_stitch.odb
+	SDC=$(FUNC_SDC) CHECK_DB=$(BUILD)/8_scan_stitch.odb $(PNR) flow/ci_checks.tcl > $(BUILD)/logs/ci_func.log 2>&1
+	SDC=$(SHIFT_SDC) CHECK_DB=$(BUILD)/8_scan_stitch.odb $(PNR) flow/ci_checks.tcl > $(BUILD)/logs/ci_shift.log 2>&1
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/8_scan_stitch.def -D build=$(BUILD) > $(BUILD)/logs/early.log 2>&1
+	$(MAKE) equiv
+	! $(MAKE) check-floorplan-bad > $(BUILD)/logs/check_floorplan_bad.log 2>&1
 
 equiv: $(BUILD)/equivalence/report.json
 $(BUILD)/equivalence/report.json: $(call hashes,$(RTL) $(BUILD)/8_scan_stitch.odb $(EQUIV_JOB) flow/equiv_netlist.tcl)
@@ -211,3 +221,11 @@ clean:
 	rm -rf $(BUILD)
 
 include revb.mk
+include grade.mk
+
+# worst path of each budgeted group, GROUP_STAGE=9_place_detail, 11_cts_repair, 12_global_route or final
+GROUP_STAGE = 9_place_detail
+groups: $(BUILD)/$(GROUP_STAGE).odb
+	@mkdir -p $(BUILD)/reports
+	GROUP_STAGE=$(GROUP_STAGE) REPORT=$(BUILD)/reports/groups_$(GROUP_STAGE).rpt $(PNR) flow/report_groups.tcl \
+	    > $(BUILD)/logs/groups_$(GROUP_STAGE).log 2>&1

@@ -2,8 +2,10 @@
 # synthesized alike, and laid out as an ECO on the base's routed database
 REVB = build/ete_revb
 REVB_PATCHES ?= eco/rtl.patch eco/tb.patch
+REVB_FROM = rtl
+REVB_SIGNOFF_CONFIG = signoff/$(TOP)_revb.toml
 REVB_NEW_RTL = underrun_guard.sv
-REVB_RTL = $(sort $(patsubst rtl/%,$(REVB)/rtl/%,$(RTL)) $(addprefix $(REVB)/rtl/,$(REVB_NEW_RTL)))
+REVB_RTL = $(sort $(addprefix $(REVB)/rtl/,$(notdir $(RTL)) $(REVB_NEW_RTL)))
 REVB_SOURCES = $(REVB_RTL) $(REVB)/model/ete_model.sv $(REVB)/tb/ete_tb.sv
 KIT_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
@@ -15,8 +17,9 @@ KIT_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_
 # patched copies, rewritten only where their content changes
 revb-sources: $(REVB)/sources.stamp
 $(REVB)/sources.stamp: $(call hashes,$(RTL) model/ete_model.sv tb/ete_tb.sv $(REVB_PATCHES))
-	rm -rf $(REVB)/patched && mkdir -p $(REVB)/patched
-	cp -r rtl model tb $(REVB)/patched/
+	rm -rf $(REVB)/patched && mkdir -p $(REVB)/patched/rtl
+	cp -r model tb $(REVB)/patched/
+	cp $(REVB_FROM)/*.sv $(REVB)/patched/rtl/
 	for patch in $(REVB_PATCHES); do patch -p1 -s -d $(REVB)/patched < $$patch || exit 1; done
 	for folder in rtl model tb; do \
 	    mkdir -p $(REVB)/$$folder; \
@@ -59,7 +62,7 @@ $(REVB)/final.gds: $(call hashes,$(REVB)/final.def $(REVB)/klayout.lyt)
 # the whole sign-off of rev B, then the project's own checks on its layout
 REVB_SIGNOFF_OUT = $(REVB)/signoff
 revb-signoff: $(REVB)/final.gds $(REVB)/final.def $(REVB_SOURCES)
-	signoff run signoff/$(TOP)_revb.toml -j 8 -D build=$(REVB) -D base=$(BUILD) --out $(REVB_SIGNOFF_OUT) \
+	signoff run $(REVB_SIGNOFF_CONFIG) -j 8 -D build=$(REVB) -D base=$(BUILD) --out $(REVB_SIGNOFF_OUT) \
 	    $(SIGNOFF_FLAGS) > $(REVB)/logs/signoff.log 2>&1
 	$(MAKE) revb-own-checks
 
@@ -79,11 +82,11 @@ check-eco-budget-bad:
 
 # RTL checks of rev B, and its constraints on its synthesized netlist
 revb-check-function: $(REVB_SOURCES)
-	signoff run signoff/$(TOP)_revb.toml --only lock,design,bench,coverage,mutants -D build=$(REVB) -D base=$(BUILD)
+	signoff run $(REVB_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -D build=$(REVB) -D base=$(BUILD)
 
 REVB_COMPARE = BUILD=$(REVB) COMPARE_RTL=$(REVB)/rtl/trigger_generator.sv COMPARE_MODULES=$(REVB)/rtl/underrun_guard.sv
 revb-ci: revb-check-function $(REVB)/synth.v
-	signoff run signoff/$(TOP)_revb.toml --early $(REVB)/synth.v -D build=$(REVB) -D base=$(BUILD) > $(REVB)/logs/early.log 2>&1
+	signoff run $(REVB_SIGNOFF_CONFIG) --early $(REVB)/synth.v -D build=$(REVB) -D base=$(BUILD) > $(REVB)/logs/early.log 2>&1
 	$(MAKE) check-revb-bypass-bad > $(REVB)/logs/check_revb_bypass_bad.log 2>&1
 	$(MAKE) check-compare-mutant $(REVB_COMPARE)
 	! $(MAKE) check-compare-mutant-bad $(REVB_COMPARE) > $(REVB)/logs/check_compare_mutant_bad.log 2>&1

@@ -71,3 +71,8 @@ set antenna_margin 10
 
 # fill, plain fill cells only, as signed off; decap cells passed DRC in the trial DC2
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# a speed grade's own settings, named by make, override the release's
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    source $::env(GRADE_SETTINGS)
+}

@@ -1,0 +1,72 @@
+# 160 MHz grade: the frozen RTL with the grade's patch applied in a copy, laid out on its own from
+# synthesis, and its rev B as an ECO on the grade's routed base, both with the release's scripts
+GRADE = build/ete_160
+GRADE_REVB = build/ete_160_revb
+GRADE_PATCHES ?= grade/rtl.patch
+GRADE_REVB_PATCHES = grade/revb_rtl.patch eco/tb.patch
+GRADE_SDC = constraints/ete_160_func.sdc
+GRADE_SETTINGS_FILE = flow/grade_160.tcl
+FROZEN_RTL = $(sort $(wildcard rtl/*.sv))
+GRADE_RTL = $(addprefix $(GRADE)/rtl/,$(notdir $(FROZEN_RTL)))
+GRADE_PERIOD = +period_ns=6.25
+
+.PHONY: grade-sources grade-synth grade-place grade-cts grade-route grade-layout grade-reports grade-routed-reports \
+    grade-check-function grade-ci grade-equiv grade-signoff grade-own-checks grade-revb-sources grade-revb-layout \
+    grade-revb-check-function grade-revb-signoff grade-revb-own-checks grade-handoff grade-layout-picture grade-groups
+
+# patched copy, rewritten only where its content changes
+grade-sources: $(GRADE)/sources.stamp
+$(GRADE)/sources.stamp: $(call hashes,$(FROZEN_RTL) $(GRADE_PATCHES))
+	rm -rf $(GRADE)/patched && mkdir -p $(GRADE)/patched $(GRADE)/rtl
+	cp -r rtl $(GRADE)/patched/
+	for patch in $(GRADE_PATCHES); do patch -p1 -s -d $(GRADE)/patched < $$patch || exit 1; done
+	for file in $(GRADE)/patched/rtl/*; do \
+	    cmp -s $$file $(GRADE)/rtl/$${file##*/} || cp $$file $(GRADE)/rtl/ || exit 1; \
+	done
+	touch $@
+$(GRADE_RTL): | $(GRADE)/sources.stamp
+
+# the release's targets on the grade's build folder, sources, clock and settings
+grade_make = $(MAKE) BUILD=$(GRADE) RTL="$(GRADE_RTL)" FUNC_SDC=$(GRADE_SDC) GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) \
+    FLOW_COMMON="$(FLOW_COMMON) $(GRADE_SETTINGS_FILE)" SIGNOFF_CONFIG=signoff/$(TOP)_160.toml \
+    REVB=$(GRADE_REVB) REVB_FROM=$(GRADE)/rtl REVB_PATCHES="$(GRADE_REVB_PATCHES)" \
+    REVB_SIGNOFF_CONFIG=signoff/$(TOP)_160_revb.toml REVB_PERIOD=$(GRADE_PERIOD) \
+    MEASURE_SETTINGS=checks/measure_settings_160.tcl
+
+grade-synth: grade-sources
+	$(grade_make) synth
+grade-place: grade-sources
+	$(grade_make) place reports
+grade-cts: grade-sources
+	$(grade_make) cts
+grade-route: grade-sources
+	$(grade_make) route routed-reports
+grade-layout: grade-sources
+	$(grade_make) layout
+grade-layout-picture: grade-sources
+	$(grade_make) layout-picture LAYOUT_PICTURE=doc/ete_160_layout.png
+grade-signoff: grade-sources
+	$(grade_make) signoff-base own-checks
+grade-own-checks: grade-sources
+	$(grade_make) own-checks
+grade-check-function: grade-sources
+	signoff run signoff/$(TOP)_160.toml --only lock,design,bench,coverage,mutants
+grade-equiv: grade-sources
+	$(grade_make) equiv
+# CI: the grade's RTL checks, then its flow through global placement with the early check and equivalence
+grade-ci: grade-sources
+	signoff run signoff/$(TOP)_160.toml --only lock,design,bench
+	$(grade_make) ci-flow
+
+grade-revb-sources: grade-sources
+	$(grade_make) revb-sources
+grade-revb-layout: grade-sources
+	$(grade_make) revb-layout
+grade-revb-check-function: grade-sources
+	$(grade_make) revb-check-function
+grade-revb-signoff: grade-sources
+	$(grade_make) revb-signoff
+grade-revb-own-checks: grade-sources
+	$(grade_make) revb-own-checks
+grade-groups: grade-sources
+	$(grade_make) groups
