@@ -679,11 +679,14 @@ def main():
                 if instance in patch.added_names:
                     continue
                 loads.append((instance, pin, negated, pin_targets(instance, pin)))
-        wanted = [load for load in loads if load[3] & changed]
+        # endpoints that keep the old signal although they change for another role's sake
+        kept = {endpoint for endpoint in changed if any(part in endpoint[1] for part in role.get('keep', []))}
+        role_changed = changed - kept
+        wanted = [load for load in loads if load[3] & role_changed]
         if not wanted:
             report.append(f'role {role["name"]}: no changed endpoint behind it')
             continue
-        toward = set().union(*(load[3] for load in wanted)) & changed
+        toward = set().union(*(load[3] for load in wanted)) & role_changed
 
         # the new signal: the rev B net of the role's new function, or else the net leaving the
         # head's kept module that makes those endpoints match
@@ -806,16 +809,16 @@ def main():
                         for o, n in load_pins.items():
                             if Netlist.direction(load_cell, o) == 'output':
                                 targets |= reach(n)
-                    if not targets & changed:
+                    if not targets & role_changed:
                         continue
-                    if targets <= changed and load not in protected:
+                    if targets <= role_changed and load not in protected:
                         patch.rewire(load, load_pin, new_outputs[other])
                     else:
                         split(load, load_pin, new_outputs[other])
 
         for instance, pin, negated, targets in wanted:
             source = target_net(negated)
-            if targets <= changed and instance not in protected:
+            if targets <= role_changed and instance not in protected:
                 patch.rewire(instance, pin, source)
                 rewired += 1
             else:

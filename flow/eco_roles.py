@@ -27,6 +27,9 @@ class Registers:
             out.append(np.unpackbits(self.values[index][q_net].view(np.uint8), bitorder='little').astype(bool))
         return np.concatenate(out)
 
+    def has(self, name):
+        return '\\' + name in self.registers
+
     def word(self, name, width, offset=0):
         total = np.zeros(self.flag(f'{name}[{offset}]').shape, dtype=np.uint64)
         for bit in range(width):
@@ -52,13 +55,22 @@ def roles(base, base_values, base_registers, revised, revised_values, revised_re
             position = old.word(f'{unit}.phase_position', 48, 48 * phase)
             reached |= (((position - target) & mask48) >> np.uint64(47)) == 0
         hit = old.flag(f'{unit}.armed') & reached
-        found.append({'name': f'hit{head}', 'instance': unit, 'signature': pack(hit)})
+        # the unreleased rows count hits, not fires, in rev B too
+        counted = old.has(f'{unit}.unreleased[0]')
+        found.append({'name': f'hit{head}', 'instance': unit, 'signature': pack(hit),
+                      'keep': [f'{unit}.unreleased['] if counted else []})
+
+        # a base that counts the unreleased rows in a register of its own reads them from there
+        def difference(registers):
+            if registers.has(f'{unit}.unreleased[0]'):
+                return registers.word(f'{unit}.unreleased', 16)
+            hits = registers.word(f'{unit}.hit_count', 16)
+            return (hits - registers.word(f'{unit}.release_count', 16)) & np.uint64(0xFFFF)
 
         def release(registers, window_over):
-            hits = registers.word(f'{unit}.hit_count', 16)
             released = registers.word(f'{unit}.release_count', 16)
             complete = registers.word(f'{unit}.slot_complete', 4)
-            unreleased = (hits - released) & np.uint64(0xFFFF)
+            unreleased = difference(registers)
             slot_done = ((complete >> (released & np.uint64(3))) & np.uint64(1)) == 1
             return (unreleased != 0) & slot_done & window_over(registers, unreleased, released)
 
@@ -73,18 +85,18 @@ def roles(base, base_values, base_registers, revised, revised_values, revised_re
             since = registers.word(f'{unit}.since_fire', 7)
             return ~((since != 0) & (sending == (released & np.uint64(3)))) | (since > 64)
 
-        # The base folds the abort into its release net and rev B does not, so the new net is an
-        # AND of parts: the part that both share, from the base where it has it, and rev B's window.
+        # The release's base keeps the release net in a module of its own where it counts the
+        # unreleased rows in a register. Otherwise the base folds the abort into its release net and
+        # rev B does not, so the new net is an AND of parts: the part that both share, from the base
+        # where it has it, and rev B's window.
         abort = ~old.flag(f'u_regfile.head_en[{head}]') | old.flag(f'u_regfile.head_start[{head}]')
-        hits = old.word(f'{unit}.hit_count', 16)
         released = old.word(f'{unit}.release_count', 16)
         complete = old.word(f'{unit}.slot_complete', 4)
-        unreleased = (hits - released) & np.uint64(0xFFFF)
-        outstanding = unreleased != 0
+        outstanding = difference(old) != 0
         slot_done = ((complete >> (released & np.uint64(3))) & np.uint64(1)) == 1
         window = pack(revised_window(new, None, new.word(f'{unit}.release_count', 16)))
         found.append({'name': f'release{head}', 'instance': unit,
-                      'signature': pack(release(old, base_window) & ~abort),
+                      'signature': pack(release(old, base_window) & (True if counted else ~abort)),
                       'new_options': [[pack(outstanding & slot_done & ~abort), window],
                                       [pack(outstanding & slot_done), pack(~abort), window],
                                       [pack(outstanding), pack(slot_done), pack(~abort), window],
@@ -162,3 +174,7 @@ def bias(registers, salt):
             borrow = (~hits[bit] & (subtrahend | borrow)) | (subtrahend & borrow)
             name = f'{unit}.release_count[{bit}]'
             registers[name] = (choose & difference) | (~choose & registers[name])
+            # a base that counts the unreleased rows holds the same lead in that register
+            name = f'{unit}.unreleased[{bit}]'
+            if name in registers:
+                registers[name] = (choose & subtrahend) | (~choose & registers[name])
