@@ -225,7 +225,9 @@ include grade.mk
 
 # worst path of each budgeted group, GROUP_STAGE=9_place_detail, 11_cts_repair, 12_global_route or final
 GROUP_STAGE = 9_place_detail
-groups: $(BUILD)/$(GROUP_STAGE).odb
-	@mkdir -p $(BUILD)/reports
+# it reads whatever database the build folder holds, which it never rebuilds
+groups:
+	@test -s $(BUILD)/$(GROUP_STAGE).odb || { echo "no database $(BUILD)/$(GROUP_STAGE).odb"; exit 1; }
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
 	GROUP_STAGE=$(GROUP_STAGE) REPORT=$(BUILD)/reports/groups_$(GROUP_STAGE).rpt $(PNR) flow/report_groups.tcl \
 	    > $(BUILD)/logs/groups_$(GROUP_STAGE).log 2>&1

@@ -31,7 +31,7 @@ grade_make = $(MAKE) BUILD=$(GRADE) RTL="$(GRADE_RTL)" FUNC_SDC=$(GRADE_SDC) GRA
     FLOW_COMMON="$(FLOW_COMMON) $(GRADE_SETTINGS_FILE)" SIGNOFF_CONFIG=signoff/$(TOP)_160.toml \
     REVB=$(GRADE_REVB) REVB_FROM=$(GRADE)/rtl REVB_PATCHES="$(GRADE_REVB_PATCHES)" \
     REVB_SIGNOFF_CONFIG=signoff/$(TOP)_160_revb.toml REVB_PERIOD=$(GRADE_PERIOD) \
-    MEASURE_SETTINGS=checks/measure_settings_160.tcl
+    MEASURE_SETTINGS=checks/measure_settings_160.tcl MEASURE_BAD=_160
 
 grade-synth: grade-sources
 	$(grade_make) synth

@@ -50,8 +50,10 @@ foreach head {0 1 2 3} {
     line "head $head compare and hit" [worst -from [registers "$unit.target* $unit.phase_position* $unit.armed*"] \
         -to [registers "$unit.hit_count* $unit.queue_count* $unit.armed*"]]
     line "head $head fire" [worst -from [registers "$unit.target* $unit.phase_position* $unit.armed*"] \
-        -to [registers "$unit.fire_q* $unit.phase_q* $unit.since_fire* u_regfile.status*"]]
+        -to [registers "$unit.fire_q* $unit.phase_q* $unit.since_fire* u_regfile.status\[[expr {8 + $head}]\]*"]]
     line "head $head row counts" [worst -from [registers "$unit.hit_count* $unit.release_count* $unit.unreleased*"]]
+    line "head $head row counts into fire" [worst -from [registers "$unit.hit_count* $unit.release_count* $unit.unreleased*"] \
+        -to [registers "$unit.fire_q* $unit.phase_q* $unit.since_fire* u_regfile.status\[[expr {8 + $head}]\]*"]]
     line "head $head row bank read" [worst -from [get_cells "u_head$head.u_bank_*.u_macro"]]
     line "head $head row bank inputs" [worst -to [macro_inputs "u_head$head.u_bank_*.u_macro/*"]]
     line "head $head offset table read" [worst -from [get_cells u_head$head.u_table.u_macro]]
