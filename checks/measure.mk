@@ -5,6 +5,7 @@ MEASURE_PNR = $(subst -threads 8,-threads $(MEASURE_THREADS),$(PNR))
 MEASURE_OUT = $(BUILD)/checks
 MEASURE_DB = $(BUILD)/final.odb
 MEASURE_SETTINGS = checks/measure_settings.tcl
+MEASURE_BAD = 
 MEASURE_RUN = $(if $(findstring -threads $(MEASURE_THREADS),$(MEASURE_PNR)),,$(error the place-and-route command sets no thread count of $(MEASURE_THREADS))) \
     mkdir -p $(MEASURE_OUT) && CHECK_DB=$(MEASURE_DB) SDC=$(FUNC_SDC)
 
@@ -24,17 +25,17 @@ check-revb:
 
 # expected to fail, the case asks for an SRAM clock offset within 0.01 ns
 check-routed-bad:
-	$(MEASURE_RUN) CHECK_SETTINGS=tests/cases/sram_offset_tight.tcl REPORT=$(MEASURE_OUT)/routed_bad.rpt \
+	$(MEASURE_RUN) CHECK_SETTINGS=tests/cases/sram_offset_tight$(MEASURE_BAD).tcl REPORT=$(MEASURE_OUT)/routed_bad.rpt \
 	    $(MEASURE_PNR) checks/routed_report.tcl > $(MEASURE_OUT)/routed_bad.log 2>&1
 
 # expected to fail, the case asks every loop for a whole period of slack
 check-loops-bad:
-	$(MEASURE_RUN) CHECK_SETTINGS=tests/cases/loop_slack_period.tcl REPORT=$(MEASURE_OUT)/loops_bad.rpt \
+	$(MEASURE_RUN) CHECK_SETTINGS=tests/cases/loop_slack_period$(MEASURE_BAD).tcl REPORT=$(MEASURE_OUT)/loops_bad.rpt \
 	    $(MEASURE_PNR) checks/loop_slack.tcl > $(MEASURE_OUT)/loops_bad.log 2>&1
 
 # expected to fail on each of its five items, the case tightens every rev B rule past reach
 check-revb-bad:
-	$(MEASURE_RUN) CHECK_SETTINGS=tests/cases/revb_out_of_reach.tcl REPORT=$(MEASURE_OUT)/revb_bad.rpt \
+	$(MEASURE_RUN) CHECK_SETTINGS=tests/cases/revb_out_of_reach$(MEASURE_BAD).tcl REPORT=$(MEASURE_OUT)/revb_bad.rpt \
 	    $(MEASURE_PNR) checks/revb_design_in.tcl > $(MEASURE_OUT)/revb_bad.log 2>&1
 
 # the including makefile keeps its own default goal

@@ -90,6 +90,37 @@ foreach head {0 1 2 3} {
         [format "head %d fire path keeps its reserve: %.3f ns, at least %.2f" $head [slack_ns $worst] $fire_reserve]
 }
 
+# guard input, where the base holds the row-count difference in a register of its own
+# the guard's logic does not exist yet, so its delay is taken from the settings
+proc latest_arrival {pins} {
+    tcl::mathfunc::max {*}[lmap pin $pins {
+        max [number [get_property $pin arrival_max_rise] "arrival"] [number [get_property $pin arrival_max_fall] "arrival"]
+    }]
+}
+proc earliest_required {pins} {
+    tcl::mathfunc::min {*}[lmap pin $pins {
+        min [expr {[number [get_property $pin slack_max_rise] "slack"] + [get_property $pin arrival_max_rise]}] \
+            [expr {[number [get_property $pin slack_max_fall] "slack"] + [get_property $pin arrival_max_fall]}]
+    }]
+}
+proc max {a b} { expr {max($a, $b)} }
+proc min {a b} { expr {min($a, $b)} }
+if {[info exists guard_registers]} {
+    note [format "\nguard input at the slow corner: difference register to the fire registers, with %.2f ns of guard logic" $guard_delay]
+    foreach head {0 1 2 3} {
+        set from [require [named [dict get $trigger $head] $guard_registers] "head $head difference register"]
+        set outputs [get_pins -of_objects $from -filter "direction == output"]
+        set inputs [get_pins -of_objects [dict get $fire $head] -filter "direction == input && name == D"]
+        set launch [latest_arrival $outputs]
+        set required [earliest_required $inputs]
+        set slack [expr {$required - $launch - $guard_delay}]
+        note [format "  head %d  latest difference bit %.3f ns, earliest fire capture required %.3f ns" $head $launch $required]
+        check {$slack >= $fire_reserve} [format "head %d guard input keeps the fire reserve: %.3f ns, at least %.2f" $head $slack $fire_reserve]
+    }
+} else {
+    note "\nguard input: not timed, the base computes the row-count difference in logic (rev B's sign-off times the path)"
+}
+
 # row-complete registers beside the fire registers
 note "\nrow-complete registers: manhattan distance to the nearest fire register of the head (um)"
 foreach head {0 1 2 3} {
