@@ -156,6 +156,8 @@ foreach pass {1 2 3} {
         set best {1e9 "" ""}
         foreach level [lmap net $levels { expr {[set found [$block findNet $net]] eq "NULL" ? [continue] : $found} }] {
             [$extra findITerm A] disconnect
+            # a feed above the leaf may not take its driver past the fanout limit
+            if {[$level getName] ne [lindex $levels 0] && [llength [loads $level]] >= $leaf_sinks} continue
             [$extra findITerm A] connect $level
             foreach size {1 2 4 8} {
                 $extra swapMaster [$db findMaster sg13g2_buf_$size]
