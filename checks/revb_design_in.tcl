@@ -169,14 +169,38 @@ note [format "\nwhitespace in a %.0f um window: rows less placed cells, fill cou
     $window_side $revb_cells_per_window $mean_cell $whitespace_factor $whitespace_need]
 note "clock leaves: free slots under $leaf_sinks, over the leaves of the unit's flops and over those whose buffer is in the window"
 set places {}
+set anchors {}
 foreach head {0 1 2 3} {
     set anchor [concat [dict get $fire_local $head] [dict get $row_complete $head]]
     lappend places "head $head trigger generator" [centroid $anchor] [dict get $trigger $head] $revb_flops_per_head
+    lappend anchors $anchor
 }
-set underrun [lmap bit $status_underrun_bits { sequential "u_regfile.status\[$bit\]*" }]
-lappend places "status register" [centroid [require [concat {*}$underrun] "underrun bits"]] \
+set underrun [require [concat {*}[lmap bit $status_underrun_bits { sequential "u_regfile.status\[$bit\]*" }]] "underrun bits"]
+lappend places "status register" [centroid $underrun] \
     [require [sequential u_regfile.status*] "status register"] $revb_flops_status
+lappend anchors $underrun
 set boxes [lmap {name point unit flops} $places { window $point }]
+lassign [area_in_boxes $boxes] rows used
+
+# a centroid between register groups on either side of a macro puts the window over the macro, so
+# a window with rows on less than half its area is centred on the anchor register nearest the centroid
+set window_area [expr {$window_side * $window_side}]
+set index 0
+foreach {name point unit flops} $places anchor $anchors row_area $rows {
+    if {$row_area < 0.5 * $window_area} {
+        lassign $point x y
+        set nearest [lindex [lsort -real -index 0 [lmap cell $anchor {
+            lassign [center [db_inst $cell]] cx cy
+            list [expr {abs($cx - $x) + abs($cy - $y)}] $cx $cy
+        }]] 0]
+        set moved [lrange $nearest 1 2]
+        note [format "%s: rows cover %.0f of %.0f um2 round the centroid (%.0f, %.0f), so the window is centred on the nearest anchor register (%.0f, %.0f)" \
+            $name $row_area $window_area $x $y {*}$moved]
+        lset places [expr {$index * 4 + 1}] $moved
+        lset boxes $index [window $moved]
+    }
+    incr index
+}
 lassign [area_in_boxes $boxes] rows used
 note [format "  %-26s %12s %8s %8s  %6s %9s %9s %6s" place "window at" rows free leaves "slots" "in window" "rev B"]
 foreach {name point unit flops} $places box $boxes row_area $rows cell_area $used {
