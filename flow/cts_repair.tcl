@@ -14,6 +14,11 @@ report_tns
 
 # setup first, then hold at both corners
 add_sram_hold_margin
+# a tighter bound on the clk and pclk crossings where the settings give one, for the repair alone
+if {[info exists crossing_repair_bound]} {
+    set_max_delay -ignore_clock_latency $crossing_repair_bound -from [get_clocks clk] -to [get_clocks pclk]
+    set_max_delay -ignore_clock_latency $crossing_repair_bound -from [get_clocks pclk] -to [get_clocks clk]
+}
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 estimate_parasitics -placement

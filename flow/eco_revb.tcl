@@ -311,9 +311,9 @@ foreach name [lsort -unique $new_nets] {
 if {[info exists ::env(ECO_REPAIR_HOOK)]} {
     source $::env(ECO_REPAIR_HOOK)
 }
-# the new cells drive wires across the spine, so their slews are held well under the limit
-repair_design -slew_margin 60 -cap_margin 20
-repair_timing -setup -setup_margin $setup_margin
+# the new cells drive wires across the spine, so their slews are held under the limit
+repair_design -slew_margin $eco_slew_margin -cap_margin 20
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]

@@ -64,6 +64,10 @@ set hold_margin 0.05
 # the SDC's 0.05 ns plus 0.1 ns, on the SRAM clock pins only
 set sram_hold_uncertainty 0.15
 
+# rev B ECO repair, on the new cells and nets alone
+set eco_slew_margin 60
+set eco_setup_margin $setup_margin
+
 # global route, capacity kept back on each layer
 set layer_adjustments {Metal2 0.45 Metal3 0.4 Metal4 0.1 Metal5 0.1}
 set antenna_cell sg13g2_antennanp
