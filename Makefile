@@ -19,7 +19,7 @@ export SHIFT_SDC
 hashes = $(foreach file,$(1),$(HASH)/$(file).sha)
 
 .PHONY: all synth floorplan place reports picture check-floorplan check-floorplan-bad check-function own-checks ci ci-flow equiv handoff \
-    drc-extra decap-trial signoff signoff-base layout-picture groups clean FORCE
+    drc-extra decap-trial signoff signoff-base signoff-release signoff-grade layout-picture groups clean FORCE
 .PRECIOUS: $(HASH)/%.sha
 .DELETE_ON_ERROR:
 
@@ -112,13 +112,18 @@ $(BUILD)/reports/routed_shift.rpt: $(call hashes,flow/report_routed.tcl $(FLOW_C
 
 include handoff.mk
 
-# the whole sign-off, both modes and every corner, on eight cores, then rev B's, then the 160 MHz grade's
+# the whole sign-off, both modes and every corner, on eight cores, then rev B's; the 160 MHz grade's
+# follows, or runs beside it with make -j 2
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_FLAGS =
-signoff: signoff-base
+signoff: signoff-release signoff-grade
+
+signoff-release: signoff-base
 	$(MAKE) own-checks
 	$(MAKE) revb-signoff
+
+signoff-grade:
 	$(MAKE) grade-signoff
 	$(MAKE) grade-revb-signoff
 

@@ -12,7 +12,7 @@ GRADE_PERIOD = +period_ns=6.25
 
 .PHONY: grade-sources grade-synth grade-place grade-cts grade-route grade-layout grade-reports grade-routed-reports \
     grade-check-function grade-ci grade-equiv grade-signoff grade-own-checks grade-revb-sources grade-revb-layout \
-    grade-revb-check-function grade-revb-signoff grade-revb-own-checks grade-handoff grade-layout-picture grade-groups
+    grade-revb-check-function grade-revb-signoff grade-revb-own-checks grade-handoff grade-layout-picture grade-groups grade-revb-handoff
 
 # patched copy, rewritten only where its content changes
 grade-sources: $(GRADE)/sources.stamp
@@ -27,11 +27,14 @@ $(GRADE)/sources.stamp: $(call hashes,$(FROZEN_RTL) $(GRADE_PATCHES))
 $(GRADE_RTL): | $(GRADE)/sources.stamp
 
 # the release's targets on the grade's build folder, sources, clock and settings
+# The rev B patch keeps the gates of rev B's netlist, which synthesis built at 6.25 ns with the
+# guard's inputs in registers. Mapped again for depth, as the release's patch is, it grew from 152
+# to 164 cells and left the worst path after the patch at -0.34 ns instead of -0.16 ns (H5).
 grade_make = $(MAKE) BUILD=$(GRADE) RTL="$(GRADE_RTL)" FUNC_SDC=$(GRADE_SDC) GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) \
     FLOW_COMMON="$(FLOW_COMMON) $(GRADE_SETTINGS_FILE)" SIGNOFF_CONFIG=signoff/$(TOP)_160.toml \
     REVB=$(GRADE_REVB) REVB_FROM=$(GRADE)/rtl REVB_PATCHES="$(GRADE_REVB_PATCHES)" \
     REVB_SIGNOFF_CONFIG=signoff/$(TOP)_160_revb.toml REVB_PERIOD=$(GRADE_PERIOD) \
-    MEASURE_SETTINGS=checks/measure_settings_160.tcl MEASURE_BAD=_160
+    MEASURE_SETTINGS=checks/measure_settings_160.tcl MEASURE_BAD=_160 ECO_REMAP=
 
 grade-synth: grade-sources
 	$(grade_make) synth
@@ -53,9 +56,11 @@ grade-check-function: grade-sources
 	signoff run signoff/$(TOP)_160.toml --only lock,design,bench,coverage,mutants
 grade-equiv: grade-sources
 	$(grade_make) equiv
-# CI: the grade's RTL checks, then its flow through global placement with the early check and equivalence
-grade-ci: grade-sources
+# CI: the grade's RTL checks on both revisions, then its flow through global placement with the early
+# check and equivalence
+grade-ci: grade-sources grade-revb-sources
 	signoff run signoff/$(TOP)_160.toml --only lock,design,bench
+	signoff run signoff/$(TOP)_160_revb.toml --only lock,design,bench
 	$(grade_make) ci-flow
 
 grade-revb-sources: grade-sources
@@ -70,3 +75,9 @@ grade-revb-own-checks: grade-sources
 	$(grade_make) revb-own-checks
 grade-groups: grade-sources
 	$(grade_make) groups
+
+# hand-off views of the grade's base and rev B
+grade-handoff: grade-sources
+	$(grade_make) handoff
+grade-revb-handoff: grade-sources
+	$(grade_make) handoff BUILD=$(GRADE_REVB)

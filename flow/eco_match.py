@@ -673,6 +673,19 @@ def main():
         old = role['signature']
         family = [(net, False) for net in base_values[0] if np.array_equal(signature(base_values, net), old)]
         family += [(net, True) for net in base_values[0] if np.array_equal(signature(base_values, net), ~old)]
+        # where the role asks, the base's buffer trees stay: a net that a buffer or inverter copies from
+        # another net of the family keeps its driver, which follows the new signal through that net
+        if role.get('through_buffers'):
+            members = {net for net, _ in family}
+
+            def copied(net):
+                driver = base.driver.get(net)
+                if driver is None:
+                    return False
+                master, pins = base.instances[driver[0]]
+                return (re.match(r'sg13g2_(buf|inv)_', master) is not None
+                        and any(other in members for pin, other in pins.items() if pin != driver[1]))
+            family = [(net, negated) for net, negated in family if not copied(net)]
         loads = []
         for net, negated in family:
             for instance, pin in list(base.loads.get(net, [])):

@@ -58,7 +58,7 @@ def roles(base, base_values, base_registers, revised, revised_values, revised_re
         # the unreleased rows count hits, not fires, in rev B too
         counted = old.has(f'{unit}.unreleased[0]')
         found.append({'name': f'hit{head}', 'instance': unit, 'signature': pack(hit),
-                      'keep': [f'{unit}.unreleased['] if counted else []})
+                      'keep': [f'{unit}.unreleased['] if counted else [], 'through_buffers': counted})
 
         # a base that counts the unreleased rows in a register of its own reads them from there
         def difference(registers):
@@ -95,7 +95,7 @@ def roles(base, base_values, base_registers, revised, revised_values, revised_re
         outstanding = difference(old) != 0
         slot_done = ((complete >> (released & np.uint64(3))) & np.uint64(1)) == 1
         window = pack(revised_window(new, None, new.word(f'{unit}.release_count', 16)))
-        found.append({'name': f'release{head}', 'instance': unit,
+        found.append({'name': f'release{head}', 'instance': unit, 'through_buffers': counted,
                       'signature': pack(release(old, base_window) & (True if counted else ~abort)),
                       'new_options': [[pack(outstanding & slot_done & ~abort), window],
                                       [pack(outstanding & slot_done), pack(~abort), window],
