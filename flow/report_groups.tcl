@@ -38,7 +38,7 @@ puts $out [format "%-34s %8s  %3s  %s" group slack lvl "start -> end"]
 puts $out [format "%-34s %8.3f" "whole design" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 
 # tracker
-line "tracker error pipeline" [worst -from [registers u_tracker.*] -to [registers u_tracker.error_*]]
+line "tracker error pipeline" [worst -from [registers u_tracker.*] -to [registers "u_tracker.error_* u_tracker.product_*"]]
 line "tracker into correction" [worst -from [registers u_tracker.error_4*] -to [registers u_tracker.*]]
 line "tracker position loop" [worst -from [registers u_tracker.trk_pos*] -to [registers u_tracker.trk_pos*]]
 line "tracker travel and velocity" [worst -to [registers {u_tracker.travel* u_tracker.velocity*}]]

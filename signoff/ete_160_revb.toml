@@ -16,83 +16,59 @@ gds = "$build/final.gds"
 start = "$base/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
-    "rebuffer12315",
-    "rebuffer4792",
-    "u_bridge._1506_",
-    "u_head1.u_trigger._1678_",
-    "u_head1.u_trigger._1681_",
+    "u_head0.u_trigger.u_release._33_",
     "u_head1.u_trigger.u_release._33_",
-    "u_head2.u_trigger._1662_",
-    "u_head2.u_trigger.u_release._33_",
-    "u_head3.u_trigger._1776_",
-    "u_head3.u_trigger._2949_",
-    "u_head3.u_trigger.u_release._33_",
-    "u_regfile._2340_",
-    "u_regfile._2342_",
-    "u_regfile._2344_",
-    "u_regfile._2346_",
-    "u_bridge._1504_",
-    "u_bridge._1505_",
+    "u_head2.u_trigger.u_release._35_",
+    "u_head3.u_trigger._1806_",
+    "u_head3.u_trigger.u_release._35_",
+    "u_regfile._2312_",
+    "u_regfile._2314_",
+    "u_regfile._2316_",
+    "u_regfile._2318_",
+    "u_head0.u_trigger.u_release._21_",
+    "u_head0.u_trigger.u_release._32_",
     "u_head1.u_trigger.u_release._21_",
     "u_head1.u_trigger.u_release._32_",
-    "u_head2.u_trigger.u_release._21_",
-    "u_head2.u_trigger.u_release._32_",
-    "u_head3.u_trigger.u_release._21_",
-    "u_head3.u_trigger.u_release._32_",
-    "u_regfile._2339_",
-    "u_regfile._2341_",
-    "u_regfile._2343_",
-    "u_regfile._2345_",
-    "u_bridge._1455_",
-    "u_bridge._1473_",
-    "u_bridge._1488_",
-    "u_bridge._1503_",
+    "u_head2.u_trigger.u_release._29_",
+    "u_head2.u_trigger.u_release._34_",
+    "u_head3.u_trigger._1805_",
+    "u_head3.u_trigger.u_release._27_",
+    "u_head3.u_trigger.u_release._34_",
+    "u_regfile._2311_",
+    "u_regfile._2313_",
+    "u_regfile._2315_",
+    "u_regfile._2317_",
+    "u_head0.u_trigger.u_release._18_",
+    "u_head0.u_trigger.u_release._20_",
+    "u_head0.u_trigger.u_release._22_",
+    "u_head0.u_trigger.u_release._29_",
+    "u_head0.u_trigger.u_release._30_",
+    "u_head0.u_trigger.u_release._31_",
     "u_head1.u_trigger.u_release._18_",
     "u_head1.u_trigger.u_release._20_",
     "u_head1.u_trigger.u_release._22_",
     "u_head1.u_trigger.u_release._23_",
     "u_head1.u_trigger.u_release._24_",
     "u_head1.u_trigger.u_release._31_",
-    "u_head2.u_trigger.u_release._18_",
-    "u_head2.u_trigger.u_release._20_",
     "u_head2.u_trigger.u_release._22_",
-    "u_head2.u_trigger.u_release._23_",
-    "u_head2.u_trigger.u_release._24_",
-    "u_head2.u_trigger.u_release._31_",
-    "u_head3.u_trigger.u_release._18_",
-    "u_head3.u_trigger.u_release._20_",
-    "u_head3.u_trigger.u_release._22_",
-    "u_head3.u_trigger.u_release._29_",
-    "u_head3.u_trigger.u_release._30_",
+    "u_head2.u_trigger.u_release._27_",
+    "u_head2.u_trigger.u_release._32_",
+    "u_head2.u_trigger.u_release._33_",
+    "u_head3.u_trigger.u_release._19_",
+    "u_head3.u_trigger.u_release._26_",
     "u_head3.u_trigger.u_release._31_",
-    "u_bridge._1445_",
-    "u_bridge._1448_",
-    "u_bridge._1451_",
-    "u_bridge._1454_",
-    "u_bridge._1461_",
-    "u_bridge._1466_",
-    "u_bridge._1469_",
-    "u_bridge._1472_",
-    "u_bridge._1475_",
-    "u_bridge._1480_",
-    "u_bridge._1484_",
-    "u_bridge._1487_",
-    "u_bridge._1493_",
-    "u_bridge._1498_",
-    "u_bridge._1500_",
-    "u_bridge._1502_",
+    "u_head3.u_trigger.u_release._33_",
+    "rebuffer10911",
+    "u_head0.u_trigger.u_release._24_",
+    "u_head0.u_trigger.u_release._27_",
+    "u_head0.u_trigger.u_release._28_",
     "u_head1.u_trigger.u_release._26_",
     "u_head1.u_trigger.u_release._29_",
     "u_head1.u_trigger.u_release._30_",
     "u_head2.u_trigger.u_release._26_",
-    "u_head2.u_trigger.u_release._29_",
-    "u_head2.u_trigger.u_release._30_",
-    "u_head3.u_trigger.u_release._24_",
-    "u_head3.u_trigger.u_release._27_",
-    "u_head3.u_trigger.u_release._28_",
+    "u_head3.u_trigger.u_release._18_",
+    "u_head0.u_trigger.u_release._23_",
     "u_head1.u_trigger.u_release._25_",
-    "u_head2.u_trigger.u_release._25_",
-    "u_head3.u_trigger.u_release._23_",
 ]
 reason = "base gates that the rev B patch leaves without a load are removed; runs/grade_revb.rst lists them"
 
