@@ -15,8 +15,15 @@ GRADE_PERIOD = +period_ns=6.25
     grade-revb-check-function grade-revb-signoff grade-revb-own-checks grade-handoff grade-layout-picture grade-groups grade-revb-handoff
 
 # patched copy, rewritten only where its content changes
+# its stamps lie in the grade's own folder, so that the release's stages never see them rewritten
+# while make -j 2 signoff runs both
+.PRECIOUS: $(GRADE)/hash/%.sha
+$(GRADE)/hash/%.sha: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* | cmp -s - $@ 2>/dev/null || sha256sum $* > $@
+
 grade-sources: $(GRADE)/sources.stamp
-$(GRADE)/sources.stamp: $(call hashes,$(FROZEN_RTL) $(GRADE_PATCHES))
+$(GRADE)/sources.stamp: $(foreach file,$(FROZEN_RTL) $(GRADE_PATCHES),$(GRADE)/hash/$(file).sha)
 	rm -rf $(GRADE)/patched && mkdir -p $(GRADE)/patched $(GRADE)/rtl
 	cp -r rtl $(GRADE)/patched/
 	for patch in $(GRADE_PATCHES); do patch -p1 -s -d $(GRADE)/patched < $$patch || exit 1; done
