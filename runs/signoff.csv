@@ -15,6 +15,39 @@ ete,setup_slack_ns,0.812186
 ete,synth_cells,35277
 ete,timed_endpoints,36334
 ete,wire_length_um,2.78627e+06
+ete_160,bench_row_interval_cycles,64
+ete_160,bench_trigger_latency_cycles,5
+ete_160,bench_trigger_latency_spread_cycles,0
+ete_160,cell_area_um2,812548
+ete_160,core_area_um2,3.35061e+06
+ete_160,die_area_um2,3.43212e+06
+ete_160,excepted_endpoints,3168
+ete_160,exceptions,21
+ete_160,hold_slack_ns,0.055016
+ete_160,max_delays_ns,62.2727
+ete_160,period_ns,6.25
+ete_160,power_mw,112.197
+ete_160,setup_slack_ns,0.376089
+ete_160,synth_cells,36130
+ete_160,timed_endpoints,37114
+ete_160,wire_length_um,2.84231e+06
+ete_160_revb,bench_row_interval_cycles,64
+ete_160_revb,bench_trigger_latency_cycles,5
+ete_160_revb,bench_trigger_latency_spread_cycles,0
+ete_160_revb,cell_area_um2,813865
+ete_160_revb,core_area_um2,3.35061e+06
+ete_160_revb,die_area_um2,3.43212e+06
+ete_160_revb,eco_cells,182
+ete_160_revb,excepted_endpoints,3168
+ete_160_revb,exceptions,21
+ete_160_revb,hold_slack_ns,0.055019
+ete_160_revb,max_delays_ns,62.2727
+ete_160_revb,period_ns,6.25
+ete_160_revb,power_mw,112.221
+ete_160_revb,setup_slack_ns,0.288637
+ete_160_revb,synth_cells,36055
+ete_160_revb,timed_endpoints,37098
+ete_160_revb,wire_length_um,2.86599e+06
 ete_revb,bench_row_interval_cycles,64
 ete_revb,bench_trigger_latency_cycles,5
 ete_revb,bench_trigger_latency_spread_cycles,0
