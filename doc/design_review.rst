@@ -6,7 +6,9 @@ They worked concrete cases through it and reported the faults that they could
 show. A second review of the plan added two cases on the APB bridge. The rev B
 plan was reviewed in the same way. Its findings are B1 to B8, and B9 to B12
 are points that it left open. A review of release 1.0 found Q1 to Q5 in the
-testbench and the documents. Each finding is listed with its fix and the test
+testbench and the documents. The plan of the 160 MHz grade was reviewed
+against its budgets at 6.25 ns (G1 to G3, with the thin places T1 and T2),
+and the grade's own runs added G4 to G7. Each finding is listed with its fix and the test
 or run that covers it. Tests are runs of the top-level testbench
 (``+test=NAME``), or of the rev B testbench, which is the same testbench with
 the rev B patch applied. Runs are records under ``runs/``.
@@ -284,3 +286,102 @@ the rev B patch applied. Runs are records under ``runs/``.
        is the first change for the next layout, and the released layouts
        stay as they are.
      - DC1, DC2
+   * - G1
+     - R5's worst path, ``age_1`` to ``error_2`` in the tracker's error
+       pipeline, has +0.812 ns at 7.27 ns, so -0.21 ns at 6.25 ns and
+       -0.50 ns on the flow's timer. The plan named no means of closing it,
+       and the specification fixes the pipeline's five-cycle latency.
+     - serious
+     - The grade patch splits the multiply-add over ``error_2`` and
+       ``error_3``, which only delayed it: two partial products of the
+       velocity and the low and high age bits beside the gated base in stage
+       2, their sum in stage 3. The latency and every value of ``error_3``
+       stay.
+     - H0c (frozen RTL, +0.250 ns on the flow's timer) against H1 to H3; the
+       locked testbench against the model on the grade's RTL and netlists;
+       equivalence of each grade netlist with its patched RTL
+   * - G2
+     - E1's fire paths through ``hit_count - release_count`` become -0.79 to
+       -0.57 ns at 6.25 ns, and the design-in check timed the fire reserve
+       only from the compare registers, so it would pass a base that cannot
+       carry rev B.
+     - serious
+     - The grade's base counts the unreleased rows in a register
+       (``unreleased``, assertion ``unreleased_count``). The design-in check
+       times the guard input from that register to the fire registers
+       against the 0.3 ns reserve, with 0.8 ns for the guard's four gate
+       levels.
+     - ``check-revb`` on the grade's base; the grade's rev B ECO (row counts
+       into the fire registers +2.12 ns or more on the flow's timer, against
+       E1's +0.231 ns at 7.27 ns)
+   * - G3
+     - The release's rev B patch deletes lines that a grade patch must
+       change, so it cannot apply to the grade's source, and no base report
+       could give the reason for the change that G2 needs.
+     - moderate
+     - The grade's rev B change is a patch of its own against the grade's
+       base source (``grade/revb_rtl.patch``), and E1's figures at 6.25 ns
+       are the reason for the base change.
+     - ``make grade-revb-sources``; the locked rev B testbench on the grade's
+       rev B RTL and netlists (G4)
+   * - T1
+     - R5's row-bank leads, 0.30 to 0.48 ns with sign-off's parasitics,
+       leave head 3's read about 0.05 ns at 6.25 ns, and runs T6a and T6b
+       could not raise the leads.
+     - thin place
+     - The grade aims at 0.6 ns on placement parasitics, inside what the
+       feeds from five levels above the leaf reach. Feeds from higher levels
+       made every SRAM late (H0a) and were dropped. The routed check holds
+       the leads to 0.30 to 0.77 ns.
+     - H0 to H0c, H1 to H3, ``check-routed`` on the grade's layouts
+   * - T2
+     - The offset tables' 1P read is 0.25 ns short without a lead.
+     - thin place
+     - The tables take the same aim as the row banks. Their inputs keep
+       0.34 ns or more at a lead of 0.58 ns (H0), so their window reaches
+       past 0.9 ns.
+     - H0 to H3 group reports (offset table read +0.377 ns or more from H0b
+       on)
+   * - G4
+     - The locked rev B testbench cannot run ``early_hit+underrun`` at
+       6.25 ns on any RTL. Its clear of the underrun flag tries eight hit
+       targets 64 cycles apart, 400.128 ns at the applied 6.252 ns, within
+       0.128 ns of 20 pclk periods, so every try meets the pclk phase that
+       the first missed.
+     - serious
+     - None in the design. The testbench is locked, so the run stays in as
+       a listed miss in ``signoff/pending``, with rev B's coverage and
+       mutants, which need every run to pass, and the two gate-level runs.
+       The same run passes on the same RTL at 7.2727 ns.
+     - rev B sign-off of the grade (bench 15 of 16, gatesim 22 of 24)
+   * - G5
+     - In the grade's mutant draw, control mutant 102 survives: ``~ack_sync``
+       taken out of the bridge's start term. At 6.25 ns the clk side drops
+       ``ack`` within three clk cycles of ``req`` falling, before a new APB
+       access phase can begin, so the term matters only after a pclk-only
+       reset, which the bridge's count of low ``ack_sync`` cycles also
+       covers. The release's draw did not pick this mutant.
+     - minor
+     - None. The testbench is locked, and the mutant is not proved
+       equivalent, so it stays listed as a survivor.
+     - grade base mutants (19 of 20 control)
+   * - G6
+     - The SRAM clock feeds were chosen without a fanout bound, and in H2 five
+       macros took their feed from one upper tree net, 11 loads against the
+       limit of 8.
+     - moderate
+     - A feed above the leaf is taken only while its driver has room under
+       the fanout limit. R5's tree does not change.
+     - H2 (electrical fails), H3 (largest clock buffer fanout 8), R5
+       rebuilt byte for byte
+   * - G7
+     - With the ID's revision field a constant, rev B's ECO copied the
+       bridge's read multiplexer for bit 8. A copied gate placed 200 um from
+       the address decode failed sign-off's clk and pclk crossing by 0.33 ns,
+       which the ECO's own timer read at +0.22 ns, and the ECO could not mend
+       it within its budget.
+     - serious
+     - The grade's base holds the revision field in a register, which rev B
+       sets to 1, and its repair works the crossings against 6.2 ns.
+     - HE3b, HE4, HE5 (182 cells, slack +0.289 ns at sign-off's quick run)
+

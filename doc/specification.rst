@@ -559,4 +559,17 @@ outline was fixed at the freeze from the frozen netlist at 50% starting
 utilization: core 2,249.76 x 1,489.32 um, die 2,269.92 x 1,512.00 um
 (3,432,119 um2).
 
+Speed grades
+------------
+
+The engine is also built as a 160 MHz grade, with ``clk`` at 6.25 ns in the
+functional mode and every other requirement as above. Every cycle of this
+document holds in both grades, so a head takes a row every 400 ns instead of
+465 ns, and the trigger step at ``N_PHASES`` = 4 is 1.5625 ns. APB stays at
+50 MHz and scan shift at 25 MHz. The grade's source adds registers inside the
+tracker's error pipeline and the trigger generators that change no value at a
+port in any cycle. Its design is described under 160 MHz grade.
+
 .. include:: floorplan.rst
+
+.. include:: grade_160.rst

@@ -63,3 +63,19 @@ F1,cf7c67e+eco,4,function checks,,,,,,,function_f1.rst,design bench coverage mut
 K2,cf7c67e,4,clean checkout,0.812,0.000,0.039,0,0,1760942,clean_checkout.rst,.ci/run then make signoff from a clean checkout of b1da6f2 (release 1.0.1); base and rev B SIGNOFF PASS with the record check; both DEF files byte for byte
 L3,cf7c67e,4,release sign-off,0.812,0.000,0.039,0,0,1760942,release_base.rst,SIGNOFF PASS with the release bars on the base in K2 (release 1.0.1); 30 checks
 L4,cf7c67e+eco,4,release sign-off,0.316,0.000,0.036,0,0,1761920,release_base.rst,SIGNOFF PASS with the release bars on rev B in K2 (release 1.0.1); 31 checks
+H0,cf7c67e,4,grade route (frozen RTL),0.001,0.000,0.045,0,,,grade_h0.rst,clk 6.25 ns; aim 0.45 ns; flow's timer; worst the phase positions; error pipeline +0.121; row-bank read +0.053; leads 0.46 to 0.59 ns
+H0a,cf7c67e,4,grade clock tree (frozen RTL),,,,,,,grade_h0.rst,feeds up to twelve levels above the leaf; every SRAM clock 0.02 to 0.86 ns late at placement; stopped and dropped
+H0b,cf7c67e,4,grade route (frozen RTL),0.095,0.000,0.048,0,,,grade_h0.rst,aim 0.5 ns; worst the error pipeline; sign-off slack and electrical pass with setup +0.114 hold +0.046
+H0c,cf7c67e,4,grade route (frozen RTL),0.182,0.000,0.055,0,,,grade_h0.rst,aim 0.6 ns and setup margin 0.2 ns; error pipeline +0.250; row-bank read +0.182; leads 0.60 to 0.69 ns
+H1,cf7c67e+grade,4,grade route,0.340,0.000,0.043,0,0,,grade_h1.rst,error pipeline split and unreleased register; sign-off 29 passed but the record (setup +0.410 hold +0.059 114.3 mW); rev B ECO 857 cells
+H2,cf7c67e+grade,4,grade route,0.159,0.000,0.060,0,,,grade_h1.rst,release rule kept whole; ECO 503 then 168 cells by the patch; sign-off electrical fails on a clock buffer fanout of 11
+H3,cf7c67e+grade,4,grade route,0.133,0.000,0.062,0,0,,grade_h1.rst,SRAM feeds bounded by the fanout limit; largest clock fanout 8; sign-off passed every check up to routing (stopped)
+H4,cf7c67e+grade,4,grade route,0.231,0.000,0.061,0,,,grade_h1.rst,crossings repaired against 6.2 ns; bridge read paths +1.54 ns; ECO over budget
+H5,cf7c67e+grade,4,grade route,0.334,0.000,0.050,0,,1780635,grade_h1.rst,ID revision register; the grade's base; final.def sha256 1d67b18b
+HE1,cf7c67e+grade+revb,4,grade rev B ECO,,,,,,,grade_revb.rst,on H1; 857 cells by the patch
+HE2,cf7c67e+grade+revb,4,grade rev B ECO,,,,,,,grade_revb.rst,on H2; 503 cells then 168 with the counter left on the hit
+HE3b,cf7c67e+grade+revb,4,grade rev B ECO,-0.333,,0.053,,,,grade_revb.rst,on H3; 195 cells; sign-off slack fails in the bridge's crossing (HE3 216 and HE3c 252 cells over budget)
+HE4,cf7c67e+grade+revb,4,grade rev B ECO,,,,,,,grade_revb.rst,on H4; 214 cells and 228 with the buffer trees kept; over budget
+HE5a,cf7c67e+grade+revb,4,grade rev B ECO,-0.013,,0.055,,,,grade_revb.rst,on H5; 179 cells; sign-off slack fails on a guard path driven by drive-1 gates over long wires
+HE5b,cf7c67e+grade+revb,4,grade rev B ECO,0.378,,0.055,,,,grade_revb.rst,on H5; slew margin 60%; 201 cells; one over budget
+HE5,cf7c67e+grade+revb,4,grade rev B ECO,0.289,,0.055,,,,grade_revb.rst,on H5; the patch keeps rev B's gates; 182 cells (152 and 30 repair buffers); sign-off slack electrical frozen pass
