@@ -20,6 +20,11 @@ if not re.search(rf"^module {args.module}\b", text, re.M):
 # assertions are left out, as the mutant draw leaves them out
 text = re.sub(r"^\s*\w+: assert property \(.*?\);\n", "", text, flags=re.M | re.S)
 
+# other modules of the file get a suffix in each copy, so that both copies can be read together
+others = [name for name in re.findall(r"^module (\w+)", text, re.M) if name != args.module]
+
 for name, body in (("gold", text), ("gate", text.replace(args.line, args.changed))):
+    for other in others:
+        body = re.sub(rf"\b{other}\b", f"{other}_{name}", body)
     with open(f"{args.out}/{name}.sv", "w") as out:
         out.write(re.sub(rf"^module {args.module}\b", f"module {name}", body, flags=re.M))
