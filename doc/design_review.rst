@@ -355,8 +355,8 @@ the rev B patch applied. Runs are records under ``runs/``.
        The same run passes on the same RTL at 7.2727 ns.
      - rev B sign-off of the grade (bench 15 of 16, gatesim 22 of 24)
    * - G5
-     - In the grade's mutant draw, control mutant 102 survives: ``~ack_sync``
-       taken out of the bridge's start term. At 6.25 ns the clk side drops
+     - In the grade's mutant draw, control mutant 103 (102 in H1's draw)
+       survives: ``~ack_sync`` taken out of the bridge's start term. At 6.25 ns the clk side drops
        ``ack`` within three clk cycles of ``req`` falling, before a new APB
        access phase can begin, so the term matters only after a pclk-only
        reset, which the bridge's count of low ``ack_sync`` cycles also
@@ -364,7 +364,9 @@ the rev B patch applied. Runs are records under ``runs/``.
      - minor
      - None. The testbench is locked, and the mutant is not proved
        equivalent, so it stays listed as a survivor.
-     - grade base mutants (19 of 20 control)
+     - grade base mutants of H5's sign-off (29 of 30, 19 of 20 control;
+       the other survivor is the compare's bit 36, proved equivalent by
+       ``make grade-check-compare-mutant``)
    * - G6
      - The SRAM clock feeds were chosen without a fanout bound, and in H2 five
        macros took their feed from one upper tree net, 11 loads against the

@@ -79,3 +79,5 @@ HE4,cf7c67e+grade+revb,4,grade rev B ECO,,,,,,,grade_revb.rst,on H4; 214 cells a
 HE5a,cf7c67e+grade+revb,4,grade rev B ECO,-0.013,,0.055,,,,grade_revb.rst,on H5; 179 cells; sign-off slack fails on a guard path driven by drive-1 gates over long wires
 HE5b,cf7c67e+grade+revb,4,grade rev B ECO,0.378,,0.055,,,,grade_revb.rst,on H5; slew margin 60%; 201 cells; one over budget
 HE5,cf7c67e+grade+revb,4,grade rev B ECO,0.289,,0.055,,,,grade_revb.rst,on H5; the patch keeps rev B's gates; 182 cells (152 and 30 repair buffers); sign-off slack electrical frozen pass
+HS1,cf7c67e+grade,4,grade sign-off,0.376,0.000,0.055,0,0,812548,signoff_160.rst,SIGNOFF PASS ete_160 29 checks with --record; own checks and bad cases pass; 112.2 mW; IR 0.133%
+HS2,cf7c67e+grade+revb,4,grade sign-off,0.289,0.000,0.055,0,0,813865,signoff_160.rst,SIGNOFF OPEN ete_160_revb 26 passed; bench coverage mutants gatesim open on the locked testbench's fault; 182 ECO cells; own checks pass
