@@ -709,6 +709,24 @@ low on one flop of chain 15, failed.
 Rev B adds no flop, so its chains are the base's. The same check passed on
 the rev B netlist, 7,091 flops on 16 chains (E1).
 
+160 MHz grade
+-------------
+
+The 160 MHz grade has the same outline, pins, macros, power grid, ports and
+SDC as the block above, with ``clk`` at 6.25 ns in the func mode. Its port
+budgets are the same in ns, so each core port keeps 1.02 ns less inside the
+block than at 137.5 MHz. The crossing bounds between clk and pclk stay at
+7.2727 ns. The grade's base is H5, signed off in HS1, and its rev B is HE5,
+an ECO on H5 whose sign-off is open on a fault of the locked rev B testbench
+(HS2).
+
+``make grade-handoff`` writes the grade's base views into
+``build/ete_160/handoff``, and ``make grade-revb-handoff`` rev B's into
+``build/ete_160_revb/handoff``, with the same files, checks and bad cases as
+the release's views. Both were built and read back with no warning. Each
+netlist gives sign-off's slack in every mode and corner, and the Liberty
+views agree with the netlists within 0.010 ns at 686 ports (V4, V5).
+
 What was not checked
 --------------------
 

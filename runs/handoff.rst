@@ -284,3 +284,52 @@ failed. It took 15 minutes.
 
 The Liberty views of rev B agree with its netlist within 0.0032 ns of setup
 and 0.0081 ns of hold at 686 ports, as the base's do.
+
+V4 and V5: hand-off views of the 160 MHz grade
+----------------------------------------------
+
+``make grade-handoff`` wrote the views of the grade's base H5 into
+``build/ete_160/handoff`` from HS1's sign-off output, and ``make
+grade-revb-handoff`` those of the grade's rev B HE5 into
+``build/ete_160_revb/handoff`` from HS2's. Both read the grade's functional
+SDC, and both reports end in ``HANDOFF PASS``, with every bad case failing.
+The LEF, the three Liberty views and the netlist carry the same 726 pins in
+each.
+
+::
+
+    sign-off read build/ete_160/final.def as it stands (SHA-256 1d67b18b1a11ebc20082b982ced355ed58b4567681df9bf71a8dc5dd012cc2b2)
+    func slow_1p08V_125C, netlist view
+      setup +0.3761 ns, sign-off +0.3761 ns, difference +0.0000 ns
+      hold  +0.1859 ns, sign-off +0.1859 ns, difference +0.0000 ns
+    HANDOFF PASS
+
+.. list-table:: Worst slack of the hand-off netlist, setup / hold (ns), each equal to sign-off's within 0.1 ps
+   :header-rows: 1
+
+   * - Mode, corner
+     - V4 (grade base)
+     - V5 (grade rev B)
+   * - func slow
+     - +0.3761 / +0.1859
+     - +0.2886 / +0.1859
+   * - func typ
+     - +1.1323 / +0.1333
+     - +1.1327 / +0.1344
+   * - func fast
+     - +1.4942 / +0.0550
+     - +1.4943 / +0.0550
+   * - shift slow
+     - +1.8429 / +0.3045
+     - +1.8405 / +0.3041
+   * - shift typ
+     - +4.1368 / +0.1824
+     - +4.1356 / +0.1824
+   * - shift fast
+     - +5.3538 / +0.0941
+     - +5.3519 / +0.0940
+
+The Liberty views of both agree with their netlists at 686 ports within
+0.0034 ns of setup and 0.0090 ns of hold. V5 is written from a sign-off whose
+verdict is open on the testbench fault of review row G4, and its hand-off
+check reads that verdict as it stands.
