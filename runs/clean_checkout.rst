@@ -66,3 +66,41 @@ Both record checks passed (18 and 19 figures within 2% of
 +0.316 ns, hold +0.039 and +0.036 ns, 97.6 mW in both. Rev B's synthesized
 netlist with the assertion ``write_read_apart`` is the one E1 was built
 from, so the ECO came out the same.
+
+K3: both grades from a clean checkout
+-------------------------------------
+
+K3 is a clean checkout of commit ``4f323ca`` (the design, flow and
+configurations of release 1.1) with an empty build folder and an empty home
+folder, on which ``make -j 2 signoff`` ran the release's chain and the
+grade's chain side by side, without ``--record``, so that every record check
+compared with the committed figures. ``.ci/run`` ran on a second clean
+checkout of the same commit at the same time, at a lower priority.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``.ci/run`` (``make ci``)
+     - passed, in 47 minutes beside the rest (its time alone was not
+       measured)
+   * - Release base: layout, sign-off, own checks
+     - ``final.def`` byte for byte R5's (``938f6f88...``), ``SIGNOFF PASS
+       ete: 29 passed``, own checks and their bad cases pass
+   * - Release rev B: ECO, sign-off, own checks
+     - ``final.def`` byte for byte E1's (``a7a27dbb...``), ``SIGNOFF PASS
+       ete_revb: 30 passed``, own checks pass, the budget's bad case fails
+   * - Grade base: layout, sign-off, own checks
+     - ``final.def`` byte for byte H5's (``1d67b18b...``), ``SIGNOFF PASS
+       ete_160: 29 passed``, own checks and their bad cases pass
+   * - Grade rev B: ECO, sign-off, own checks
+     - ``final.def`` byte for byte HE5's (``c30461a3...``), ``SIGNOFF OPEN
+       ete_160_revb``: 26 passed, open on the testbench fault only,
+       own checks pass, the budget's bad case fails
+
+The lock check was not applicable in the clean checkouts, which lie outside
+the folder that holds the locked files, so it ran only in the working
+folder, where it passed. Every record check passed (18 figures for each
+base, 19 for each rev B), so the committed figures stand. The two chains
+took 103 minutes (6,219 s) together.

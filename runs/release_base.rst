@@ -80,3 +80,20 @@ points of the formatter's write bypass, with the reason that names the
 assertion, and the one mutant survivor of each revision is the compare
 mutant that ``make check-compare-mutant`` proves equivalent (run F1). The
 two runs took 23 minutes together.
+
+L5: release bars on the grade's base
+------------------------------------
+
+L5 ran ``signoff run signoff/ete_160.toml --release`` on the grade's base H5
+(``final.def`` sha256 ``1d67b18b...``) in the working folder, on four
+threads beside K3, and took 96 minutes:
+
+::
+
+    SIGNOFF PASS ete_160: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures are HS1's: setup +0.376 ns, hold +0.055 ns, 112.2 mW, and the
+record check passed against them. The release bars were not run on the
+grade's rev B. They allow no open item, and its sign-off is open on the
+locked rev B testbench's fault (review row G4), so that run could only fail
+on those items.

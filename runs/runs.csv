@@ -81,3 +81,7 @@ HE5b,cf7c67e+grade+revb,4,grade rev B ECO,0.378,,0.055,,,,grade_revb.rst,on H5; 
 HE5,cf7c67e+grade+revb,4,grade rev B ECO,0.289,,0.055,,,,grade_revb.rst,on H5; the patch keeps rev B's gates; 182 cells (152 and 30 repair buffers); sign-off slack electrical frozen pass
 HS1,cf7c67e+grade,4,grade sign-off,0.376,0.000,0.055,0,0,812548,signoff_160.rst,SIGNOFF PASS ete_160 29 checks with --record; own checks and bad cases pass; 112.2 mW; IR 0.133%
 HS2,cf7c67e+grade+revb,4,grade sign-off,0.289,0.000,0.055,0,0,813865,signoff_160.rst,SIGNOFF OPEN ete_160_revb 26 passed; bench coverage mutants gatesim open on the locked testbench's fault; 182 ECO cells; own checks pass
+V4,cf7c67e+grade,4,hand-off views,0.376,,0.055,,,,handoff.rst,grade base views; HANDOFF PASS; netlist at sign-off's slack in every mode and corner; Liberty within 0.010 ns at 686 ports
+V5,cf7c67e+grade+revb,4,hand-off views,0.289,,0.055,,,,handoff.rst,grade rev B views; HANDOFF PASS from its open sign-off
+L5,cf7c67e+grade,4,release sign-off,0.376,0.000,0.055,0,0,812548,release_base.rst,SIGNOFF PASS ete_160 with the release bars; 30 checks; not run on the grade's rev B whose sign-off is open
+K3,cf7c67e,4,clean checkout,0.376,0.000,0.055,0,0,812548,clean_checkout.rst,make -j 2 signoff from a clean checkout of 4f323ca in 103 min; R5 E1 H5 HE5 byte for byte; ete ete_revb ete_160 PASS and ete_160_revb OPEN on the testbench fault; every record check and own check passes; .ci/run passed beside it
