@@ -12,7 +12,7 @@ GRADE_PERIOD = +period_ns=6.25
 
 .PHONY: grade-sources grade-synth grade-place grade-cts grade-route grade-layout grade-reports grade-routed-reports \
     grade-check-function grade-ci grade-equiv grade-signoff grade-own-checks grade-revb-sources grade-revb-layout \
-    grade-revb-check-function grade-revb-signoff grade-revb-own-checks grade-handoff grade-layout-picture grade-groups grade-revb-handoff grade-check-compare-mutant
+    grade-revb-check-function grade-revb-signoff grade-revb-own-checks grade-handoff grade-layout-picture grade-groups grade-revb-handoff grade-check-compare-mutant grade-revb-phase-runs
 
 # patched copy, rewritten only where its content changes
 # its stamps lie in the grade's own folder, so that the release's stages never see them rewritten
@@ -88,6 +88,8 @@ grade-revb-own-checks: grade-sources
 	$(grade_make) revb-own-checks
 grade-groups: grade-sources
 	$(grade_make) groups
+grade-revb-phase-runs: grade-sources
+	$(grade_make) revb-phase-runs
 
 # hand-off views of the grade's base and rev B
 grade-handoff: grade-sources

@@ -166,3 +166,29 @@ check-revb-bypass-bad: tests/cases/revb_release_at_once.patch $(REVB_SOURCES) $(
 	$(call revb_bench,$(REVB_BYPASS_BAD)) > $(REVB_BYPASS_BAD)/build.log 2>&1
 	! timeout 120 $(REVB_BYPASS_BAD)/obj/bench $(REVB_BYPASS_RUN) +model_compare=0 $(REVB_PERIOD) > $(REVB_BYPASS_BAD)/run.log 2>&1
 	grep -m1 'Assertion failed in .*\.write_read_apart' $(REVB_BYPASS_BAD)/run.log
+
+# early_hit+underrun at four clk periods, each with pclk held at 20 ns and drawn from eight seeds;
+# a line a run gives its clocks, the pitch of the hits that the clears aim at and the tries of each clear
+PHASES = $(REVB)/phases
+PHASE_PERIODS = 6.25 6.6667 7.0 7.2727
+PHASE_SEEDS = 1 2 3 4 5 6 7 8
+PHASE_TABLE = $(REVB)/reports/phase_runs.txt
+.PHONY: revb-phase-runs
+revb-phase-runs: $(REVB_SOURCES) $(REVB_BENCH_MODELS)
+	rm -rf $(PHASES) && mkdir -p $(PHASES) $(REVB)/reports
+	cp -r $(REVB)/rtl $(PHASES)/rtl
+	$(call revb_bench,$(PHASES)) > $(PHASES)/build.log 2>&1
+	for period in $(PHASE_PERIODS); do for seed in $(PHASE_SEEDS); do for pclk in held drawn; do \
+	    log=$(PHASES)/$$period-$$seed-$$pclk.log; \
+	    hold=$$( [ $$pclk = held ] && echo +pclk_ns=20 ); \
+	    timeout 120 $(PHASES)/obj/bench +test=early_hit+underrun +seed=$$seed $$hold +period_ns=$$period > $$log 2>&1; \
+	    status=$$?; \
+	    result=FAIL; \
+	    if [ $$status = 0 ] && grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL\|%Error\|%Fatal' $$log; then result=pass; fi; \
+	    clocks=$$(grep -m1 '^run underrun' $$log | sed -n 's/.*clk period \([0-9.]*\) ns, pclk period \([0-9.]*\) ns, pclk offset \([0-9.]*\) ns.*/\1 \2 \3/p'); \
+	    pitch=$$(sed -n 's/^clears aimed at hits \([0-9]*\) cycles apart, \([0-9]*\) tries at most/\1 \2/p' $$log); \
+	    tries=$$(sed -n 's/^clear of underrun\[0\] aimed at cycle [0-9]* after \([0-9]*\) tries.*/\1/p' $$log | paste -sd, -); \
+	    printf '%-7s %-5s %-6s %-26s %-7s %-12s %s\n' $$period $$seed $$pclk "$${clocks:-none}" "$${pitch:-none}" "$${tries:-none}" $$result; \
+	done; done; done > $(PHASE_TABLE)
+	cat $(PHASE_TABLE)
+	! grep -q 'FAIL$$' $(PHASE_TABLE)

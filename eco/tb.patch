@@ -1,6 +1,6 @@
 --- a/tb/ete_tb.sv
 +++ b/tb/ete_tb.sv
-@@ -1,17 +1,17 @@
+@@ -1,12 +1,11 @@
 -// runs, one plusargs entry per line, where a plus sign joins tests that run one after the other
 -// from power-up
 +// runs of rev B, one plusargs entry per line, where a plus sign joins tests that run one after
@@ -17,22 +17,24 @@
  //   +test=row_length
  //   +test=table
  //   +test=table_race
- //   +test=random +seed=1
- //   +test=random +seed=2
+@@ -15,6 +14,7 @@
+ // Each run draws pclk's period and offset from its test name and seed, so that the runs do not
+ // share one clk-to-pclk phase; +pclk_ns=P and +pclk_offset_ns=O hold either (the earlier fixed
+ // clock is +pclk_ns=20 +pclk_offset_ns=3.317)
 +//   +test=underrun_reset
  
  module ete_tb;
    timeunit 1ns;
-@@ -25,7 +25,7 @@
+@@ -28,7 +28,7 @@
    localparam int STROBE_TO_WORD = 5;
    localparam int RING = 8;
    localparam int APB_BOUND = 40;
 -  localparam logic [31:0] ID_VALUE = {16'hE7E0, 8'h00, 8'(N_PHASES)};
 +  localparam logic [31:0] ID_VALUE = {16'hE7E0, 8'h01, 8'(N_PHASES)};
-   localparam realtime PCLK_HALF = 10.0;
-   localparam realtime PCLK_OFFSET = 3.317;
  
-@@ -159,7 +159,7 @@
+   // register map
+   localparam logic [12:0] A_ID = 13'h000;
+@@ -160,7 +160,7 @@
      .irq(irq)
    );
  
@@ -41,7 +43,7 @@
      .clk(clk),
      .rst_n(rst_n),
      .pclk(pclk),
-@@ -206,6 +206,7 @@
+@@ -212,6 +212,7 @@
    longint pclk_cycle = 0;
    bit clk_compare_on = 1'b0;
    bit pclk_compare_on = 1'b0;
@@ -49,7 +51,7 @@
    bit measure_on = 1'b0;
    bit finished = 1'b0;
  
-@@ -278,6 +279,9 @@
+@@ -323,6 +324,9 @@
    always @(posedge clk) clk_cycle <= clk_cycle + 1;
    always @(posedge pclk) pclk_cycle <= pclk_cycle + 1;
  
@@ -59,7 +61,7 @@
    function automatic real fmod(real value, real modulus);
      return value - modulus * $floor(value / modulus);
    endfunction
-@@ -318,7 +322,7 @@
+@@ -363,7 +367,7 @@
  
    // output comparison against the model
    always @(negedge clk) begin
@@ -68,7 +70,7 @@
        if (rs_ready !== model_rs_ready)
          fail($sformatf("mismatch rs_ready: dut %h model %h", rs_ready, model_rs_ready));
        if (slm_valid !== model_slm_valid)
-@@ -336,7 +340,7 @@
+@@ -381,7 +385,7 @@
    end
  
    always @(negedge pclk) begin
@@ -77,7 +79,7 @@
        fail($sformatf("mismatch on APB or irq: dut prdata %h pready %b pslverr %b irq %b, model prdata %h pready %b pslverr %b irq %b",
                       prdata, pready, pslverr, irq, model_prdata, model_pready, model_pslverr, model_irq));
    end
-@@ -595,6 +599,7 @@
+@@ -640,6 +644,7 @@
    int record_row [HEADS][RING];
    bit record_complete [HEADS][RING];
    longint record_end [HEADS][RING];
@@ -85,7 +87,7 @@
    logic [63:0] bank_word [HEADS][4][ROW_WORDS];
    logic [63:0] bank_known [HEADS][4];
    int bank_row [HEADS][4];
-@@ -634,6 +639,7 @@
+@@ -679,6 +684,7 @@
        record_row[h][i] = -1;
        record_mask[h][i] = '0;
        record_complete[h][i] = 1'b0;
@@ -93,7 +95,7 @@
      end
      for (int i = 0; i < 3; i++) last_slot[h][i] = -1;
      for (int s = 0; s < 4; s++) bank_row[h][s] = -1;
-@@ -653,7 +659,10 @@
+@@ -698,7 +704,10 @@
            record_row[h][entry_in] = source_row[h];
            record_mask[h][entry_in] = '0;
            record_complete[h][entry_in] = 1'b0;
@@ -104,7 +106,7 @@
          if (source_word[h] < ROW_WORDS) begin
            record_word[h][entry_in][source_word[h]] = word_in;
            record_mask[h][entry_in][source_word[h]] = 1'b1;
-@@ -717,11 +726,34 @@
+@@ -762,11 +771,34 @@
    int start_count [HEADS];
    longint strobe_cycle_first [HEADS];
  
@@ -139,7 +141,7 @@
    function automatic logic [PW-1:0] phase_of(int h);
      return trig_phase[PW*h +: PW];
    endfunction
-@@ -766,6 +798,7 @@
+@@ -811,6 +843,7 @@
        expect_known[h][index][k] = &known[64*k +: 64];
      end
      rows_checked++;
@@ -147,7 +149,7 @@
      if (measure_on)
        for (int k = 0; k < row_size; k++)
          if (expect_known[h][index][k] && expect_word[h][index][k] != '0) begin
-@@ -792,6 +825,7 @@
+@@ -837,6 +870,7 @@
    realtime previous_check_time = 0.0;
  
    logic [63:0] data_out;
@@ -155,7 +157,7 @@
    bit covered;
    longint word_index;
    int latency;
-@@ -813,10 +847,14 @@
+@@ -858,10 +892,14 @@
        end
        previous_check_time = $realtime;
  
@@ -170,7 +172,7 @@
          if (!slm_valid[h] && data_out != '0)
            fail($sformatf("head %0d slm_data %h while slm_valid is low", h, data_out));
          if (!trig_strobe[h] && phase_of(h) != '0)
-@@ -830,13 +868,32 @@
+@@ -875,13 +913,32 @@
            last_strobe[h] = clk_cycle;
            window_strobes[h]++;
            if (head_clean[h]) begin
@@ -204,7 +206,7 @@
          for (int i = 0; i < ring_size; i++) begin
            word_index = clk_cycle - expect_strobe[h][i] - STROBE_TO_WORD;
            if (head_clean[h] && expect_length[h][i] > 0 && word_index >= 0 && word_index < expect_length[h][i]) begin
-@@ -934,6 +991,14 @@
+@@ -979,6 +1036,14 @@
        window_strobes[h] = 0;
        head_off[h] = 1'b1;
        head_strobes[h] = 0;
@@ -219,7 +221,7 @@
        expect_next[h] = 0;
        latency_pending[h] = -1;
        start_count[h] = 0;
-@@ -946,6 +1011,7 @@
+@@ -991,6 +1056,7 @@
          record_mask[h][i] = '0;
          record_complete[h][i] = 1'b0;
          record_end[h][i] = 0;
@@ -227,7 +229,7 @@
          expect_length[h][i] = 0;
          expect_strobe[h][i] = 0;
        end
-@@ -992,13 +1058,14 @@
+@@ -1037,13 +1103,14 @@
      clk_resets = 0;
      pclk_resets = 0;
      status_seen = '0;
@@ -244,7 +246,7 @@
      if (id[7:0] != 8'(N_PHASES))
        fail($sformatf("ID gives N_PHASES %0d but the bench is built for %0d", id[7:0], N_PHASES));
    endtask
-@@ -1047,7 +1114,8 @@
+@@ -1099,7 +1166,8 @@
    // first strobe can come before that write completes. The source waits for the completion,
    // since the old panel may still take words until the abort.
    task automatic start_panel(int h, int rows, longint start, longint pitch, int zone_shift, bit source = 1'b1);
@@ -254,7 +256,7 @@
      source_on[h] = 1'b0;
      if (!quiet) begin
        head_clean[h] = 1'b0;
-@@ -1065,6 +1133,13 @@
+@@ -1117,6 +1185,13 @@
      head_rows[h] = rows;
      head_zone_shift[h] = zone_shift;
      head_strobes[h] = 0;
@@ -268,7 +270,7 @@
      source_row[h] = 0;
      source_word[h] = 0;
      source_rows[h] = rows;
-@@ -1080,11 +1155,12 @@
+@@ -1132,11 +1207,12 @@
  
    task automatic wait_strobes(int h, int count, int limit_cycles);
      int waited = 0;
@@ -283,7 +285,7 @@
      end
    endtask
  
-@@ -1149,11 +1225,13 @@
+@@ -1201,11 +1277,13 @@
               strobe_count[0], strobe_count[1], strobe_count[2], strobe_count[3],
               word_count[0], word_count[1], word_count[2], word_count[3],
               transfer_count[0], transfer_count[1], transfer_count[2], transfer_count[3]);
@@ -299,7 +301,7 @@
    endtask
  
    function automatic longint total_strobes();
-@@ -1183,8 +1261,9 @@
+@@ -1235,8 +1313,9 @@
      measure_on = 1'b0;
  
      read_status(status);
@@ -311,7 +313,7 @@
  
      for (int h = 0; h < head_count; h++) begin
        if (start_count[h] < rows) fail($sformatf("head %0d: %0d row starts measured of %0d", h, start_count[h], rows));
-@@ -1532,9 +1611,12 @@
+@@ -1584,9 +1663,12 @@
      $display("SLOT_STATUS %h while head 1 row 3 is incomplete", data);
      wait_panels(4'b0111, 2500);
      read_status(data);
@@ -326,7 +328,7 @@
    endtask
  
    // encoder time base
-@@ -1633,12 +1715,15 @@
+@@ -1689,12 +1771,15 @@
      start_panel(0, 10, start_ahead(240, 1), pitch, 8);
      start_panel(1, 10, start_ahead(230, 2), stage_vel * 63, 8);
      start_panel(2, 12, start_ahead(220, 3), pitch, 0);
@@ -343,7 +345,7 @@
      clear_status();
  
      start_panel(0, 6, start_ahead(240, 6), stage_vel * 3, 8);
-@@ -1810,7 +1895,7 @@
+@@ -1866,7 +1951,7 @@
        logic [31:0] value = test_random();
        apb_write(table_address(h, zone), value);
        apb_read_check(table_address(h, zone));
@@ -352,7 +354,7 @@
      end
      $display("table accesses during generator reads: pready after %0d to %0d pclk cycles", apb_min_wait, apb_max_wait);
      for (int h = 0; h < head_count; h++) begin
-@@ -1820,19 +1905,24 @@
+@@ -1876,19 +1961,24 @@
      set_ctrl(1'b1, 4'h0);
      for (int z = 0; z < 16; z++) apb_read_check(table_address(z % 4, z));
  
@@ -384,7 +386,7 @@
      pclk_cycles(8);
      if (irq) fail("irq high after its flag was cleared");
      inject_age = 50000;
-@@ -2073,6 +2163,404 @@
+@@ -2182,6 +2272,423 @@
              "a table read at a generator read with the queue empty");
    endtask
  
@@ -460,10 +462,16 @@
 +    if (irq !== expected) fail($sformatf("irq %b %s", irq, what));
 +  endtask
 +
++  // tries that clear_at_hit makes at most
++  int clear_tries = 0;
++
 +  // A clear of STATUS.underrun[h] is aimed at the cycle of a hit on a row that is never written,
 +  // so that the flag is set and cleared in one cycle. The write reaches the clk side two clk edges
 +  // after the pclk edge that raises its request, two pclk edges after the access begins. The
-+  // model's ack gives the cycle in which the clear was made.
++  // model's ack gives the cycle in which the clear was made. The hits come a pitch apart that
++  // spread_step chooses, so that one of the next clear_tries hits has a pclk edge in its request
++  // cycle. A pitch near a whole number of pclk periods meets one phase again and again, as 64
++  // cycles at the applied 6.252 ns does, 400.128 ns against 20 periods of 20 ns.
 +  task automatic clear_at_hit(int h, int delta, output longint perform, output longint hit);
 +    longint last_hit = skip_cycle[h][skip_cycle[h].size() - 1];
 +    longint interval = last_hit - skip_cycle[h][skip_cycle[h].size() - 2];
@@ -479,6 +487,7 @@
 +    bit flag;
 +    bit error;
 +    bit dropped;
++    int tries = 0;
 +    int performs = perform_log.size();
 +
 +    @(posedge clk);
@@ -486,15 +495,16 @@
 +    cycle_now = clk_cycle;
 +    cycle_start = $realtime - 0.2;
 +    target = last_hit + delta;
-+    for (int i = 0; i < 8 && edge_time < 0.0; i++) begin
++    while (tries < clear_tries && edge_time < 0.0) begin
++      tries++;
 +      target += interval;
-+      window_start = cycle_start + clk_period * (target - 2 - cycle_now) + 0.3;
-+      window_end = cycle_start + clk_period * (target - 1 - cycle_now) - 0.3;
-+      request_time = pclk_edge_time + PCLK_HALF * 2.0 * $ceil((window_start - pclk_edge_time) / (PCLK_HALF * 2.0));
-+      if (request_time < window_end && request_time - PCLK_HALF * 4.0 > $realtime + 1.0)
-+        edge_time = request_time - PCLK_HALF * 4.0;
++      window_start = cycle_start + clk_period * (target - 2 - cycle_now);
++      window_end = cycle_start + clk_period * (target - 1 - cycle_now);
++      request_time = pclk_edge_time + pclk_half * 2.0 * $ceil((window_start - pclk_edge_time) / (pclk_half * 2.0));
++      if (request_time < window_end && request_time - pclk_half * 4.0 > $realtime + 1.0)
++        edge_time = request_time - pclk_half * 4.0;
 +    end
-+    if (edge_time < 0.0) fail("no pclk edge found for a clear in the cycle of a hit");
++    if (edge_time < 0.0) fail($sformatf("no pclk edge found for a clear in the cycle of a hit in %0d tries", tries));
 +    while ($realtime < edge_time - 1.0) @(posedge pclk);
 +    apb_access(1'b1, A_STATUS, 32'h1 << (S_UNDERRUN + h), data, error, dropped);
 +    if (error || dropped) fail("clear of STATUS failed");
@@ -505,8 +515,8 @@
 +    hit = -1;
 +    foreach (skip_cycle[h][i])
 +      if (hit < 0 && skip_cycle[h][i] >= perform) hit = skip_cycle[h][i];
-+    $display("clear of underrun[%0d] aimed at cycle %0d made in cycle %0d, next hit in cycle %0d, flag reads %b",
-+             h, target, perform, hit, flag);
++    $display("clear of underrun[%0d] aimed at cycle %0d after %0d tries, made in cycle %0d, next hit in cycle %0d, flag reads %b",
++             h, target, tries, perform, hit, flag);
 +
 +    // the read was made in perform_log[performs + 1], and a hit in a cycle from the clear on sets the flag
 +    if (flag != (hit >= perform && hit < perform_log[performs + 1]))
@@ -524,9 +534,13 @@
 +    longint until_cycle;
 +    logic [31:0] data;
 +    int window_reads = 0;
++    bit error;
++    bit dropped;
 +    int same_cycle = 0;
 +    int after_hit = 0;
 +    int before_hit = 0;
++    int pitch;
++    int hits;
 +
 +    bring_up(4'hF);
 +    for (int h = 0; h < head_count; h++) write_table(h, 0, 0, 3 * h - 5);
@@ -593,12 +607,12 @@
 +    start_traffic(4'b1011, 16);
 +    call_cycle = clk_cycle;
 +    start_panel(2, 6, start_ahead(300, 1), stage_vel * 128, 8, 1'b0);
-+    wait_cycle(call_cycle + 300 - 42);
++    wait_cycle(call_cycle + apb_lead(300) - 42);
 +    source_on[2] = 1'b1;
 +    wait_panels(4'hF, 1500);
 +    rows_late = '{0};
 +    check_rows(2, 6, 128, rows_late);
-+    check_first_strobe(2, call_cycle + 300 + 128 + 4, 4);
++    check_first_strobe(2, call_cycle + apb_lead(300) + 128 + 4, 4);
 +    for (int h = 0; h < head_count; h++)
 +      if (h != 2) check_rows(h, 16, 64, none);
 +    check_irq(1'b0, "with underrun[2] set and only the enables of heads 0, 1 and 3");
@@ -638,9 +652,13 @@
 +    // later rows are skipped.
 +    clear_status();
 +    start_panel(0, 12, start_ahead(450, 1), stage_vel * 12, 8);
++    // The reads go back to back, six pclk cycles apart, so that at least two fall in the
++    // 64-cycle window at 30 ns against 6.25 ns.
 +    until_cycle = clk_cycle + 500;
++    @(posedge pclk);
 +    while (clk_cycle < until_cycle) begin
-+      apb_read(A_SLOT_STATUS, data);
++      apb_access(1'b0, A_SLOT_STATUS, '0, data, error, dropped);
++      if (error || dropped) fail($sformatf("read of SLOT_STATUS failed (pslverr %b, dropped %b)", error, dropped));
 +      if (strobe_time[0].size() == 4 && perform_log[$] > strobe_time[0][3] - 2 && perform_log[$] <= strobe_time[0][3] - 2 + 64) begin
 +        window_reads++;
 +        if (!data[3]) fail($sformatf("SLOT_STATUS %h in cycle %0d, within the read window of row 3 of head 0", data, perform_log[$]));
@@ -676,9 +694,12 @@
 +
 +    // clears of underrun[0] aimed at the cycle of a hit, one before and one after, on rows never written
 +    clear_status();
-+    start_panel(0, 60, start_ahead(300, 2), stage_vel * 64, 8, 1'b0);
++    pitch = spread_step(64, 127, 16, hits);
++    clear_tries = hits + 1;
++    $display("clears aimed at hits %0d cycles apart, %0d tries at most", pitch, clear_tries);
++    start_panel(0, 250, start_ahead(300, 2), stage_vel * pitch, 8, 1'b0);
 +    wait_skip(0, 600);
-+    wait_skip(0, 100);
++    wait_skip(0, pitch + 40);
 +    for (int i = 0; i < 12 && (same_cycle < 2 || before_hit == 0 || after_hit == 0); i++) begin
 +      clear_at_hit(0, i % 3 == 1 ? 1 : i % 3 == 2 ? -1 : 0, perform, hit);
 +      if (perform == hit) same_cycle++;
@@ -789,7 +810,7 @@
    // seeded mix of all of the above
    task automatic run_random();
      logic [31:0] data;
-@@ -2148,7 +2636,7 @@
+@@ -2257,7 +2764,7 @@
      end
      stage_acc = 0;
      clk_cycles(2000);
@@ -798,8 +819,8 @@
      require(rows_checked > 10, "checked rows");
    endtask
  
-@@ -2160,6 +2648,11 @@
-     void'($value$plusargs("seed=%d", seed));
+@@ -2270,6 +2777,11 @@
+     draw_pclk(test_name, seed);
      test_rng ^= 64'(seed) * 64'h2545_F491_4F6C_DD1D;
      source_rng ^= 64'(seed) * 64'h9E37_79B9_7F4A_7C15;
 +
@@ -810,17 +831,18 @@
      first = 0;
      for (int i = 0; i <= test_name.len(); i++)
        if (i == test_name.len() || test_name[i] == "+") begin
-@@ -2168,7 +2661,8 @@
+@@ -2278,8 +2790,8 @@
        end
  
      foreach (tests[i]) begin
--      $display("run %s, seed %0d, clk period %0.4f ns", tests[i], seed, 2.0 * clk_half);
-+      $display("run %s, seed %0d, clk period %0.4f ns%s", tests[i], seed, 2.0 * clk_half,
-+               model_compare ? "" : ", model comparison off");
+-      $display("run %s, seed %0d, clk period %0.4f ns, pclk period %0.3f ns, pclk offset %0.3f ns", tests[i], seed,
+-               2.0 * clk_half, 2.0 * pclk_half, pclk_offset);
++      $display("run %s, seed %0d, clk period %0.4f ns, pclk period %0.3f ns, pclk offset %0.3f ns%s", tests[i], seed,
++               2.0 * clk_half, 2.0 * pclk_half, pclk_offset, model_compare ? "" : ", model comparison off");
        power_up();
        case (tests[i])
          "workload": run_workload();
-@@ -2176,6 +2670,8 @@
+@@ -2287,6 +2799,8 @@
          "reset_pclk": run_reset_pclk();
          "disable": run_disable();
          "early_hit": run_early_hit();

@@ -12,6 +12,9 @@
 //   +test=table_race
 //   +test=random +seed=1
 //   +test=random +seed=2
+// Each run draws pclk's period and offset from its test name and seed, so that the runs do not
+// share one clk-to-pclk phase; +pclk_ns=P and +pclk_offset_ns=O hold either (the earlier fixed
+// clock is +pclk_ns=20 +pclk_offset_ns=3.317)
 
 module ete_tb;
   timeunit 1ns;
@@ -26,8 +29,6 @@ module ete_tb;
   localparam int RING = 8;
   localparam int APB_BOUND = 40;
   localparam logic [31:0] ID_VALUE = {16'hE7E0, 8'h00, 8'(N_PHASES)};
-  localparam realtime PCLK_HALF = 10.0;
-  localparam realtime PCLK_OFFSET = 3.317;
 
   // register map
   localparam logic [12:0] A_ID = 13'h000;
@@ -202,6 +203,11 @@ module ete_tb;
   int seed = 1;
   real period_ns = 7.2727;
   realtime clk_half = 3.636;
+  // pclk, drawn by draw_pclk before the first edge: half period and the time before the first
+  // rising edge less one half period, both in whole picoseconds
+  realtime pclk_half = 10.0;
+  realtime pclk_offset = 3.317;
+  bit pclk_drawn = 1'b0;
   longint clk_cycle = 0;
   longint pclk_cycle = 0;
   bit clk_compare_on = 1'b0;
@@ -271,9 +277,48 @@ module ete_tb;
   end
 
   initial begin
-    #(PCLK_OFFSET);
-    forever #(PCLK_HALF) pclk = ~pclk;
+    wait (pclk_drawn);
+    #(pclk_offset);
+    forever #(pclk_half) pclk = ~pclk;
   end
+
+  // pclk's period and offset from the run's test name and seed. The workload's run, whose activity
+  // gives the power figures, keeps the fastest APB clock, 20 ns; every other run takes 20 ns in one
+  // draw of four and a period from 20 to 30 ns in 4 ps steps otherwise. The offset is drawn across a
+  // whole period. Half periods are even picoseconds and the offset odd ones, so pclk's edges fall on
+  // odd picoseconds and clk's on even ones.
+  function automatic void draw_pclk(string name, int run_seed);
+    longint unsigned mix = 64'hCBF2_9CE4_8422_2325;
+    real period;
+    real offset;
+    longint period_ps;
+    longint offset_ps;
+    for (int i = 0; i < name.len(); i++) begin
+      mix ^= 64'(name[i]);
+      mix *= 64'h0000_0100_0000_01B3;
+    end
+    mix ^= 64'(unsigned'(run_seed)) * 64'h9E37_79B9_7F4A_7C15;
+    for (int i = 0; i < 4; i++) begin
+      mix ^= mix << 13;
+      mix ^= mix >> 7;
+      mix ^= mix << 17;
+    end
+    if ($value$plusargs("pclk_ns=%f", period))
+      period_ps = 4 * longint'($floor(period * 250.0 + 0.5));
+    else if (name == "workload" || mix[63:62] == 2'b00)
+      period_ps = 20000;
+    else
+      period_ps = 20000 + 4 * longint'(mix[31:0] % 64'd2501);
+    if (period_ps < 20000) fail($sformatf("pclk period %0d ps is shorter than 20 ns", period_ps));
+    if ($value$plusargs("pclk_offset_ns=%f", offset))
+      offset_ps = 2 * longint'($floor(offset * 500.0)) + 1;
+    else
+      offset_ps = 2 * longint'(mix[61:32] % 64'(period_ps / 2)) + 1;
+    if (offset_ps < 0 || offset_ps >= period_ps) fail($sformatf("pclk offset %0d ps outside one period", offset_ps));
+    pclk_half = real'(period_ps / 2) / 1000.0;
+    pclk_offset = real'(offset_ps) / 1000.0;
+    pclk_drawn = 1'b1;
+  endfunction
 
   always @(posedge clk) clk_cycle <= clk_cycle + 1;
   always @(posedge pclk) pclk_cycle <= pclk_cycle + 1;
@@ -287,8 +332,8 @@ module ete_tb;
     realtime result = target;
     for (int i = 0; i < 20; i++) begin
       real clk_phase = fmod(result, clk_half);
-      real pclk_phase = fmod(result - PCLK_OFFSET, PCLK_HALF);
-      if (clk_phase < 0.2 || clk_phase > clk_half - 0.2 || pclk_phase < 0.2 || pclk_phase > PCLK_HALF - 0.2)
+      real pclk_phase = fmod(result - pclk_offset, pclk_half);
+      if (clk_phase < 0.2 || clk_phase > clk_half - 0.2 || pclk_phase < 0.2 || pclk_phase > pclk_half - 0.2)
         result += 0.25;
       else
         break;
@@ -1036,10 +1081,17 @@ module ete_tb;
     return stage_pos >>> 16;
   endfunction
 
+  // Leads are given for a 20 ns pclk. Between the start position's choice and the start, a panel
+  // start makes six APB accesses of six to seven pclk cycles each, so a slower pclk adds 40 of its
+  // extra periods to the lead.
+  function automatic int apb_lead(int lead);
+    return lead + int'($ceil(40.0 * (2.0 * pclk_half - 20.0) / (2.0 * clk_half)));
+  endfunction
+
   // a start position lead cycles ahead of the stage, placed between two phase positions
   function automatic longint start_ahead(int lead, int phase);
     longint step = stage_vel / N_PHASES;
-    return stage_pos + stage_vel * lead + step * phase - step / 2;
+    return stage_pos + stage_vel * apb_lead(lead) + step * phase - step / 2;
   endfunction
 
   // A larger ROWS wakes a finished panel that is still active, so on such a head ROWS is
@@ -1222,7 +1274,7 @@ module ete_tb;
     realtime access_edge;
     bit dropped;
     @(posedge pclk);
-    access_edge = $realtime + 2.0 * PCLK_HALF;
+    access_edge = $realtime + 2.0 * pclk_half;
     fork
       begin
         @(posedge pclk);
@@ -1247,7 +1299,7 @@ module ete_tb;
     bit error;
     bit dropped;
     @(posedge pclk);
-    access_edge = $realtime + 2.0 * PCLK_HALF;
+    access_edge = $realtime + 2.0 * pclk_half;
     fork
       begin
         @(posedge pclk);
@@ -1491,7 +1543,7 @@ module ete_tb;
 
     set_ctrl(1'b1, 4'b1111);
     start = start_ahead(300, 2);
-    expected = clk_cycle + 300 + 4;
+    expected = clk_cycle + apb_lead(300) + 4;
     start_panel(2, 16, start, pitch, 0);
     wait_strobes(2, 16, 1500);
     $display("head 2 first strobe after enable in cycle %0d, predicted %0d", strobe_cycle_first[2], expected);
@@ -1588,7 +1640,11 @@ module ete_tb;
     read_status(status);
     $display("samples latched before rst_n and delivered after: stale %b", status[S_STALE]);
     if (!status[S_STALE]) fail("samples stamped before rst_n were not flagged stale");
+
+    // The samples already in flight are 150 cycles old, against which gains of 1 and 9 make the
+    // loop unstable, so they drain before the gains rise.
     sample_delay = 3;
+    clk_cycles(200);
     set_gains(1, 9);
     clear_status();
     clk_cycles(2000);
@@ -1926,13 +1982,53 @@ module ete_tb;
 
   // An access reaches the clk side in the cycle that the second clk edge after its request starts,
   // and the bridge raises the request at the second pclk edge of the access. This gives the pclk
-  // edge that begins an access arriving in the given cycle, or -1 if there is none.
+  // edge that begins an access arriving in the given cycle, or -1 if there is none. The two clocks
+  // never share an edge (even and odd picoseconds), so a pclk edge anywhere in the cycle counts: a
+  // margin would leave no edge for any cycle where the periods are commensurate and the edges near.
   function automatic realtime access_begin(longint cycle);
-    realtime period = 2.0 * PCLK_HALF;
-    realtime first_edge = PCLK_OFFSET + PCLK_HALF;
-    realtime earliest = cycle_start(cycle - 2) + 0.3;
+    realtime period = 2.0 * pclk_half;
+    realtime first_edge = pclk_offset + pclk_half;
+    realtime earliest = cycle_start(cycle - 2);
     realtime request = first_edge + period * $ceil((earliest - first_edge) / period);
-    return request < cycle_start(cycle - 1) - 0.3 ? request - 2.0 * period : -1.0;
+    return request < cycle_start(cycle - 1) ? request - 2.0 * period : -1.0;
+  endfunction
+
+  // Steps of step_cycles clk cycles after which some step has put a given clk cycle over a pclk
+  // edge, wherever the edges lie, or 0 past limit. Step m moves the cycle by m x step_cycles clk
+  // periods against the pclk edges, so these shifts modulo the pclk period, for m from 1 to n,
+  // must leave no gap longer than one clk period. Picoseconds keep it exact.
+  function automatic int steps_to_meet(int step_cycles, int limit);
+    longint clk_ps = longint'($floor(2000.0 * clk_half + 0.5));
+    longint period_ps = longint'($floor(2000.0 * pclk_half + 0.5));
+    longint step_ps = (longint'(step_cycles) * clk_ps) % period_ps;
+    longint shifts [$];
+    longint gap;
+    for (int n = 1; n <= limit; n++) begin
+      shifts.push_back((longint'(n) * step_ps) % period_ps);
+      shifts.sort();
+      gap = shifts[0] + period_ps - shifts[shifts.size() - 1];
+      for (int i = 1; i < shifts.size(); i++)
+        if (shifts[i] - shifts[i - 1] > gap) gap = shifts[i] - shifts[i - 1];
+      if (gap <= clk_ps) return n;
+    end
+    return 0;
+  endfunction
+
+  // the step from low to high cycles that needs the fewest steps
+  function automatic int spread_step(int low, int high, int limit, output int steps);
+    int best = 0;
+    int count;
+    steps = 0;
+    for (int cycles = low; cycles <= high; cycles++) begin
+      count = steps_to_meet(cycles, limit);
+      if (count > 0 && (steps == 0 || count < steps)) begin
+        best = cycles;
+        steps = count;
+      end
+    end
+    if (steps == 0)
+      fail($sformatf("no step of %0d to %0d cycles meets every pclk phase within %0d steps", low, high, limit));
+    return best;
   endfunction
 
   // Hit cycle of a target armed no earlier than armed_from, from the model's tracker in the middle
@@ -1973,7 +2069,7 @@ module ete_tb;
           for (int delay = 1; delay <= (row + i == pair_row[h] ? 2 : 1); delay++) begin
             begin_time = access_begin(hit + delay);
             rank = (row + i == pair_row[h] && !race_cases[h][0]) || race_cases[h][2:1] != 2'b11 ? 0 : 1;
-            if (begin_time > $realtime + 6.0 * PCLK_HALF && hit + delay < clk_cycle + 200
+            if (begin_time > $realtime + 6.0 * pclk_half && hit + delay < clk_cycle + 200
                 && (rank < best_rank || (rank == best_rank && begin_time < best))) begin
               best = begin_time;
               best_rank = rank;
@@ -2004,26 +2100,39 @@ module ete_tb;
     return 1'b1;
   endfunction
 
+  function automatic bit race_cases_met();
+    for (int h = 0; h < head_count; h++)
+      if (race_cases[h][2:1] != 2'b11) return 1'b0;
+    return race_cases[0][0] || race_cases[1][0] || race_cases[2][0] || race_cases[3][0];
+  endfunction
+
   // offset-table reads against the generator of a running head
   task automatic run_table_race();
     int rows = 24;
     int offset;
     int reads = 0;
+    int shift;
+    int steps;
+    int rounds = 0;
     longint deadline;
     logic [31:0] status;
 
     bring_up(4'hF);
     for (int h = 0; h < head_count; h++) race_cases[h] = '0;
+    shift = spread_step(1, 63, 7, steps);
 
     // Rows are 64 cycles apart and each offset is one to four counts above the one before, so
     // that no row overruns, apart from one close pair. The pair's first row is moved 128 counts
     // late and its second 128 counts early, and the second is hit in the cycle after the first.
     // Since that hit can come up to a cycle after the second target is passed, the row after the
     // pair gets eight counts more. The entries read lie 40 to 120 counts late, away from every
-    // entry that is queued.
-    for (int round = 0; round < 2; round++) begin
+    // entry that is queued. Rows 64 cycles apart can meet one pclk phase again and again, so each
+    // round starts its panels shift cycles later than the one before, and rounds go on, up to
+    // eight, until every case has been met.
+    for (int round = 0; round < 2 || (round < 8 && !race_cases_met()); round++) begin
+      rounds++;
       for (int h = 0; h < head_count; h++) begin
-        pair_row[h] = 6 + h + 2 * round;
+        pair_row[h] = 6 + h + 2 * (round % 2);
         offset = -40 * 256;
         for (int z = 0; z < rows; z++) begin
           if (z == pair_row[h]) offset = 32767;
@@ -2044,7 +2153,7 @@ module ete_tb;
       for (int h = 0; h < head_count; h++) begin
         race_close[h] = 0;
         race_strobe[h] = -ROW_WORDS;
-        start_panel(h, rows, start_ahead(300, h), stage_vel * 64, 0);
+        start_panel(h, rows, start_ahead(300 + round * shift, h), stage_vel * 64, 0);
       end
       deadline = clk_cycle + 3000;
       while (!panels_hit(rows) && clk_cycle < deadline) begin
@@ -2062,8 +2171,8 @@ module ete_tb;
           fail($sformatf("head %0d gave %0d strobes less than a row apart, expected only the close pair", h, race_close[h]));
     end
 
-    $display("table reads: %0d aimed, %0d arriving in the aimed cycle, %0d waiting for the generator",
-             race_aimed, race_on_time, race_waits);
+    $display("table reads: %0d aimed, %0d arriving in the aimed cycle, %0d waiting for the generator, %0d rounds %0d cycles apart",
+             race_aimed, race_on_time, race_waits, rounds, shift);
     for (int h = 0; h < head_count; h++)
       $display("head %0d: a read waited with the queue empty %b, with one entry %b, and met two entries %b",
                h, race_cases[h][0], race_cases[h][1], race_cases[h][2]);
@@ -2158,6 +2267,7 @@ module ete_tb;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    draw_pclk(test_name, seed);
     test_rng ^= 64'(seed) * 64'h2545_F491_4F6C_DD1D;
     source_rng ^= 64'(seed) * 64'h9E37_79B9_7F4A_7C15;
     first = 0;
@@ -2168,7 +2278,8 @@ module ete_tb;
       end
 
     foreach (tests[i]) begin
-      $display("run %s, seed %0d, clk period %0.4f ns", tests[i], seed, 2.0 * clk_half);
+      $display("run %s, seed %0d, clk period %0.4f ns, pclk period %0.3f ns, pclk offset %0.3f ns", tests[i], seed,
+               2.0 * clk_half, 2.0 * pclk_half, pclk_offset);
       power_up();
       case (tests[i])
         "workload": run_workload();
