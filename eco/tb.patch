@@ -79,7 +79,7 @@
        fail($sformatf("mismatch on APB or irq: dut prdata %h pready %b pslverr %b irq %b, model prdata %h pready %b pslverr %b irq %b",
                       prdata, pready, pslverr, irq, model_prdata, model_pready, model_pslverr, model_irq));
    end
-@@ -640,6 +644,7 @@
+@@ -647,6 +651,7 @@
    int record_row [HEADS][RING];
    bit record_complete [HEADS][RING];
    longint record_end [HEADS][RING];
@@ -87,7 +87,7 @@
    logic [63:0] bank_word [HEADS][4][ROW_WORDS];
    logic [63:0] bank_known [HEADS][4];
    int bank_row [HEADS][4];
-@@ -679,6 +684,7 @@
+@@ -686,6 +691,7 @@
        record_row[h][i] = -1;
        record_mask[h][i] = '0;
        record_complete[h][i] = 1'b0;
@@ -95,7 +95,7 @@
      end
      for (int i = 0; i < 3; i++) last_slot[h][i] = -1;
      for (int s = 0; s < 4; s++) bank_row[h][s] = -1;
-@@ -698,7 +704,10 @@
+@@ -705,7 +711,10 @@
            record_row[h][entry_in] = source_row[h];
            record_mask[h][entry_in] = '0;
            record_complete[h][entry_in] = 1'b0;
@@ -106,7 +106,7 @@
          if (source_word[h] < ROW_WORDS) begin
            record_word[h][entry_in][source_word[h]] = word_in;
            record_mask[h][entry_in][source_word[h]] = 1'b1;
-@@ -762,11 +771,34 @@
+@@ -769,11 +778,34 @@
    int start_count [HEADS];
    longint strobe_cycle_first [HEADS];
  
@@ -141,7 +141,7 @@
    function automatic logic [PW-1:0] phase_of(int h);
      return trig_phase[PW*h +: PW];
    endfunction
-@@ -811,6 +843,7 @@
+@@ -818,6 +850,7 @@
        expect_known[h][index][k] = &known[64*k +: 64];
      end
      rows_checked++;
@@ -149,7 +149,7 @@
      if (measure_on)
        for (int k = 0; k < row_size; k++)
          if (expect_known[h][index][k] && expect_word[h][index][k] != '0) begin
-@@ -837,6 +870,7 @@
+@@ -844,6 +877,7 @@
    realtime previous_check_time = 0.0;
  
    logic [63:0] data_out;
@@ -157,7 +157,7 @@
    bit covered;
    longint word_index;
    int latency;
-@@ -858,10 +892,14 @@
+@@ -865,10 +899,14 @@
        end
        previous_check_time = $realtime;
  
@@ -172,7 +172,7 @@
          if (!slm_valid[h] && data_out != '0)
            fail($sformatf("head %0d slm_data %h while slm_valid is low", h, data_out));
          if (!trig_strobe[h] && phase_of(h) != '0)
-@@ -875,13 +913,32 @@
+@@ -882,13 +920,32 @@
            last_strobe[h] = clk_cycle;
            window_strobes[h]++;
            if (head_clean[h]) begin
@@ -206,7 +206,7 @@
          for (int i = 0; i < ring_size; i++) begin
            word_index = clk_cycle - expect_strobe[h][i] - STROBE_TO_WORD;
            if (head_clean[h] && expect_length[h][i] > 0 && word_index >= 0 && word_index < expect_length[h][i]) begin
-@@ -979,6 +1036,14 @@
+@@ -986,6 +1043,14 @@
        window_strobes[h] = 0;
        head_off[h] = 1'b1;
        head_strobes[h] = 0;
@@ -221,7 +221,7 @@
        expect_next[h] = 0;
        latency_pending[h] = -1;
        start_count[h] = 0;
-@@ -991,6 +1056,7 @@
+@@ -998,6 +1063,7 @@
          record_mask[h][i] = '0;
          record_complete[h][i] = 1'b0;
          record_end[h][i] = 0;
@@ -229,7 +229,7 @@
          expect_length[h][i] = 0;
          expect_strobe[h][i] = 0;
        end
-@@ -1037,13 +1103,14 @@
+@@ -1044,13 +1110,14 @@
      clk_resets = 0;
      pclk_resets = 0;
      status_seen = '0;
@@ -246,7 +246,7 @@
      if (id[7:0] != 8'(N_PHASES))
        fail($sformatf("ID gives N_PHASES %0d but the bench is built for %0d", id[7:0], N_PHASES));
    endtask
-@@ -1099,7 +1166,8 @@
+@@ -1106,7 +1173,8 @@
    // first strobe can come before that write completes. The source waits for the completion,
    // since the old panel may still take words until the abort.
    task automatic start_panel(int h, int rows, longint start, longint pitch, int zone_shift, bit source = 1'b1);
@@ -256,7 +256,7 @@
      source_on[h] = 1'b0;
      if (!quiet) begin
        head_clean[h] = 1'b0;
-@@ -1117,6 +1185,13 @@
+@@ -1124,6 +1192,13 @@
      head_rows[h] = rows;
      head_zone_shift[h] = zone_shift;
      head_strobes[h] = 0;
@@ -270,7 +270,7 @@
      source_row[h] = 0;
      source_word[h] = 0;
      source_rows[h] = rows;
-@@ -1132,11 +1207,12 @@
+@@ -1139,11 +1214,12 @@
  
    task automatic wait_strobes(int h, int count, int limit_cycles);
      int waited = 0;
@@ -285,7 +285,7 @@
      end
    endtask
  
-@@ -1201,11 +1277,13 @@
+@@ -1208,11 +1284,13 @@
               strobe_count[0], strobe_count[1], strobe_count[2], strobe_count[3],
               word_count[0], word_count[1], word_count[2], word_count[3],
               transfer_count[0], transfer_count[1], transfer_count[2], transfer_count[3]);
@@ -301,7 +301,7 @@
    endtask
  
    function automatic longint total_strobes();
-@@ -1235,8 +1313,9 @@
+@@ -1242,8 +1320,9 @@
      measure_on = 1'b0;
  
      read_status(status);
@@ -313,7 +313,7 @@
  
      for (int h = 0; h < head_count; h++) begin
        if (start_count[h] < rows) fail($sformatf("head %0d: %0d row starts measured of %0d", h, start_count[h], rows));
-@@ -1584,9 +1663,12 @@
+@@ -1614,9 +1693,12 @@
      $display("SLOT_STATUS %h while head 1 row 3 is incomplete", data);
      wait_panels(4'b0111, 2500);
      read_status(data);
@@ -328,7 +328,7 @@
    endtask
  
    // encoder time base
-@@ -1689,12 +1771,15 @@
+@@ -1719,12 +1801,15 @@
      start_panel(0, 10, start_ahead(240, 1), pitch, 8);
      start_panel(1, 10, start_ahead(230, 2), stage_vel * 63, 8);
      start_panel(2, 12, start_ahead(220, 3), pitch, 0);
@@ -345,7 +345,7 @@
      clear_status();
  
      start_panel(0, 6, start_ahead(240, 6), stage_vel * 3, 8);
-@@ -1866,7 +1951,7 @@
+@@ -1896,7 +1981,7 @@
        logic [31:0] value = test_random();
        apb_write(table_address(h, zone), value);
        apb_read_check(table_address(h, zone));
@@ -354,7 +354,7 @@
      end
      $display("table accesses during generator reads: pready after %0d to %0d pclk cycles", apb_min_wait, apb_max_wait);
      for (int h = 0; h < head_count; h++) begin
-@@ -1876,19 +1961,24 @@
+@@ -1906,19 +1991,24 @@
      set_ctrl(1'b1, 4'h0);
      for (int z = 0; z < 16; z++) apb_read_check(table_address(z % 4, z));
  
@@ -386,7 +386,7 @@
      pclk_cycles(8);
      if (irq) fail("irq high after its flag was cleared");
      inject_age = 50000;
-@@ -2182,6 +2272,423 @@
+@@ -2212,6 +2302,423 @@
              "a table read at a generator read with the queue empty");
    endtask
  
@@ -810,7 +810,7 @@
    // seeded mix of all of the above
    task automatic run_random();
      logic [31:0] data;
-@@ -2257,7 +2764,7 @@
+@@ -2287,7 +2794,7 @@
      end
      stage_acc = 0;
      clk_cycles(2000);
@@ -819,7 +819,7 @@
      require(rows_checked > 10, "checked rows");
    endtask
  
-@@ -2270,6 +2777,11 @@
+@@ -2300,6 +2807,11 @@
      draw_pclk(test_name, seed);
      test_rng ^= 64'(seed) * 64'h2545_F491_4F6C_DD1D;
      source_rng ^= 64'(seed) * 64'h9E37_79B9_7F4A_7C15;
@@ -831,7 +831,7 @@
      first = 0;
      for (int i = 0; i <= test_name.len(); i++)
        if (i == test_name.len() || test_name[i] == "+") begin
-@@ -2278,8 +2790,8 @@
+@@ -2308,8 +2820,8 @@
        end
  
      foreach (tests[i]) begin
@@ -842,7 +842,7 @@
        power_up();
        case (tests[i])
          "workload": run_workload();
-@@ -2287,6 +2799,8 @@
+@@ -2317,6 +2829,8 @@
          "reset_pclk": run_reset_pclk();
          "disable": run_disable();
          "early_hit": run_early_hit();

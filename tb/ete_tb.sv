@@ -400,6 +400,13 @@ module ete_tb;
     end
   end
 
+  // access phases that wait for the synchronized ack alone to fall
+  int held_ack_waits = 0;
+  always @(negedge pclk)
+    if (pclk_compare_on && psel && penable && !pready && !model.req && !model.flag_p && model.ack_stage[1]
+        && model.ack_low_run >= 2'd2)
+      held_ack_waits++;
+
   // bench view of the registers
   logic [31:0] ctrl_shadow = '0;
   logic [31:0] gain_shadow = '0;
@@ -1324,6 +1331,7 @@ module ete_tb;
     bit error;
     bit dropped;
     int refused = 0;
+    int held_before;
 
     bring_up(4'hF);
     prefill(4'hF);
@@ -1368,6 +1376,28 @@ module ete_tb;
       apb_read_check(A_ID);
     end
     sample_interval = 8;
+
+    // rst_n just after a read completes, while the clk side still holds its ack, and a read set
+    // up in the first pclk cycle after rst_n ends, whose start waits for the held ack to leave
+    // the synchronizer
+    held_before = held_ack_waits;
+    for (int i = 0; i < 8; i++) begin
+      fork
+        apb_read(A_ID, data);
+        begin
+          @(posedge pready);
+          wait_until($realtime + 0.3 + 0.7 * i);
+          assert_rst(25.0 + 2.3 * i);
+        end
+      join
+      @(posedge pclk);
+      apb_access(1'b0, A_ID, '0, data, error, dropped);
+      if (error || dropped || data != ID_VALUE)
+        fail($sformatf("read of ID in the first pclk cycle after rst_n returned %h (pslverr %b, dropped %b)", data, error, dropped));
+      recover_clk_domain();
+    end
+    $display("reads after rst_n that waited for a held ack: %0d pclk cycles", held_ack_waits - held_before);
+    require(held_ack_waits > held_before, "reads after rst_n that waited for a held ack");
 
     // rst_n pulses shorter than one pclk period while a write starts
     for (int z = 0; z < 8; z++) write_table(2, z, z, 0);
