@@ -226,6 +226,7 @@ clean:
 	rm -rf $(BUILD)
 
 include revb.mk
+include sweep.mk
 include grade.mk
 
 # worst path of each budgeted group, GROUP_STAGE=9_place_detail, 11_cts_repair, 12_global_route or final

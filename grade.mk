@@ -12,7 +12,7 @@ GRADE_PERIOD = +period_ns=6.25
 
 .PHONY: grade-sources grade-synth grade-place grade-cts grade-route grade-layout grade-reports grade-routed-reports \
     grade-check-function grade-ci grade-equiv grade-signoff grade-own-checks grade-revb-sources grade-revb-layout \
-    grade-revb-check-function grade-revb-signoff grade-revb-own-checks grade-handoff grade-layout-picture grade-groups grade-revb-handoff grade-check-compare-mutant grade-revb-phase-runs
+    grade-revb-check-function grade-revb-signoff grade-revb-own-checks grade-handoff grade-layout-picture grade-groups grade-revb-handoff grade-check-compare-mutant grade-revb-phase-runs grade-bench-sweep grade-revb-bench-sweep
 
 # patched copy, rewritten only where its content changes
 # its stamps lie in the grade's own folder, so that the release's stages never see them rewritten
@@ -90,6 +90,10 @@ grade-groups: grade-sources
 	$(grade_make) groups
 grade-revb-phase-runs: grade-sources
 	$(grade_make) revb-phase-runs
+grade-bench-sweep: grade-sources
+	$(grade_make) bench-sweep SWEEP_PERIODS=6.25
+grade-revb-bench-sweep: grade-sources
+	$(grade_make) revb-bench-sweep SWEEP_PERIODS=6.25
 
 # hand-off views of the grade's base and rev B
 grade-handoff: grade-sources
