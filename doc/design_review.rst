@@ -8,7 +8,9 @@ plan was reviewed in the same way. Its findings are B1 to B8, and B9 to B12
 are points that it left open. A review of release 1.0 found Q1 to Q5 in the
 testbench and the documents. The plan of the 160 MHz grade was reviewed
 against its budgets at 6.25 ns (G1 to G3, with the thin places T1 and T2),
-and the grade's own runs added G4 to G7. Each finding is listed with its fix and the test
+and the grade's own runs added G4 to G7. Release 1.1.1 drew the testbench's APB
+clock from each run's seed, and the runs and sweeps at the new phases added P1
+to P4. Each finding is listed with its fix and the test
 or run that covers it. Tests are runs of the top-level testbench
 (``+test=NAME``), or of the rev B testbench, which is the same testbench with
 the rev B patch applied. Runs are records under ``runs/``.
@@ -349,24 +351,31 @@ the rev B patch applied. Runs are records under ``runs/``.
        0.128 ns of 20 pclk periods, so every try meets the pclk phase that
        the first missed.
      - serious
-     - None in the design. The testbench is locked, so the run stays in as
-       a listed miss in ``signoff/pending``, with rev B's coverage and
-       mutants, which need every run to pass, and the two gate-level runs.
-       The same run passes on the same RTL at 7.2727 ns.
-     - rev B sign-off of the grade (bench 15 of 16, gatesim 22 of 24)
+     - None in the design. Closed in release 1.1.1 by the testbench of P1:
+       the clears aim at hits a pitch apart that meets every pclk phase
+       within a bound number of tries.
+     - rev B sign-off of the grade HS3 (bench 16 of 16, gatesim 24 of 24),
+       ``make revb-phase-runs`` on both rev B builds (W2)
    * - G5
      - In the grade's mutant draw, control mutant 103 (102 in H1's draw)
        survives: ``~ack_sync`` taken out of the bridge's start term. At 6.25 ns the clk side drops
        ``ack`` within three clk cycles of ``req`` falling, before a new APB
-       access phase can begin, so the term matters only after a pclk-only
-       reset, which the bridge's count of low ``ack_sync`` cycles also
-       covers. The release's draw did not pick this mutant.
+       access phase can begin, so the term was taken to matter only after a
+       pclk-only reset. In release 1.1.1 every configuration's draw holds
+       this mutant, and it still survived the drawn pclk phases and periods
+       (F2). The term also matters after a ``rst_n`` pulse that falls while
+       the clk side holds a completed access's ``ack``. The clk side keeps
+       ``ack`` through its reset and clears it two to three clk cycles after
+       ``rst_n`` rises, which can be later than the first pclk edge, so an
+       access set up in that cycle meets ``flag_p`` low while the held
+       ``ack`` is still in the synchronizer.
      - minor
-     - None. The testbench is locked, and the mutant is not proved
-       equivalent, so it stays listed as a survivor.
-     - grade base mutants of H5's sign-off (29 of 30, 19 of 20 control;
-       the other survivor is the compare's bit 36, proved equivalent by
-       ``make grade-check-compare-mutant``)
+     - None in the design. ``reset_clk`` sets up that case eight times and
+       requires access phases that wait for the held ``ack``, and the
+       mutant now fails on the model comparison in every configuration.
+     - F3 and HS3 (control mutants 20 of 20 in every configuration); the
+       mutant on its own fails ``reset_clk+reset_pclk`` at 7.2727 and
+       6.25 ns (run record W1)
    * - G6
      - The SRAM clock feeds were chosen without a fanout bound, and in H2 five
        macros took their feed from one upper tree net, 11 loads against the
@@ -386,4 +395,61 @@ the rev B patch applied. Runs are records under ``runs/``.
      - The grade's base holds the revision field in a register, which rev B
        sets to 1, and its repair works the crossings against 6.2 ns.
      - HE3b, HE4, HE5 (182 cells, slack +0.289 ns at sign-off's quick run)
-
+   * - P1
+     - pclk was a fixed 20 ns with a fixed offset, nearly commensurate with
+       clk at both grades: 11 x 7.272 ns is 79.992 ns against 4 x 20 ns, and
+       16 x 6.252 ns is 100.032 ns against 5 x 20 ns. The phase moved by 8 ps
+       or 32 ps a repeat, so every crossing of a run met nearly one phase, and
+       a search that steps by whole rows stayed on a phase that it had missed
+       (G4). ``table_race``'s close pairs, 64 cycles apart, met one phase in
+       the same way at 6.25 ns against 24.976 ns and 28.540 ns.
+     - serious
+     - Each run draws pclk's period (20 to 30 ns) and offset from its test
+       name and seed, the workload keeping 20 ns. Searches count a pclk edge
+       anywhere in the aimed cycle, since the two clocks never share an edge.
+       The clears of ``early_hit+underrun`` aim at hits a pitch apart, and
+       ``table_race`` starts each round later by a shift, both chosen so that
+       a bound number of steps meets every pclk phase.
+     - every configured run on the RTL and both netlists of all four builds
+       (F2, HS3), ``make revb-phase-runs`` (W2) and the seed sweeps W1
+   * - P2
+     - An APB access that waits unperformed across a ``rst_n`` pulse that
+       holds no pclk edge never completes. ``flag_p`` is then seen in two
+       pclk cycles only, the first and second edges after ``rst_n`` rises, and
+       the refuse rule needs three in a row. The clk side, which after its
+       reset waits to see ``req`` low, never performs the access, so
+       ``pready`` never rises. ``+test=reset_clk+reset_pclk +seed=2`` (pclk
+       27.412 ns, offset 1.203 ns) stops so in the ``rst_n`` sweep, whose
+       25 ns pulses fit between pclk edges, and a probe of that sweep with
+       15 ns pulses stops at every offset tried at 20 ns.
+     - serious
+     - None in release 1.1.1, which changes no RTL. The refuse rule can count
+       ``flag_p`` from its first pclk cycle, or ``flag_p`` can be held for
+       three pclk edges after ``rst_n`` rises, in a later revision. Listed in
+       ``signoff/pending`` for all four builds.
+     - none of the configured runs (their drawn pclk leaves an edge in every
+       pulse), sweep W1 (6 or 7 of 30 seeds of ``reset_clk+reset_pclk`` on
+       each build)
+   * - P3
+     - Stimulus written for a 20 ns pclk failed at slower ones. Panel leads
+       did not cover the longer APB writes (``shifts`` checked too few rows
+       at 27.8 ns). Rev B's reads of ``SLOT_STATUS`` fell once only in a
+       64-cycle read window at 29.8 ns against 6.25 ns. ``timebase`` raised
+       the tracker gains to 1 and 9 while samples 150 cycles old were still
+       in flight, which makes the loop unstable, and whether it settled
+       again depended on the pclk phase.
+     - moderate
+     - Leads grow by the APB time that a slower pclk adds. The reads of
+       ``SLOT_STATUS`` go back to back, six pclk cycles apart. ``timebase``
+       lets the old samples drain for 200 cycles before raising the gains.
+       No check was changed.
+     - seed sweeps W1
+   * - P4
+     - ``random`` fails at seeds that no configuration runs, with the earlier
+       fixed pclk as with the drawn one: the grade's base at seed 32 (tracker
+       1.09 billion counts from the stage) and seed 33 (too few strobes), and
+       rev B at seed 14 (too few rows taken) at every clk period.
+     - minor
+     - None. Their causes were not analysed, and the configured seeds 1 and
+       2 pass.
+     - sweep W1

@@ -8,8 +8,10 @@ at 50 MHz and scan shift at 25 MHz. Every other target of the release holds:
 the port delays in ns, uncertainties, 5% OCV, corners, outline, pin sides,
 macros and their places, power grid, routing layers, IR drop, the cycle
 targets, both revisions, and rev B's frozen items and 200-cell budget. The
-model, the testbench and rev B's testbench patch are those of release 1.0.1,
-so the grade matches the release cycle for cycle at every port.
+model, the testbench and rev B's testbench patch are those of the release,
+so the grade matches the release cycle for cycle at every port. In release
+1.1.1 every run of both grades draws its APB clock from its test and seed, at
+20 to 30 ns, so APB stays at 50 MHz at most.
 
 Figures marked with a run name come from the run records. R5 and E1 are the
 release's routed base and rev B. H0 to H0c are layouts of the frozen RTL at

@@ -570,7 +570,9 @@ apart.
        side
      - It completes normally.
    * - An access in flight when ``rst_n`` falls, not yet performed
-     - It completes with ``pslverr`` and is never performed later.
+     - It completes with ``pslverr`` and is never performed later, if a pclk
+       edge falls while ``rst_n`` is low. After a shorter pulse it never
+       completes (see below).
    * - An access while ``presetn`` is low
      - No transfer is accepted, and ``pready`` stays low.
    * - An access in flight when ``presetn`` falls
@@ -583,10 +585,18 @@ apart.
        read 0 in three pclk cycles in a row. The access waits with ``pready``
        low for those cycles and then completes normally.
 
+Release 1.1.1 found that an access in flight, not yet performed, hangs
+across a ``rst_n`` pulse that holds no pclk edge. ``flag_p`` is then seen in
+two pclk cycles only, the refuse rule needs three, and the clk side waits to
+see the request low after its reset, so ``pready`` never rises. Until the RTL
+is mended, the chip must hold ``rst_n`` low for at least one pclk period
+whenever an APB access can be in flight, which holds a pclk edge within the
+pulse (Design review, row P2).
+
 In the testbench runs ``reset_clk`` and ``reset_pclk`` each reset is applied
 alone in mid traffic, with an access in the first cycle after the release.
 Both runs passed on the RTL, the synthesized netlist and the routed netlist
-(R5). The four-state reset check started with every register unknown and
+(R5), and with the drawn pclk of release 1.1.1 on all four builds (F3, HS3). The four-state reset check started with every register unknown and
 released both resets, ``rst_n`` 4.1 ns ahead of ``presetn``. It found no
 control or data output unknown afterwards, on the RTL and on the routed
 netlist (R5).

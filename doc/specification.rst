@@ -483,6 +483,13 @@ clk side, in every clk cycle, with ``req_s`` the synchronized ``req``:
   generator reads the table.
 * ``ack`` is cleared in every cycle in which ``req_s`` is 0.
 
+The refuse rule has a known fault. After a ``rst_n`` pulse that holds no
+pclk edge, ``flag_p`` is 1 in two pclk cycles only, so an access that waits
+unperformed is neither refused nor, since the clk side waits to see ``req``
+low after its reset, ever performed, and ``pready`` never rises. Pulses that
+hold a pclk edge are seen in three cycles or more. The RTL is not changed in
+release 1.1.1 (Design review, row P2).
+
 The rules rely on the pclk period being at least twice the clk period, which
 holds at 20 ns against 7.27 ns. Once ``req`` falls, the clk side can take it for
 at most three clk cycles, and the pclk side's wait of three cycles after its own
