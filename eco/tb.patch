@@ -313,7 +313,7 @@
  
      for (int h = 0; h < head_count; h++) begin
        if (start_count[h] < rows) fail($sformatf("head %0d: %0d row starts measured of %0d", h, start_count[h], rows));
-@@ -1614,9 +1693,12 @@
+@@ -1615,9 +1694,12 @@
      $display("SLOT_STATUS %h while head 1 row 3 is incomplete", data);
      wait_panels(4'b0111, 2500);
      read_status(data);
@@ -328,7 +328,7 @@
    endtask
  
    // encoder time base
-@@ -1719,12 +1801,15 @@
+@@ -1720,12 +1802,15 @@
      start_panel(0, 10, start_ahead(240, 1), pitch, 8);
      start_panel(1, 10, start_ahead(230, 2), stage_vel * 63, 8);
      start_panel(2, 12, start_ahead(220, 3), pitch, 0);
@@ -345,7 +345,7 @@
      clear_status();
  
      start_panel(0, 6, start_ahead(240, 6), stage_vel * 3, 8);
-@@ -1896,7 +1981,7 @@
+@@ -1897,7 +1982,7 @@
        logic [31:0] value = test_random();
        apb_write(table_address(h, zone), value);
        apb_read_check(table_address(h, zone));
@@ -354,7 +354,7 @@
      end
      $display("table accesses during generator reads: pready after %0d to %0d pclk cycles", apb_min_wait, apb_max_wait);
      for (int h = 0; h < head_count; h++) begin
-@@ -1906,19 +1991,24 @@
+@@ -1907,19 +1992,24 @@
      set_ctrl(1'b1, 4'h0);
      for (int z = 0; z < 16; z++) apb_read_check(table_address(z % 4, z));
  
@@ -386,7 +386,7 @@
      pclk_cycles(8);
      if (irq) fail("irq high after its flag was cleared");
      inject_age = 50000;
-@@ -2212,6 +2302,423 @@
+@@ -2213,6 +2303,423 @@
              "a table read at a generator read with the queue empty");
    endtask
  
@@ -810,7 +810,7 @@
    // seeded mix of all of the above
    task automatic run_random();
      logic [31:0] data;
-@@ -2287,7 +2794,7 @@
+@@ -2288,7 +2795,7 @@
      end
      stage_acc = 0;
      clk_cycles(2000);
@@ -819,7 +819,7 @@
      require(rows_checked > 10, "checked rows");
    endtask
  
-@@ -2300,6 +2807,11 @@
+@@ -2301,6 +2808,11 @@
      draw_pclk(test_name, seed);
      test_rng ^= 64'(seed) * 64'h2545_F491_4F6C_DD1D;
      source_rng ^= 64'(seed) * 64'h9E37_79B9_7F4A_7C15;
@@ -831,7 +831,7 @@
      first = 0;
      for (int i = 0; i <= test_name.len(); i++)
        if (i == test_name.len() || test_name[i] == "+") begin
-@@ -2308,8 +2820,8 @@
+@@ -2309,8 +2821,8 @@
        end
  
      foreach (tests[i]) begin
@@ -842,7 +842,7 @@
        power_up();
        case (tests[i])
          "workload": run_workload();
-@@ -2317,6 +2829,8 @@
+@@ -2318,6 +2830,8 @@
          "reset_pclk": run_reset_pclk();
          "disable": run_disable();
          "early_hit": run_early_hit();

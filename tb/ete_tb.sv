@@ -1428,7 +1428,8 @@ module ete_tb;
     wait_panels(4'hF, 2000);
 
     // rst_n in a cycle in which every head strobes with a nonzero phase
-    start = start_ahead(700, 1);
+    // the four panel starts share one position, so the lead grows by the APB time of the three later ones
+    start = start_ahead(700, 1) + stage_vel * 3 * apb_lead(0);
     for (int h = 0; h < head_count; h++)
       start_panel(h, 8, start + stage_vel / N_PHASES * (h % 3), stage_vel * 64, 8);
     for (int i = 0; i < 1200 && !strobe_reset; i++) begin
