@@ -28,3 +28,11 @@ sim_gates = $(SIM) $(SIM_OPTIONS) -nospecify --top $(1) $(2)
 # a testbench binary for the seed sweeps, in two states as sign-off builds its bench: top, folder, files
 sim_bench = $(SIM) verilate --binary --timing -Wno-fatal -j 4 --x-initial unique --x-assign unique \
     -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" --timescale 1ns/1ps --top-module $(1) --Mdir $(2)/obj -o bench $(3)
+
+# the rev B patch's gates mapped again as one block, for depth, without delay or scan cells
+ECO_REMAP = gatesyn --top eco_patch --lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    --sdc constraints/eco_patch.sdc --dont-use 'sg13g2_dly*' --dont-use 'sg13g2_sdf*' --dont-use 'sg13g2_dl*' \
+    --threads 1 -o {out} {source}
+
+# settings of the place-and-route tool's own for the repair in the rev B ECO stage
+export ECO_REPAIR_HOOK = tools/eco_repair.tcl
