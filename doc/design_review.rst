@@ -428,8 +428,8 @@ the rev B patch applied. Runs are records under ``runs/``.
        three pclk edges after ``rst_n`` rises, in a later revision. Listed in
        ``signoff/pending`` for all four builds.
      - none of the configured runs (their drawn pclk leaves an edge in every
-       pulse), sweep W1 (6 or 7 of 30 seeds of ``reset_clk+reset_pclk`` on
-       each build)
+       pulse), sweep W1 (6 of 30 seeds of ``reset_clk+reset_pclk`` on each
+       build, at every clk period swept)
    * - P3
      - Stimulus written for a 20 ns pclk failed at slower ones. Panel leads
        did not cover the longer APB writes (``shifts`` checked too few rows
@@ -437,18 +437,25 @@ the rev B patch applied. Runs are records under ``runs/``.
        64-cycle read window at 29.8 ns against 6.25 ns. ``timebase`` raised
        the tracker gains to 1 and 9 while samples 150 cycles old were still
        in flight, which makes the loop unstable, and whether it settled
-       again depended on the pclk phase.
+       again depended on the pclk phase. The four panels of ``reset_clk`` that start
+       from one position left rev B's head 3 too little lead at 26.688 ns.
      - moderate
-     - Leads grow by the APB time that a slower pclk adds. The reads of
+     - Leads grow by the APB time that a slower pclk adds, for each panel
+       start that they must cover. The reads of
        ``SLOT_STATUS`` go back to back, six pclk cycles apart. ``timebase``
        lets the old samples drain for 200 cycles before raising the gains.
        No check was changed.
      - seed sweeps W1
    * - P4
-     - ``random`` fails at seeds that no configuration runs, with the earlier
-       fixed pclk as with the drawn one: the grade's base at seed 32 (tracker
-       1.09 billion counts from the stage) and seed 33 (too few strobes), and
-       rev B at seed 14 (too few rows taken) at every clk period.
+     - ``random`` fails at seeds that no configuration runs. With the
+       earlier fixed pclk as with the drawn one, the grade's base fails at
+       seed 32 (tracker 1.09 billion counts from the stage) and seed 33 (too
+       few strobes), and rev B at seed 14 (too few rows taken) at every clk
+       period in sign-off's build of the testbench, while the sweep's build
+       passes it, so its result hangs on the order of simultaneous events. Rev B at seed 28 and 7.0 ns passes with the fixed pclk and
+       fails with the drawn 20.528 ns at every offset tried, on the
+       testbench's own count of rows (``head 1 skipped row 2 after 0
+       strobes and 0 skips``), with no mismatch against the model before it.
      - minor
      - None. Their causes were not analysed, and the configured seeds 1 and
        2 pass.

@@ -97,3 +97,20 @@ record check passed against them. The release bars were not run on the
 grade's rev B. They allow no open item, and its sign-off is open on the
 locked rev B testbench's fault (review row G4), so that run could only fail
 on those items.
+
+L6: release bars on the grade's rev B
+-------------------------------------
+
+L6 ran ``signoff run signoff/ete_160_revb.toml --release`` on the grade's rev
+B HE5 (``final.def`` sha256 ``c30461a3...``) in the working folder, after HS3
+had signed it off with the testbench of release 1.1.1, on eight threads beside
+K4, and took 58 minutes:
+
+::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS ete_160_revb: 31 passed; not applicable: rebuilt, levels, faults
+
+Its figures are HS3's: setup +0.289 ns, hold +0.055 ns, 112.1 mW, 182 ECO
+cells, and the lock and record checks passed with the rest (run record
+``runs/pclk_phases.rst``).

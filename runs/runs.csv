@@ -85,3 +85,10 @@ V4,cf7c67e+grade,4,hand-off views,0.376,,0.055,,,,handoff.rst,grade base views; 
 V5,cf7c67e+grade+revb,4,hand-off views,0.289,,0.055,,,,handoff.rst,grade rev B views; HANDOFF PASS from its open sign-off
 L5,cf7c67e+grade,4,release sign-off,0.376,0.000,0.055,0,0,812548,release_base.rst,SIGNOFF PASS ete_160 with the release bars; 30 checks; not run on the grade's rev B whose sign-off is open
 K3,cf7c67e,4,clean checkout,0.376,0.000,0.055,0,0,812548,clean_checkout.rst,make -j 2 signoff from a clean checkout of 4f323ca in 103 min; R5 E1 H5 HE5 byte for byte; ete ete_revb ete_160 PASS and ete_160_revb OPEN on the testbench fault; every record check and own check passes; .ci/run passed beside it
+W1,cf7c67e (four builds),4,seed sweeps,,,,,,,pclk_phases.rst,every configured test with seeds 1 to 30 at 6.25 6.6667 7.0 and 7.2727 ns on the RTL (the grade's at 6.25 ns) with drawn pclk; stimulus mended for slower pclk; reset_clk+reset_pclk fails at 6 or 7 of 30 seeds on every build on the bridge's hang (review row P2); random fails at unconfigured seeds (P4)
+W2,cf7c67e+eco and +grade+revb,4,phase runs,,,,,,,pclk_phases.rst,early_hit+underrun on both rev B RTLs at four clk periods with pclk held at 20 ns and drawn; 64 of 64 pass on each; at most 4 tries a clear
+W3,cf7c67e+eco,4,guard faults,,,,,,,pclk_phases.rst,make revb-guard-mutants on the release 1.1.1 testbench without the model comparison; 18 of 18 caught; no run fails without a fault
+F2,cf7c67e (three builds),4,function checks,,,,,,,pclk_phases.rst,first function runs with drawn pclk on ete ete_revb ete_160; every check passes; the bridge's start without ~ack_sync survives in all three (19 of 20 control)
+F3,cf7c67e (three builds),4,function checks,,,,,,,pclk_phases.rst,signoff --only function --record on ete ete_revb ete_160 with the final testbench; 12 runs and 24 gate runs pass; 29 of 30 and 20 of 20 control in each; coverage 99.8% lines and 99.1% branches; figures unchanged
+HS3,cf7c67e+grade+revb,4,grade sign-off,0.289,0.000,0.055,0,0,813865,pclk_phases.rst,SIGNOFF PASS ete_160_revb 30 checks with --record on HE5; 12 runs and 24 gate runs pass; 29 of 30 and 20 of 20 control; 112.1 mW; own checks pass
+L6,cf7c67e+grade+revb,4,release sign-off,0.289,0.000,0.055,0,0,813865,release_base.rst,SIGNOFF PASS ete_160_revb with the release bars; 31 checks; lock and record pass; 58 min beside K4

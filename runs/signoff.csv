@@ -43,7 +43,7 @@ ete_160_revb,exceptions,21
 ete_160_revb,hold_slack_ns,0.055019
 ete_160_revb,max_delays_ns,62.2727
 ete_160_revb,period_ns,6.25
-ete_160_revb,power_mw,112.221
+ete_160_revb,power_mw,112.114
 ete_160_revb,setup_slack_ns,0.288637
 ete_160_revb,synth_cells,36055
 ete_160_revb,timed_endpoints,37098
