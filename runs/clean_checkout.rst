@@ -104,3 +104,56 @@ the folder that holds the locked files, so it ran only in the working
 folder, where it passed. Every record check passed (18 figures for each
 base, 19 for each rev B), so the committed figures stand. The two chains
 took 103 minutes (6,219 s) together.
+
+K4: release 1.1.1 from a clean checkout
+---------------------------------------
+
+K4 is a clean checkout of commit ``15782d6`` (the design, flow, testbench and
+configurations of release 1.1.1) with an empty build folder and an empty home
+folder, on which ``make -j 2 signoff`` ran the release's chain and the
+grade's chain side by side, without ``--record``, beside the release bars L6
+in the working folder.
+
+Its first try, on commit ``c422e33``, stopped in the release's rev B. The
+tools commit before it had cut ``ECO_REMAP`` and the ECO repair hook from
+``tools/tools.mk`` while adding the sweep's build command, so the ECO was
+built without the patch's remap and repair settings (216 cells against the
+budget of 200, setup +0.159 ns)::
+
+    FAIL  goals        5 of 6 items passed, 0 s
+            fail eco_cells: 216 (at most 200)
+    FAIL  record       17 of 19 items passed, 0 s
+            fail eco_cells: 216, recorded as 180 (within 3.6)
+            fail setup_slack_ns: 0.1589, recorded as 0.31626 (within 0.145)
+
+Commit ``15782d6`` restores both, and K4 ran again from an empty build
+folder. The working folder's layouts had not been rebuilt in between, since
+their stages key on file contents and no stage's input had changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Release base: layout, sign-off, own checks
+     - ``final.def`` byte for byte R5's (``938f6f88...``), ``SIGNOFF PASS
+       ete: 29 passed``, own checks and their bad cases pass
+   * - Release rev B: ECO, sign-off, own checks
+     - ``final.def`` byte for byte E1's (``a7a27dbb...``), ``SIGNOFF PASS
+       ete_revb: 30 passed``, own checks pass, the budget's bad case fails
+   * - Grade base: layout, sign-off, own checks
+     - ``final.def`` byte for byte H5's (``1d67b18b...``), ``SIGNOFF PASS
+       ete_160: 29 passed``, own checks and their bad cases pass
+   * - Grade rev B: ECO, sign-off, own checks
+     - ``final.def`` byte for byte HE5's (``c30461a3...``), ``SIGNOFF PASS
+       ete_160_revb: 30 passed``, own checks pass, the budget's bad case
+       fails
+
+Every record check passed (18 figures for each base, 19 for each rev B)
+against the committed figures, HS3's power of 112.1 mW for the grade's rev B
+among them. The workload's pclk now has another offset, and power came to
+97.4 mW on both release builds and 112.1 mW on both grade builds, within the
+record check's 2% of the committed 97.6 and 112.2 mW. The two chains took
+104 minutes together. ``.ci/run`` passed on a clean checkout of ``c24f44c``
+with an empty home folder beside K4 and L6, at a lower priority, in 1,234 s,
+and the README's figures were compared with K4's reports.

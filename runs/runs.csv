@@ -92,3 +92,4 @@ F2,cf7c67e (three builds),4,function checks,,,,,,,pclk_phases.rst,first function
 F3,cf7c67e (three builds),4,function checks,,,,,,,pclk_phases.rst,signoff --only function --record on ete ete_revb ete_160 with the final testbench; 12 runs and 24 gate runs pass; 29 of 30 and 20 of 20 control in each; coverage 99.8% lines and 99.1% branches; figures unchanged
 HS3,cf7c67e+grade+revb,4,grade sign-off,0.289,0.000,0.055,0,0,813865,pclk_phases.rst,SIGNOFF PASS ete_160_revb 30 checks with --record on HE5; 12 runs and 24 gate runs pass; 29 of 30 and 20 of 20 control; 112.1 mW; own checks pass
 L6,cf7c67e+grade+revb,4,release sign-off,0.289,0.000,0.055,0,0,813865,release_base.rst,SIGNOFF PASS ete_160_revb with the release bars; 31 checks; lock and record pass; 58 min beside K4
+K4,cf7c67e,4,clean checkout,0.376,0.000,0.055,0,0,812548,clean_checkout.rst,make -j 2 signoff from a clean checkout of 15782d6 with an empty build folder and HOME in 104 min; R5 E1 H5 HE5 byte for byte; ete ete_revb ete_160 ete_160_revb all SIGNOFF PASS; every record check and own check passes; the first try on c422e33 stopped on the rev B ECO (tools include cut)
