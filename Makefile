@@ -228,6 +228,7 @@ clean:
 include revb.mk
 include sweep.mk
 include grade.mk
+include fix.mk
 
 # worst path of each budgeted group, GROUP_STAGE=9_place_detail, 11_cts_repair, 12_global_route or final
 GROUP_STAGE = 9_place_detail
