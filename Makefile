@@ -161,8 +161,9 @@ $(DECAP)/signoff/report.json: $(DECAP)/final.gds $(DECAP)/final.def
 
 # the project's own checks on the routed layout, and each one failing on its bad case
 own-checks: $(BUILD)/final.odb $(BUILD)/final.v
-	$(MAKE) check-scan check-reset-x check-routed check-loops check-revb
+	$(MAKE) check-scan check-reset-x check-routed check-loops check-revb check-reset-spread
 	! $(MAKE) check-scan-bad > $(BUILD)/logs/check_scan_bad.log 2>&1
+	! $(MAKE) check-reset-spread-bad > $(BUILD)/logs/check_reset_spread_bad.log 2>&1
 	! $(MAKE) check-reset-x-bad > $(BUILD)/logs/check_reset_x_bad.log 2>&1
 	! $(MAKE) check-routed-bad > $(BUILD)/logs/check_routed_bad.log 2>&1
 	! $(MAKE) check-loops-bad > $(BUILD)/logs/check_loops_bad.log 2>&1

@@ -67,7 +67,8 @@ $(1)-signoff: $(1)/final.gds $(1)/final.def $$($(1)_SOURCES)
 	$$(MAKE) $(1)-own-checks
 
 $(1)-own-checks: $(1)/final.odb $(1)/final.v $$($(1)_SOURCES)
-	$$(MAKE) check-scan check-reset-x check-routed check-loops BUILD=$(1) RTL="$$($(1)_RTL)" REVISION=$(6)
+	$$(MAKE) check-scan check-reset-x check-routed check-loops check-reset-spread BUILD=$(1) RTL="$$($(1)_RTL)" REVISION=$(6) \
+	    RESET_SPREAD_SPEF=$(1)/signoff/parasitics
 	$$(MAKE) $(1)-budget
 	! $$(MAKE) $(1)-budget-bad > $(1)/logs/check_eco_budget_bad.log 2>&1
 

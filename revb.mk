@@ -67,7 +67,8 @@ revb-signoff: $(REVB)/final.gds $(REVB)/final.def $(REVB_SOURCES)
 	$(MAKE) revb-own-checks
 
 revb-own-checks: $(REVB)/final.odb $(REVB)/final.v $(REVB_SOURCES)
-	$(MAKE) check-scan check-reset-x check-routed check-loops BUILD=$(REVB) RTL="$(REVB_RTL)" REVISION=1
+	$(MAKE) check-scan check-reset-x check-routed check-loops check-reset-spread BUILD=$(REVB) RTL="$(REVB_RTL)" REVISION=1 \
+	    RESET_SPREAD_SPEF=$(REVB_SIGNOFF_OUT)/parasitics
 	$(MAKE) check-eco-budget
 	! $(MAKE) check-eco-budget-bad > $(REVB)/logs/check_eco_budget_bad.log 2>&1
 

@@ -38,5 +38,19 @@ check-revb-bad:
 	$(MEASURE_RUN) CHECK_SETTINGS=tests/cases/revb_out_of_reach$(MEASURE_BAD).tcl REPORT=$(MEASURE_OUT)/revb_bad.rpt \
 	    $(MEASURE_PNR) checks/revb_design_in.tcl > $(MEASURE_OUT)/revb_bad.log 2>&1
 
+# the spread of the rst_n paths on sign-off's parasitics, against the bridge's refusal edge
+RESET_SPREAD_TIMER = openroad -no_splash -exit -threads $(MEASURE_THREADS)
+RESET_SPREAD_SPEF = $(BUILD)/signoff/parasitics
+RESET_SPREAD_RUN = mkdir -p $(MEASURE_OUT) && NETLIST=$(BUILD)/final.v SPEF_DIR=$(RESET_SPREAD_SPEF) SDC=$(FUNC_SDC) TOP=$(TOP)
+.PHONY: check-reset-spread check-reset-spread-bad
+check-reset-spread:
+	$(RESET_SPREAD_RUN) CHECK_SETTINGS=$(MEASURE_SETTINGS) REPORT=$(MEASURE_OUT)/reset_spread.rpt \
+	    $(RESET_SPREAD_TIMER) checks/reset_spread.tcl > $(MEASURE_OUT)/reset_spread.log 2>&1
+
+# expected to fail, the case shortens the pclk period to 8 ns
+check-reset-spread-bad:
+	$(RESET_SPREAD_RUN) CHECK_SETTINGS=tests/cases/reset_spread_pclk.tcl REPORT=$(MEASURE_OUT)/reset_spread_bad.rpt \
+	    $(RESET_SPREAD_TIMER) checks/reset_spread.tcl > $(MEASURE_OUT)/reset_spread_bad.log 2>&1
+
 # the including makefile keeps its own default goal
 .DEFAULT_GOAL := $(measure_goal)

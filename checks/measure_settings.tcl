@@ -30,3 +30,8 @@ set whitespace_factor 2.0
 set status_underrun_bits {16 17 18 19}
 set revb_flops_per_head 4
 set revb_flops_status 4
+
+# bridge refusal edge
+# the constraints' bound on clk to pclk paths, and the shortest pclk period that the bridge allows
+set reset_ack_bound 7.2727
+set reset_pclk_period 20.0
