@@ -112,8 +112,8 @@ $(BUILD)/reports/routed_shift.rpt: $(call hashes,flow/report_routed.tcl $(FLOW_C
 
 include handoff.mk
 
-# the whole sign-off, both modes and every corner, on eight cores, then rev B's; the 160 MHz grade's
-# follows, or runs beside it with make -j 2
+# the whole sign-off, both modes and every corner, on eight cores, then rev B's, A1's and B1's; the
+# 160 MHz grade's follows, or runs beside it with make -j 2
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_FLAGS =
@@ -122,10 +122,14 @@ signoff: signoff-release signoff-grade
 signoff-release: signoff-base
 	$(MAKE) own-checks
 	$(MAKE) revb-signoff
+	$(MAKE) fix-signoff
+	$(MAKE) fix-seeds
 
 signoff-grade:
 	$(MAKE) grade-signoff
 	$(MAKE) grade-revb-signoff
+	$(MAKE) grade-fix-signoff
+	$(MAKE) grade-fix-seeds
 
 signoff-base: $(BUILD)/final.gds $(BUILD)/final.def
 	signoff run $(SIGNOFF_CONFIG) -j 8 -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff.log 2>&1
@@ -205,6 +209,7 @@ ci: check-function ci-flow
 	! $(MAKE) check-compare-mutant-bad > $(BUILD)/logs/check_compare_mutant_bad.log 2>&1
 	$(MAKE) revb-ci
 	$(MAKE) grade-ci
+	$(MAKE) fix-ci
 
 ci-flow: $(BUILD)/8_scan_stitch.odb
 	SDC=$(FUNC_SDC) CHECK_DB=$(BUILD)/8_scan_stitch.odb $(PNR) flow/ci_checks.tcl > $(BUILD)/logs/ci_func.log 2>&1

@@ -15,7 +15,7 @@ FIX_BUDGET_BAD = 2
 .PHONY: fix-sources fix-synth fix-layout fix-signoff fix-own-checks fix-check-function fix-ci fix-pulse-bad \
     fix-bench-sweep fix-handoff
 
-# fix_rules folder, start, sources' folder, patches, new RTL files, ID revision, budget
+# fix_rules folder, start, sources' folder, patches, new RTL files, ID revision, budget, swept tests
 define fix_rules
 $(1)_RTL = $$(sort $$(addprefix $(1)/rtl/,$$(notdir $$(RTL)) $(5)))
 $(1)_SOURCES = $$($(1)_RTL) $(1)/model/ete_model.sv $(1)/tb/ete_tb.sv
@@ -60,7 +60,7 @@ $(1)/final.gds: $$(call hashes,$(1)/final.def $(1)/klayout.lyt)
 	    -rd out_file=$$@ -rd tech_file=$(1)/klayout.lyt -rd layer_map="" \
 	    -r $$(FLOW_HOME)/util/def2stream.py > $(1)/logs/gds.log 2>&1
 
-.PHONY: $(1)-signoff $(1)-own-checks $(1)-check-function $(1)-budget $(1)-budget-bad
+.PHONY: $(1)-signoff $(1)-own-checks $(1)-check-function $(1)-budget $(1)-budget-bad $(1)-seeds $(1)-bench-sweep
 $(1)-signoff: $(1)/final.gds $(1)/final.def $$($(1)_SOURCES)
 	signoff run signoff/$(notdir $(1)).toml -j 8 -D build=$(1) -D base=$(2) --out $(1)/signoff \
 	    $$(SIGNOFF_FLAGS) > $(1)/logs/signoff.log 2>&1
@@ -79,13 +79,25 @@ $(1)-budget:
 $(1)-budget-bad:
 	python3 checks/eco_budget.py $(1)/reports/eco_patch.rpt $(2)/final.def $(1)/final.def --budget $$(FIX_BUDGET_BAD)
 
+# the runs at the seeds on which the released bridge hangs, on the RTL and both netlists
+$(1)-seeds: $(1)/final.v $$($(1)_SOURCES)
+	signoff run signoff/$(notdir $(1)).toml --only lock,design,bench,gatesim -j 4 -D runs=seeds -D build=$(1) -D base=$(2) \
+	    --out $(1)/seeds > $(1)/logs/seeds.log 2>&1
+
+# every configured test with seeds 1 to 30 at the sweep's clk periods, on the RTL
+$(1)-bench-sweep: $$($(1)_SOURCES)
+	rm -rf $(1)/sweep && mkdir -p $(1)/sweep
+	$$(call sim_bench,ete_tb,$(1)/sweep,$$(REVB_BENCH_MODELS) $$($(1)_RTL) $(1)/model/ete_model.sv $(1)/tb/ete_tb.sv) \
+	    > $(1)/sweep/build.log 2>&1
+	checks/bench_sweep.sh $(1)/sweep/obj/bench $(1)/sweep "$$(SWEEP_PERIODS)" $$(SWEEP_SEEDS) $$(SWEEP_JOBS) $(8) reset_pulse
+
 $(1)-check-function: $$($(1)_SOURCES)
 	signoff run signoff/$(notdir $(1)).toml --only lock,design,bench,coverage,mutants -D build=$(1) -D base=$(2) \
 	    --out $(1)/function
 endef
 
-$(eval $(call fix_rules,$(REVA1),$(BUILD),$(REVB_FROM),$(FIX_PATCHES),,0,$(REVA1_BUDGET)))
-$(eval $(call fix_rules,$(REVB1),$(REVB),$(REVB_FROM),$(REVB_PATCHES) $(FIX_REVB_PATCHES),$(REVB_NEW_RTL),1,$(REVB1_BUDGET)))
+$(eval $(call fix_rules,$(REVA1),$(BUILD),$(REVB_FROM),$(FIX_PATCHES),,0,$(REVA1_BUDGET),$(SWEEP_TESTS)))
+$(eval $(call fix_rules,$(REVB1),$(REVB),$(REVB_FROM),$(REVB_PATCHES) $(FIX_REVB_PATCHES),$(REVB_NEW_RTL),1,$(REVB1_BUDGET),$(REVB_SWEEP_TESTS)))
 
 fix-sources: $(REVA1)/sources.stamp $(REVB1)/sources.stamp
 fix-synth: $(REVA1)/synth.v $(REVB1)/synth.v
@@ -93,6 +105,35 @@ fix-layout: $(REVA1)/final.gds $(REVB1)/final.gds
 fix-signoff: $(REVA1)-signoff $(REVB1)-signoff
 fix-own-checks: $(REVA1)-own-checks $(REVB1)-own-checks
 fix-check-function: $(REVA1)-check-function $(REVB1)-check-function
+fix-seeds: $(REVA1)-seeds $(REVB1)-seeds
+fix-bench-sweep: $(REVA1)-bench-sweep $(REVB1)-bench-sweep
+
+# hand-off views of A1 and B1, from their layouts and sign-off output
+fix-handoff:
+	$(MAKE) handoff BUILD=$(REVA1)
+	$(MAKE) handoff BUILD=$(REVB1)
+
+# The new run on the base RTL, without the model comparison, must stop on the APB bound, since the
+# released bridge hangs a waiting access across a pulse that holds no pclk edge.
+PULSE_BAD = $(BUILD)/pulse_bad
+fix-pulse-bad: $(call hashes,$(RTL) model/ete_model.sv tb/ete_tb.sv $(FIX_PATCHES))
+	rm -rf $(PULSE_BAD) && mkdir -p $(PULSE_BAD)/rtl
+	cp -r model tb $(PULSE_BAD)/
+	cp $(RTL) $(PULSE_BAD)/rtl/
+	patch -p1 -s -d $(PULSE_BAD) < eco/bridge_model.patch
+	patch -p1 -s -d $(PULSE_BAD) < eco/bridge_tb.patch
+	verilator --binary --timing -Wno-fatal -j 1 --x-initial unique --x-assign unique \
+	    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --timescale 1ns/1ps --top-module ete_tb --Mdir $(PULSE_BAD)/obj \
+	    -o bench $(REVB_BENCH_MODELS) $(addprefix $(PULSE_BAD)/rtl/,$(notdir $(RTL))) $(PULSE_BAD)/model/ete_model.sv \
+	    $(PULSE_BAD)/tb/ete_tb.sv > $(PULSE_BAD)/build.log 2>&1
+	! timeout 120 $(PULSE_BAD)/obj/bench +test=reset_pulse +model_compare=0 $(REVB_PERIOD) > $(PULSE_BAD)/run.log 2>&1
+	grep -m1 'no pready within 8 pclk cycles of rst_n rising' $(PULSE_BAD)/run.log
+
+# CI: the lock, design and bench of A1 and B1, and the new run's bad case on the base
+fix-ci: $($(REVA1)_SOURCES) $($(REVB1)_SOURCES)
+	signoff run signoff/$(notdir $(REVA1)).toml --only lock,design,bench -D build=$(REVA1) --out $(REVA1)/ci
+	signoff run signoff/$(notdir $(REVB1)).toml --only lock,design,bench -D build=$(REVB1) --out $(REVB1)/ci
+	$(MAKE) fix-pulse-bad > $(BUILD)/logs/fix_pulse_bad.log 2>&1
 
 # the grade's A1 and B1, whose B1 keeps within rev B's 200 cells against the grade's base
 GRADE_REVB1_BUDGET = 18

@@ -53,7 +53,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=reset_clk+reset_pclk",
+      "+test=reset_clk+reset_pclk+reset_pulse",
       "+test=disable",
       "+test=early_hit",
       "+test=timebase",
@@ -63,14 +63,7 @@
       "+test=table",
       "+test=table_race",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=reset_pulse",
-      "+test=reset_clk+reset_pclk +seed=2",
-      "+test=reset_clk+reset_pclk +seed=11",
-      "+test=reset_clk+reset_pclk +seed=12",
-      "+test=reset_clk+reset_pclk +seed=16",
-      "+test=reset_clk+reset_pclk +seed=17",
-      "+test=reset_clk+reset_pclk +seed=22"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

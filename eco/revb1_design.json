@@ -54,7 +54,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=reset_clk+reset_pclk",
+      "+test=reset_clk+reset_pclk+reset_pulse",
       "+test=disable",
       "+test=early_hit+underrun",
       "+test=timebase",
@@ -64,14 +64,7 @@
       "+test=table_race",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=underrun_reset",
-      "+test=reset_pulse",
-      "+test=reset_clk+reset_pclk +seed=2",
-      "+test=reset_clk+reset_pclk +seed=11",
-      "+test=reset_clk+reset_pclk +seed=12",
-      "+test=reset_clk+reset_pclk +seed=16",
-      "+test=reset_clk+reset_pclk +seed=17",
-      "+test=reset_clk+reset_pclk +seed=22"
+      "+test=underrun_reset"
     ]
   },
   "spec": "doc/specification.rst",

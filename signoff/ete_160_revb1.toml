@@ -1,9 +1,12 @@
 include = "signoff/ete_160.limits.toml"
-design = "grade/revb1_design.json"
+design = "grade/revb1_$runs.json"
 patience = 3
 
 # the fix is an ECO on the released routed database, which is its frozen start
 [vars]
+# runs = "seeds" takes the runs at the seeds on which the released bridge hangs, which the bench's
+# limit of twelve runs leaves out of the configuration's own list
+runs = "design"
 build = "build/ete_160_revb1"
 base = "build/ete_160_revb"
 
