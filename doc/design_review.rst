@@ -10,7 +10,9 @@ testbench and the documents. The plan of the 160 MHz grade was reviewed
 against its budgets at 6.25 ns (G1 to G3, with the thin places T1 and T2),
 and the grade's own runs added G4 to G7. Release 1.1.1 drew the testbench's APB
 clock from each run's seed, and the runs and sweeps at the new phases added P1
-to P4. Each finding is listed with its fix and the test
+to P4. The plan of the bridge fix of release 1.2 (revisions A1 and B1) was
+reviewed in the same way (BF1 to BF7), and its design added BF8 and BF9.
+Each finding is listed with its fix and the test
 or run that covers it. Tests are runs of the top-level testbench
 (``+test=NAME``), or of the rev B testbench, which is the same testbench with
 the rev B patch applied. Runs are records under ``runs/``.
@@ -423,13 +425,13 @@ the rev B patch applied. Runs are records under ``runs/``.
        25 ns pulses fit between pclk edges, and a probe of that sweep with
        15 ns pulses stops at every offset tried at 20 ns.
      - serious
-     - None in release 1.1.1, which changes no RTL. The refuse rule can count
-       ``flag_p`` from its first pclk cycle, or ``flag_p`` can be held for
-       three pclk edges after ``rst_n`` rises, in a later revision. Listed in
-       ``signoff/pending`` for all four builds.
-     - none of the configured runs (their drawn pclk leaves an edge in every
-       pulse), sweep W1 (6 of 30 seeds of ``reset_clk+reset_pclk`` on each
-       build, at every clk period swept)
+     - Mended in revisions A1 and B1 of release 1.2, which refuse a waiting
+       access at the fourth pclk edge after ``rst_n`` falls (row BF4). The
+       base and rev B keep the fault, listed in ``signoff/pending`` for their
+       four builds.
+     - sweep W1 (6 of 30 seeds of ``reset_clk+reset_pclk`` on each build, at
+       every clk period swept). On A1 and B1: ``reset_pulse`` and
+       ``reset_clk+reset_pclk`` at those six seeds, in every configuration
    * - P3
      - Stimulus written for a 20 ns pclk failed at slower ones. Panel leads
        did not cover the longer APB writes (``shifts`` checked too few rows
@@ -460,3 +462,107 @@ the rev B patch applied. Runs are records under ``runs/``.
      - None. Their causes were not analysed, and the configured seeds 1 and
        2 pass.
      - sweep W1
+   * - BF1
+     - A field for the fix in ``ID`` does not fit the budget. Every ``ID``
+       bit is assigned, and synthesis folds ``ID`` into constants, so a
+       changed bit makes the ECO copy its read cone. The grade's rev B trial
+       HE3b copied bit 8's cone in 28 cells, more than the fix's 20, and
+       failed the ``held_address`` to ``ack_rdata`` crossing by 0.333 ns.
+     - serious
+     - ``ID`` is not changed. A revision that carries the fix is known from
+       its hand-off, as the integration notes say.
+     - each ECO's cell count and the crossings in its sign-off (run BX2)
+   * - BF2
+     - The grade's B1 budget of 20 cells exceeded rev B's 200. HE5 holds
+       182 cells against H5, so 20 more make 202.
+     - moderate
+     - A B1 stays within 200 cells against its base. The release's B1 may
+       use 20 cells and the grade's 18.
+     - the B1 configurations' ``eco_cells`` goals (run BX2)
+   * - BF3
+     - Holding ``flag_p`` one edge longer changes released outcomes of new
+       accesses. ``reset_clk`` sets up a read of ``ID`` in the first pclk
+       cycle after ``rst_n`` and samples it at the third edge after ``rst_n``
+       rises. With three stages ``flag_p`` is still 1 there, so the read is
+       refused. G5's held-ack case can then no longer occur at 160 MHz, and
+       an access in pclk cycle 0 after both resets changes from performed to
+       refused.
+     - moderate
+     - ``flag_p`` keeps its two stages for ``start`` and the refusal of a new
+       access. Only the refusal of a waiting access reads the new register.
+     - the released configured runs, ``reset_clk`` among them, on A1 and B1
+       (run BX2)
+   * - BF4
+     - A performed access can be refused at the third flag edge. ``flag_p``
+       rises at t by the pin, the first pclk edge comes at t + 0.5 ns, and a
+       clk edge at t + 1.0 ns, before the reset tree (bounded at 5 ns from
+       ``rst_n``) reaches the clk side's request logic, performs a table
+       write and sets ``ack``. The second pclk edge captures ``ack``, and
+       ``ack_s`` reads 1 at the fourth, so the third edge refuses the access
+       while the write lands. The base and rev B have the fault too.
+     - moderate
+     - A waiting access is refused at the fourth pclk edge after ``rst_n``
+       falls (specification, APB bridge). The base and rev B keep the fault,
+       listed in ``signoff/pending`` for their four builds with sign-off's
+       spread of the ``rst_n`` paths, since simulation without delays cannot
+       show it.
+     - the derivation in the specification with sign-off's ``rst_n`` path
+       figures (run BX2), and ``reset_pulse`` on A1 and B1
+   * - BF5
+     - One patch for every source would not apply. The sources differ in
+       context (rev B's and the grade's patches change lines near ``ID`` and
+       in the testbench), and make stops at the first hunk that fails, as G3
+       found.
+     - moderate
+     - One bridge patch where the context allows, and a patch per source
+       where it does not. The RTL, model and testbench patches each apply to
+       all four sources.
+     - the make targets of the four configurations from a clean checkout
+   * - BF6
+     - The released ECO stage cannot place the new register. Its scan rule
+       takes a predecessor only from the register's own unit and never a
+       synchronizer stage, its clock rule accepts only the leaf of the
+       existing stages, and sign-off's frozen check counts an added register
+       against the clock tree unless it is listed.
+     - minor
+     - The fix's ECO stage takes the pclk leaf of a register that the new
+       one reads, with a free slot under the fanout limit of 8, and the
+       nearest member of that leaf's scan chain that is not a synchronizer
+       stage, both by query. The ``[frozen]`` table lists the register with
+       the reason.
+     - the ECO stage of each configuration and its frozen check (runs BX1,
+       BX2)
+   * - BF7
+     - With the patched model the new run would fail on the base on any
+       difference. The base refuses a waiting access one edge earlier than
+       the patched model, so the run fails on the base whether or not it
+       sees the hang.
+     - minor
+     - On the base the run goes without the model comparison and must fail
+       on the APB bound.
+     - the new run's bad case on the base RTL, in CI
+   * - BF8
+     - A record of the clk reset alone refuses a new access. The plan's
+       example of a further stage and a history bit that last four pclk
+       edges, read by a rule of four edges in a row, is still 1 at edge 4
+       after a pulse that holds no pclk edge. ``flag_p`` falls after edge 2,
+       an access set up in the first cycle after it starts at edge 3, and at
+       edge 4 its ``req`` is high and ``ack_s`` still 0, so it is refused
+       against the released outcome.
+     - moderate
+     - ``refuse_waiting`` is loaded with ``req`` and ``flag_p`` of the two
+       edges before, so only an access that waited while ``flag_p`` was
+       seen is refused.
+     - ``reset_clk`` and ``reset_pulse`` on A1 and B1 (run BX2)
+   * - BF9
+     - Registers cleared by ``rst_n`` cannot count the edges inside a pulse.
+       The plan's register or count, cleared by ``rst_n`` like the flag's
+       stages, holds its reset value for the whole pulse. After a pulse of
+       ten pclk periods the refusal then comes four edges after ``rst_n``
+       rises instead of at edge 4, so the APB master waits across the whole
+       reset.
+     - minor
+     - ``refuse_waiting`` is reset with ``req`` by the pclk reset. It drives
+       no reset, so it needs no ``test_mode`` bypass, and scan reaches it in
+       chain 15.
+     - the long pulses of ``reset_pulse`` on A1 and B1 (run BX2)

@@ -74,6 +74,50 @@ The low byte of ``ID`` is ``N_PHASES``, which is 4 in both revisions. The
 reset check read 0xE7E00004 from the routed base netlist (R5) and 0xE7E00104
 from the rev B netlist (E1).
 
+Revisions A1 and B1
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds the bridge fix to every released layout as a second ECO: A1
+on the base (R5), B1 on rev B (E1), and the same on the 160 MHz grade's base
+(H5) and rev B (HE5). A waiting APB access is then refused at the fourth pclk
+edge after ``rst_n`` falls for every pulse, so a short ``rst_n`` pulse no
+longer hangs the bus (specification, APB bridge). The fix adds one pclk
+register, ``u_bridge.refuse_waiting``, on an existing pclk leaf and in scan
+chain 15, which grows from 92 to 93 registers, and at most 20 cells against
+its start (18 for the grade's B1). Ports, pins, outline, macros, clock tree
+and constraints are those of the start.
+
+.. list-table:: Hand-offs that carry the fix
+   :header-rows: 1
+
+   * - Build folder
+     - Start
+     - ``ID``
+     - Bridge
+   * - ``build/ete`` (R5), ``build/ete_160`` (H5)
+     - none
+     - 0xE7E00004
+     - released rule
+   * - ``build/ete_revb`` (E1), ``build/ete_160_revb`` (HE5)
+     - R5, H5
+     - 0xE7E00104
+     - released rule
+   * - ``build/ete_reva1``, ``build/ete_160_reva1``
+     - R5, H5
+     - 0xE7E00004
+     - fix
+   * - ``build/ete_revb1``, ``build/ete_160_revb1``
+     - E1, HE5
+     - 0xE7E00104
+     - fix
+
+``ID`` does not tell A1 from the base or B1 from rev B. Synthesis folds
+``ID`` into constants, and one changed bit made the ECO copy its read cone
+(28 cells in the grade's rev B trial HE3b), more than the fix's budget
+(Design review, row BF1). The chip team must therefore record which hand-off
+it integrates, by its build folder and the hash of its ``final.def``, which
+the README lists.
+
 Hand-off views
 ~~~~~~~~~~~~~~
 
@@ -585,13 +629,16 @@ apart.
        read 0 in three pclk cycles in a row. The access waits with ``pready``
        low for those cycles and then completes normally.
 
-Release 1.1.1 found that an access in flight, not yet performed, hangs
-across a ``rst_n`` pulse that holds no pclk edge. ``flag_p`` is then seen in
-two pclk cycles only, the refuse rule needs three, and the clk side waits to
-see the request low after its reset, so ``pready`` never rises. Until the RTL
-is mended, the chip must hold ``rst_n`` low for at least one pclk period
-whenever an APB access can be in flight, which holds a pclk edge within the
-pulse (Design review, row P2).
+In the base and rev B, an access in flight, not yet performed, hangs across
+a ``rst_n`` pulse that holds no pclk edge. ``flag_p`` is then seen in two pclk
+cycles only, the refuse rule needs three, and the clk side waits to see the
+request low after its reset, so ``pready`` never rises (Design review, row
+P2). With those hand-offs the chip must hold ``rst_n`` low for at least one
+pclk period whenever an APB access can be in flight, which puts a pclk edge
+within the pulse. They can also refuse an access that the clk side performed
+inside the reset tree's delay after ``rst_n`` falls (row BF4), so software
+must read back a write that completed with ``pslverr`` around a clk reset.
+A1 and B1 need neither rule.
 
 In the testbench runs ``reset_clk`` and ``reset_pclk`` each reset is applied
 alone in mid traffic, with an access in the first cycle after the release.
@@ -727,8 +774,7 @@ SDC as the block above, with ``clk`` at 6.25 ns in the func mode. Its port
 budgets are the same in ns, so each core port keeps 1.02 ns less inside the
 block than at 137.5 MHz. The crossing bounds between clk and pclk stay at
 7.2727 ns. The grade's base is H5, signed off in HS1, and its rev B is HE5,
-an ECO on H5 whose sign-off is open on a fault of the locked rev B testbench
-(HS2).
+an ECO on H5, signed off in HS3.
 
 ``make grade-handoff`` writes the grade's base views into
 ``build/ete_160/handoff``, and ``make grade-revb-handoff`` rev B's into
@@ -801,4 +847,4 @@ What was not checked
    * - Rev B
      - Its hand-off views are built and checked as the base's, from its own
        sign-off output.
-     - E1
+     - V3

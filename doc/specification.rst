@@ -432,7 +432,10 @@ head that stays disabled therefore sets no further flag.
 In the base revision there is no guard. The four underrun bits read 0 and are
 never set, and a hit on an incomplete row fires and sends the slot as the bank
 holds it at each read. ``IRQ_EN[19:16]`` can be written and read back in both
-revisions. ``ID[15:8]`` reads 0 in the base and 1 in rev B.
+revisions. ``ID[15:8]`` reads 0 in the base and 1 in rev B. Revisions A1 and
+B1, which carry the bridge fix below, read as the base and rev B, since a
+changed ``ID`` bit would copy its read cone into the ECO (Design review, row
+BF1).
 
 APB bridge
 ----------
@@ -463,11 +466,9 @@ pclk side, in every pclk cycle, with ``ack_s`` the synchronized ``ack``:
   ``pslverr``. Otherwise ``req`` rises with the held access once ``ack_s`` is 0
   and, since the last pclk reset, ``ack_s`` has been 0 in three cycles in a row.
 * While ``req`` is high: if ``ack_s`` is 1 the access completes in the next
-  cycle with the held read data, and ``req`` falls. If ``ack_s`` is 0 and
-  ``flag_p`` is 1 in this and the two previous cycles, the access completes in
-  the next cycle with ``pslverr`` and ``req`` falls. The two earlier cycles let
-  an ``ack`` that was set just before ``rst_n`` fell pass the synchronizer
-  first, so that a performed access is never refused.
+  cycle with the held read data, and ``req`` falls. If ``ack_s`` is 0 at the
+  refusal edge of a clk reset (below), the access completes in the next cycle
+  with ``pslverr`` and ``req`` falls.
 * ``pready`` is high for exactly the one cycle of completion. ``prdata`` is 0
   except in that cycle of a successful read, and ``pslverr`` is high only in
   the completion cycle of a refused access.
@@ -483,12 +484,46 @@ clk side, in every clk cycle, with ``req_s`` the synchronized ``req``:
   generator reads the table.
 * ``ack`` is cleared in every cycle in which ``req_s`` is 0.
 
-The refuse rule has a known fault. After a ``rst_n`` pulse that holds no
-pclk edge, ``flag_p`` is 1 in two pclk cycles only, so an access that waits
-unperformed is neither refused nor, since the clk side waits to see ``req``
-low after its reset, ever performed, and ``pready`` never rises. Pulses that
-hold a pclk edge are seen in three cycles or more. The RTL is not changed in
-release 1.1.1 (Design review, row P2).
+Refusal of a waiting access
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A waiting access is one whose ``req`` is high when ``rst_n`` falls. The pclk
+edges that see the clk reset are counted from the first pclk edge after
+``rst_n`` falls, which is edge 1. ``flag_p`` is 1 at edges 1 and 2 for a pulse
+of any length, and at every edge that the pulse holds.
+
+In revisions A1 and B1 a waiting access is refused at edge 4, for every pulse
+length and phase. The register ``refuse_waiting`` is loaded at every pclk edge
+with ``req`` and ``flag_p`` of the two edges before, so it is 1 at edge 4 for
+an access that still waits there, and never for an access set up after
+``flag_p`` falls. ``pready`` then rises at most four pclk cycles after
+``rst_n`` rises, within the bound of 8 pclk cycles that the testbench
+checks. The register is reset with ``req`` by the pclk reset, not by
+``rst_n``, because it must count the edges inside a long pulse.
+
+Edge 4 follows from the reset tree. The flag's ``reset_sync`` sits by the
+``rst_n`` pin, while the clk side's request and read logic is reset through
+the clear of its own ``reset_sync`` and the reset tree. The constraints bound
+the port to the stages at 5 ns and the tree by its recovery check against
+clk, and the routed layouts clear the last register 5.2 to 5.5 ns after the
+port at the slow corner (``make check-reset-spread``). A clk edge inside that
+delay can still perform an access and set ``ack`` after ``flag_p`` has
+risen. That ``ack`` reaches the first stage of its synchronizer within the
+constraints' 7.2727 ns bound on clk to pclk paths, less than 13 ns after
+``rst_n`` falls. Since the pclk period is at least 20 ns, edge 2 comes at
+least 20 ns after edge 1 and captures it at the latest, and ``ack_s`` shows
+it at edge 4. A refusal at edge 4 therefore never refuses a performed access,
+and one at edge 3 can. Simulation without delays cannot show the case, so
+the check reads sign-off's parasitics.
+
+The base and rev B (releases 1.0 to 1.1.1) refuse a
+waiting access when ``flag_p`` is 1 at three edges in a row, and have two
+faults. After a pulse that holds no pclk edge ``flag_p`` is seen at two edges
+only, so an access that waits unperformed is neither refused nor, since the
+clk side waits to see ``req`` low after its reset, ever performed, and
+``pready`` never rises (Design review, row P2). After a pulse that holds a
+pclk edge they refuse at edge 3, which can refuse an access that the clk side
+performed inside the reset tree's delay (row BF4).
 
 The rules rely on the pclk period being at least twice the clk period, which
 holds at 20 ns against 7.27 ns. Once ``req`` falls, the clk side can take it for
@@ -509,6 +544,13 @@ What one reset alone does:
        performed completes with ``pslverr`` and, since the clk side first waits
        to see ``req`` low, it is never performed later. New accesses complete
        with ``pslverr`` until ``flag_p`` falls.
+   * - ``rst_n`` pulse that holds no pclk edge
+     - The clk domain is reset as above. In revisions A1 and B1 a waiting
+       access completes as after a long pulse: normally if performed, else
+       with ``pslverr`` at edge 4, within 8 pclk cycles of ``rst_n``
+       rising. In the base and rev B a waiting access that was not performed
+       never completes, so the chip must hold ``rst_n`` low for at least one
+       pclk period while an access can be in flight.
    * - ``presetn`` alone
      - The pclk side returns to idle and drops ``req``. An access that the clk
        side takes before it sees ``req`` low is performed with the held address
