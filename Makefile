@@ -112,27 +112,32 @@ $(BUILD)/reports/routed_shift.rpt: $(call hashes,flow/report_routed.tcl $(FLOW_C
 
 include handoff.mk
 
-# the whole sign-off, both modes and every corner, on eight cores, then rev B's, A1's and B1's; the
-# 160 MHz grade's follows, or runs beside it with make -j 2
+# the whole sign-off, both modes and every corner, of the base, rev B, A1 and B1, each part as soon as
+# its layout stands, then the 160 MHz grade's; make -j 2 runs the grade beside the release, and make
+# -j 8 every part side by side, best with SIGNOFF_JOBS=4
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_FLAGS =
+SIGNOFF_JOBS = 8
 signoff: signoff-release signoff-grade
 
-signoff-release: signoff-base
-	$(MAKE) own-checks
-	$(MAKE) revb-signoff
-	$(MAKE) fix-signoff
+signoff-release:
+	$(MAKE) signoff-parts
 	$(MAKE) fix-seeds
 
-signoff-grade:
-	$(MAKE) grade-signoff
-	$(MAKE) grade-revb-signoff
-	$(MAKE) grade-fix-signoff
-	$(MAKE) grade-fix-seeds
+signoff-grade: grade-sources
+	$(grade_make) REVB1_BUDGET=$(GRADE_REVB1_BUDGET) signoff-parts
+	$(grade_make) REVB1_BUDGET=$(GRADE_REVB1_BUDGET) fix-seeds
+
+.PHONY: signoff-parts signoff-base-checks
+signoff-parts: signoff-base-checks revb-signoff fix-signoff
+
+signoff-base-checks: signoff-base
+	$(MAKE) own-checks
 
 signoff-base: $(BUILD)/final.gds $(BUILD)/final.def
-	signoff run $(SIGNOFF_CONFIG) -j 8 -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff.log 2>&1
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	    > $(BUILD)/logs/signoff.log 2>&1
 
 # the kit's extra DRC rules, once, from a copy of the configuration with that one setting on
 drc-extra: $(BUILD)/final.gds $(BUILD)/final.def

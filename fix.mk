@@ -62,7 +62,7 @@ $(1)/final.gds: $$(call hashes,$(1)/final.def $(1)/klayout.lyt)
 
 .PHONY: $(1)-signoff $(1)-own-checks $(1)-check-function $(1)-budget $(1)-budget-bad $(1)-seeds $(1)-bench-sweep
 $(1)-signoff: $(1)/final.gds $(1)/final.def $$($(1)_SOURCES)
-	signoff run signoff/$(notdir $(1)).toml -j 8 -D build=$(1) -D base=$(2) --out $(1)/signoff \
+	signoff run signoff/$(notdir $(1)).toml -j $$(SIGNOFF_JOBS) -D build=$(1) -D base=$(2) --out $(1)/signoff \
 	    $$(SIGNOFF_FLAGS) > $(1)/logs/signoff.log 2>&1
 	$$(MAKE) $(1)-own-checks
 

@@ -62,7 +62,7 @@ $(REVB)/final.gds: $(call hashes,$(REVB)/final.def $(REVB)/klayout.lyt)
 # the whole sign-off of rev B, then the project's own checks on its layout
 REVB_SIGNOFF_OUT = $(REVB)/signoff
 revb-signoff: $(REVB)/final.gds $(REVB)/final.def $(REVB_SOURCES)
-	signoff run $(REVB_SIGNOFF_CONFIG) -j 8 -D build=$(REVB) -D base=$(BUILD) --out $(REVB_SIGNOFF_OUT) \
+	signoff run $(REVB_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(REVB) -D base=$(BUILD) --out $(REVB_SIGNOFF_OUT) \
 	    $(SIGNOFF_FLAGS) > $(REVB)/logs/signoff.log 2>&1
 	$(MAKE) revb-own-checks
 
