@@ -123,11 +123,19 @@ signoff: signoff-release signoff-grade
 
 signoff-release:
 	$(MAKE) signoff-parts
-	$(MAKE) fix-seeds
+	$(MAKE) seeds revb-seeds fix-seeds
 
 signoff-grade: grade-sources
 	$(grade_make) REVB1_BUDGET=$(GRADE_REVB1_BUDGET) signoff-parts
-	$(grade_make) REVB1_BUDGET=$(GRADE_REVB1_BUDGET) fix-seeds
+	$(grade_make) REVB1_BUDGET=$(GRADE_REVB1_BUDGET) seeds revb-seeds fix-seeds
+
+# the random seeds that failed outside the configured runs, each a run of the configuration's second
+# list, on the RTL
+.PHONY: seeds
+seeds:
+	@mkdir -p $(BUILD)/logs
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -D runs=seeds -D build=$(BUILD) --out $(BUILD)/seeds \
+	    > $(BUILD)/logs/seeds.log 2>&1
 
 .PHONY: signoff-parts signoff-base-checks
 signoff-parts: signoff-base-checks revb-signoff fix-signoff

@@ -81,6 +81,13 @@ check-eco-budget:
 check-eco-budget-bad:
 	python3 checks/eco_budget.py $(REVB)/reports/eco_patch.rpt $(BUILD)/final.def $(REVB)/final.def --budget 10
 
+# the random seeds that failed outside the configured runs, on the RTL
+.PHONY: revb-seeds
+revb-seeds: $(REVB_SOURCES)
+	@mkdir -p $(REVB)/logs
+	signoff run $(REVB_SIGNOFF_CONFIG) --only lock,design,bench -D runs=seeds -D build=$(REVB) -D base=$(BUILD) \
+	    --out $(REVB)/seeds > $(REVB)/logs/seeds.log 2>&1
+
 # RTL checks of rev B, and its constraints on its synthesized netlist
 revb-check-function: $(REVB_SOURCES)
 	signoff run $(REVB_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -D build=$(REVB) -D base=$(BUILD)

@@ -58,7 +58,13 @@
       "+test=reset_clk+reset_pclk +seed=12",
       "+test=reset_clk+reset_pclk +seed=16",
       "+test=reset_clk+reset_pclk +seed=17",
-      "+test=reset_clk+reset_pclk +seed=22"
+      "+test=reset_clk+reset_pclk +seed=22",
+      "+test=random +seed=50",
+      "+test=random +seed=14",
+      "+test=random +seed=28",
+      "+test=random +seed=32",
+      "+test=random +seed=33",
+      "+test=random +seed=28 +period_ns=7.0"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,9 +1,12 @@
 include = "signoff/ete.limits.toml"
-design = "design.json"
+design = "$runs.json"
 patience = 3
 
 # make passes its build folder, so that a trial layout in another folder is judged alike
 [vars]
+# runs = "seeds" takes the random seeds that failed outside the configured runs, which the bench's
+# limit of twelve runs leaves out of the configuration's own list
+runs = "design"
 build = "build/ete"
 
 [files]

@@ -1,9 +1,12 @@
 include = "signoff/ete_160.limits.toml"
-design = "grade/revb_design.json"
+design = "grade/revb_$runs.json"
 patience = 3
 
 # the grade's rev B is the ECO on the grade's routed base, which is its frozen start
 [vars]
+# runs = "seeds" takes the random seeds that failed outside the configured runs, which the bench's
+# limit of twelve runs leaves out of the configuration's own list
+runs = "design"
 build = "build/ete_160_revb"
 base = "build/ete_160"
 

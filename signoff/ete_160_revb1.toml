@@ -4,8 +4,9 @@ patience = 3
 
 # the fix is an ECO on the released routed database, which is its frozen start
 [vars]
-# runs = "seeds" takes the runs at the seeds on which the released bridge hangs, which the bench's
-# limit of twelve runs leaves out of the configuration's own list
+# runs = "seeds" takes the runs at the seeds on which the released bridge hangs and the random seeds
+# that failed outside the configured runs, which the bench's limit of twelve runs leaves out of the
+# configuration's own list
 runs = "design"
 build = "build/ete_160_revb1"
 base = "build/ete_160_revb"

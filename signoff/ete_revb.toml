@@ -1,9 +1,12 @@
 include = "signoff/ete.limits.toml"
-design = "eco/design.json"
+design = "eco/$runs.json"
 patience = 3
 
 # rev B is the ECO on the routed base, which is its frozen start
 [vars]
+# runs = "seeds" takes the random seeds that failed outside the configured runs, which the bench's
+# limit of twelve runs leaves out of the configuration's own list
+runs = "design"
 build = "build/ete_revb"
 base = "build/ete"
 

@@ -1101,18 +1101,21 @@ module ete_tb;
     return stage_pos + stage_vel * apb_lead(lead) + step * phase - step / 2;
   endfunction
 
-  // A larger ROWS wakes a finished panel that is still active, so on such a head ROWS is
-  // written after the start. A quiet head is checked from the start write on, because its
+  // A larger ROWS wakes a finished panel that is still active, so on such a head a larger ROWS
+  // is written after the start. A smaller one is written before it, because the start issues
+  // rows against the ROWS in force, and rows issued past the new count would be hit after the
+  // panel has ended for the bench. A quiet head is checked from the start write on, because its
   // first strobe can come before that write completes. The source waits for the completion,
   // since the old panel may still take words until the abort.
   task automatic start_panel(int h, int rows, longint start, longint pitch, int zone_shift, bit source = 1'b1);
     bit quiet = !panel_active[h] || (head_clean[h] && head_strobes[h] >= head_rows[h] && clk_cycle - last_strobe[h] > 80);
+    bit rows_first = !panel_active[h] || rows < head_rows[h];
     source_on[h] = 1'b0;
     if (!quiet) begin
       head_clean[h] = 1'b0;
       drop_expectations(h);
     end
-    if (!panel_active[h]) apb_write(head_address(h, A_ROWS), 32'(rows));
+    if (rows_first) apb_write(head_address(h, A_ROWS), 32'(rows));
     apb_write(head_address(h, A_START), start[47:16]);
     apb_write(head_address(h, A_START_FRAC), {16'h0, start[15:0]});
     apb_write(head_address(h, A_PITCH), pitch[31:0]);
@@ -1133,7 +1136,7 @@ module ete_tb;
     if (unused_error || unused_dropped) fail("panel start failed");
     source_on[h] = source && ctrl_shadow[4 + h];
     if (!quiet && window_strobes[h] == 0) head_clean[h] = ctrl_shadow[4 + h];
-    if (panel_active[h]) apb_write(head_address(h, A_ROWS), 32'(rows));
+    if (!rows_first) apb_write(head_address(h, A_ROWS), 32'(rows));
     panel_active[h] = ctrl_shadow[4 + h];
   endtask
 
@@ -1176,8 +1179,28 @@ module ete_tb;
       fail($sformatf("tracker position %h is %0d counts from the stage at %h", position, difference, stage_start));
   endtask
 
+  // Samples on consecutive cycles take gains of 4 and 12, because against them the five cycles
+  // of the error pipeline make the loop unstable at 1 and 9.
+  task automatic set_tracking_gains();
+    if (sample_interval == 1)
+      set_gains(4, 12);
+    else
+      set_gains(1, 9);
+  endtask
+
+  // the gains change while samples are apart, so that 1 and 9 never meet consecutive samples
+  task automatic set_sample_interval(int interval);
+    if (interval == 1 && sample_interval != 1)
+      set_gains(4, 12);
+    if (interval != 1 && sample_interval == 1) begin
+      sample_interval = interval;
+      set_gains(1, 9);
+    end
+    sample_interval = interval;
+  endtask
+
   task automatic bring_up(logic [3:0] heads);
-    set_gains(1, 9);
+    set_tracking_gains();
     set_ctrl(1'b1, heads);
     clk_cycles(1500);
     check_tracking(16);
@@ -2213,7 +2236,15 @@ module ete_tb;
             "a table read at a generator read with the queue empty");
   endtask
 
-  // seeded mix of all of the above
+  // the traffic that a mix must give
+  function automatic bit mix_traffic_met();
+    return total_strobes() > 50 && rows_checked > 10;
+  endfunction
+
+  // Seeded mix of all of the above. Each draw is a statement of its own, in the order in which
+  // sign-off's build took them, because simulators evaluate the arguments of one call in
+  // different orders. A seed whose 40 steps give too little traffic draws further steps, up to
+  // 80.
   task automatic run_random();
     logic [31:0] data;
     logic [31:0] unused;
@@ -2223,9 +2254,13 @@ module ete_tb;
     bring_up(4'hF);
     prefill(4'hF);
     for (int h = 0; h < head_count; h++)
-      for (int z = 0; z < 64; z++) write_table(h, z, test_range(-300, 300), test_range(-2048, 2047));
+      for (int z = 0; z < 64; z++) begin
+        int shift = test_range(-2048, 2047);
+        int offset = test_range(-300, 300);
+        write_table(h, z, offset, shift);
+      end
 
-    for (int step = 0; step < 40; step++) begin
+    for (int step = 0; step < 40 || (step < 80 && !mix_traffic_met()); step++) begin
       int choice = test_range(0, 15);
       int h = test_range(0, 3);
       case (choice)
@@ -2235,8 +2270,12 @@ module ete_tb;
           source_stall_percent[h] = test_range(0, 2) == 0 ? test_range(0, 50) : 0;
           for (int r = 0; r < 64; r++)
             row_length[h][r] = test_range(0, 7) == 0 ? test_range(1, 90) : ROW_WORDS;
-          if (ctrl_shadow[4 + h]) start_panel(h, rows, start_ahead(test_range(30, 300), test_range(0, N_PHASES - 1)),
-                                              stage_vel * spacing, test_range(0, 3));
+          if (ctrl_shadow[4 + h]) begin
+            int zone_shift = test_range(0, 3);
+            int phase = test_range(0, N_PHASES - 1);
+            int lead = test_range(30, 300);
+            start_panel(h, rows, start_ahead(lead, phase), stage_vel * spacing, zone_shift);
+          end
         end
         4: set_ctrl(1'b1, ctrl_shadow[7:4] ^ (4'b1 << h));
         5: set_ctrl(1'b1, 4'hF);
@@ -2254,7 +2293,7 @@ module ete_tb;
           apb_write(table_address(h, zone), test_random());
           apb_read_check(table_address(h, zone));
         end
-        12: sample_interval = test_range(1, 12);
+        12: set_sample_interval(test_range(1, 12));
         13: if (test_range(0, 3) == 0) begin
           @(posedge pclk);
           fork
