@@ -12,6 +12,7 @@ and the grade's own runs added G4 to G7. Release 1.1.1 drew the testbench's APB
 clock from each run's seed, and the runs and sweeps at the new phases added P1
 to P4. The plan of the bridge fix of release 1.2 (revisions A1 and B1) was
 reviewed in the same way (BF1 to BF7), and its design added BF8 and BF9.
+The analysis of the ``random`` failures of row P4 added P5 to P8.
 Each finding is listed with its fix and the test
 or run that covers it. Tests are runs of the top-level testbench
 (``+test=NAME``), or of the rev B testbench, which is the same testbench with
@@ -459,9 +460,10 @@ the rev B patch applied. Runs are records under ``runs/``.
        testbench's own count of rows (``head 1 skipped row 2 after 0
        strobes and 0 skips``), with no mismatch against the model before it.
      - minor
-     - None. Their causes were not analysed, and the configured seeds 1 and
-       2 pass.
-     - sweep W1
+     - Analysed in release 1.2: four faults of the testbench, rows P5 to
+       P8. None is a fault of the RTL or the model.
+     - sweep W1; each seed is a run of every configuration's second run
+       list (``-D runs=seeds``)
    * - BF1
      - A field for the fix in ``ID`` does not fit the budget. Every ``ID``
        bit is assigned, and synthesis folds ``ID`` into constants, so a
@@ -566,3 +568,52 @@ the rev B patch applied. Runs are records under ``runs/``.
        no reset, so it needs no ``test_mode`` bypass, and scan reaches it in
        chain 15.
      - the long pulses of ``reset_pulse`` on A1 and B1 (run BX2)
+   * - P5
+     - ``random`` at seed 32 set encoder samples in every cycle while the
+       tracker gains stayed at 1 and 9. With a sample in every cycle the
+       position error follows e(n+1) = e(n) - g e(n-5), which is stable
+       only for g below 0.285, and a gain of 1 gives g = 0.5, so the loop
+       diverged and the tracker ended 1.09 billion counts from the stage.
+       The design and the model agreed throughout.
+     - minor
+     - The testbench sets gains 4 and 12 before the sample interval drops
+       to 1 and 1 and 9 after it leaves 1. The specification gives the
+       rule for the gains (Encoder tracker). No check was changed.
+     - ``random`` seed 32 in every configuration's second run list
+   * - P6
+     - ``random`` at seed 33 drew four panel starts in its 40 steps, and an
+       ``rst_n`` pulse cut two of them, so the run ended with 47 strobes
+       against its floor of more than 50. Rev B at seed 14, in sign-off's
+       build, ended with the 16 strobes of its prefill for the same reason.
+     - minor
+     - A seed whose 40 steps leave the run's floors unmet draws further
+       steps, up to 80, and the floors are then checked as before.
+     - ``random`` seeds 33 and 14 in every configuration's second run list
+   * - P7
+     - The sweep's build and sign-off's build evaluate the arguments of one
+       call in opposite orders, and ``random`` made three draws in one call
+       (a panel start's lead, phase and zone shift, and a table entry's
+       offset and shift). The two builds therefore ran different stimulus
+       for every seed of ``random``, which is why rev B's seed 14 failed in
+       one build only. With the same stimulus both builds gave the same
+       outputs in every run, so the dependence is in the testbench, not in
+       the design.
+     - moderate
+     - Every draw of ``random`` is a statement of its own, in the order of
+       sign-off's build, so sign-off's runs keep their stimulus and the
+       sweeps now run the same runs. An output hash of 40 runs agrees
+       between the two builds on the base and on rev B.
+     - sweep W4
+   * - P8
+     - A panel start on an active head wrote a smaller ``ROWS`` after the
+       start, so the head issued rows against the old ``ROWS``, and the next
+       start booked a hit of one of them as its own row (rev B at seed 28,
+       7.0 ns, pclk 20.528 ns: ``head 1 skipped row 2 after 0 strobes and 0
+       skips``). The design follows the specification, which says that rows
+       are issued against ``ROWS`` as it is at the time.
+     - minor
+     - The testbench writes a smaller ``ROWS`` before the start and a larger
+       one after it. Rev B's ``overrun`` panel gets a lead of 330 cycles,
+       since its row 1 completes one access later. The specification says
+       that a lower ``ROWS`` limits only rows not yet issued.
+     - ``random`` seed 28 at 7.0 ns in the release's second run lists

@@ -116,6 +116,13 @@ The pipeline accepts a sample in every cycle, so samples on consecutive cycles
 are each applied, in order, in consecutive cycles. ``P``, ``V`` and ``U`` are
 readable over APB for monitoring.
 
+Because a correction enters the position six cycles after its sample, the
+loop is stable with a sample in every cycle only for a position gain below
+0.285 (``G_P`` of 2 or more). ``G_P`` of 1 and ``G_V`` of 9 need samples at least two
+cycles apart, and 4 and 12 hold at any interval but pull in slowly when
+samples are sparse. Software must therefore raise the gains before it
+shortens the sample interval to one cycle.
+
 Phase positions
 ---------------
 
@@ -215,7 +222,10 @@ head does nothing.
 
 A panel ends when its last row has been hit (``ROWS`` hits). The head is then
 unarmed, since its queue is empty, and ``STATUS.done[h]`` is set in the cycle of
-the last hit. The panel stays active, and its last row is sent unless rev B
+the last hit. A lower ``ROWS`` limits only rows not yet issued. A panel started
+before a lower ``ROWS`` is written issues rows under the old value until the
+write lands, and those rows are still hit. Software therefore writes a
+smaller ``ROWS`` before the start and a larger one after it. The panel stays active, and its last row is sent unless rev B
 skipped it, until the next abort. A panel with ``ROWS`` of 0 never arms. The
 done flag is not cleared by a start.
 
