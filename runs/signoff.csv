@@ -48,6 +48,23 @@ ete_160_revb,setup_slack_ns,0.288637
 ete_160_revb,synth_cells,36055
 ete_160_revb,timed_endpoints,37098
 ete_160_revb,wire_length_um,2.86599e+06
+ete_reva1,bench_row_interval_cycles,64
+ete_reva1,bench_trigger_latency_cycles,5
+ete_reva1,bench_trigger_latency_spread_cycles,0
+ete_reva1,cell_area_um2,792962
+ete_reva1,core_area_um2,3.35061e+06
+ete_reva1,die_area_um2,3.43212e+06
+ete_reva1,eco_cells,12
+ete_reva1,excepted_endpoints,3168
+ete_reva1,exceptions,21
+ete_reva1,hold_slack_ns,0.039291
+ete_reva1,max_delays_ns,62.2727
+ete_reva1,period_ns,7.2727
+ete_reva1,power_mw,97.4044
+ete_reva1,setup_slack_ns,0.812186
+ete_reva1,synth_cells,35239
+ete_reva1,timed_endpoints,36340
+ete_reva1,wire_length_um,2.78772e+06
 ete_revb,bench_row_interval_cycles,64
 ete_revb,bench_trigger_latency_cycles,5
 ete_revb,bench_trigger_latency_spread_cycles,0
@@ -65,3 +82,20 @@ ete_revb,setup_slack_ns,0.316258
 ete_revb,synth_cells,35320
 ete_revb,timed_endpoints,36334
 ete_revb,wire_length_um,2.80925e+06
+ete_revb1,bench_row_interval_cycles,64
+ete_revb1,bench_trigger_latency_cycles,5
+ete_revb1,bench_trigger_latency_spread_cycles,0
+ete_revb1,cell_area_um2,793943
+ete_revb1,core_area_um2,3.35061e+06
+ete_revb1,die_area_um2,3.43212e+06
+ete_revb1,eco_cells,12
+ete_revb1,excepted_endpoints,3168
+ete_revb1,exceptions,21
+ete_revb1,hold_slack_ns,0.036415
+ete_revb1,max_delays_ns,62.2727
+ete_revb1,period_ns,7.2727
+ete_revb1,power_mw,97.4215
+ete_revb1,setup_slack_ns,0.316259
+ete_revb1,synth_cells,35362
+ete_revb1,timed_endpoints,36340
+ete_revb1,wire_length_um,2.81026e+06
