@@ -50,6 +50,7 @@ $(1)/final.odb: $$(call hashes,$(1)/eco_edits.tcl $(2)/final.odb $$(FIX_ECO_SCRI
 $(1)/final.def $(1)/final.v: $(1)/final.odb
 
 $(1)/klayout.lyt: $$(call hashes,$$(PLATFORM_DIR)/sg13g2.lyt)
+	@mkdir -p $(1)
 	python3 $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(PLATFORM_DIR)/sg13g2.lyt --output $$@ \
 	    --lef-files $$(PLATFORM_DIR)/lef/sg13g2_tech.lef $$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	    $$(foreach macro,$$(MACROS),$$(KIT)/sg13g2_sram/lef/$$(macro).lef) \

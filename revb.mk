@@ -49,6 +49,7 @@ $(REVB)/final.odb: $(call hashes,$(REVB)/eco_edits.tcl $(BUILD)/final.odb flow/e
 $(REVB)/final.def $(REVB)/final.v: $(REVB)/final.odb
 
 $(REVB)/klayout.lyt: $(call hashes,$(PLATFORM_DIR)/sg13g2.lyt)
+	@mkdir -p $(REVB)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt --output $@ \
 	    --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	    $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef) \
