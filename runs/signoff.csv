@@ -31,6 +31,23 @@ ete_160,setup_slack_ns,0.376089
 ete_160,synth_cells,36130
 ete_160,timed_endpoints,37114
 ete_160,wire_length_um,2.84231e+06
+ete_160_reva1,bench_row_interval_cycles,64
+ete_160_reva1,bench_trigger_latency_cycles,5
+ete_160_reva1,bench_trigger_latency_spread_cycles,0
+ete_160_reva1,cell_area_um2,812664
+ete_160_reva1,core_area_um2,3.35061e+06
+ete_160_reva1,die_area_um2,3.43212e+06
+ete_160_reva1,eco_cells,12
+ete_160_reva1,excepted_endpoints,3168
+ete_160_reva1,exceptions,21
+ete_160_reva1,hold_slack_ns,0.055015
+ete_160_reva1,max_delays_ns,62.2727
+ete_160_reva1,period_ns,6.25
+ete_160_reva1,power_mw,112.095
+ete_160_reva1,setup_slack_ns,0.376088
+ete_160_reva1,synth_cells,36177
+ete_160_reva1,timed_endpoints,37120
+ete_160_reva1,wire_length_um,2.84331e+06
 ete_160_revb,bench_row_interval_cycles,64
 ete_160_revb,bench_trigger_latency_cycles,5
 ete_160_revb,bench_trigger_latency_spread_cycles,0
@@ -48,6 +65,23 @@ ete_160_revb,setup_slack_ns,0.288637
 ete_160_revb,synth_cells,36055
 ete_160_revb,timed_endpoints,37098
 ete_160_revb,wire_length_um,2.86599e+06
+ete_160_revb1,bench_row_interval_cycles,64
+ete_160_revb1,bench_trigger_latency_cycles,5
+ete_160_revb1,bench_trigger_latency_spread_cycles,0
+ete_160_revb1,cell_area_um2,813996
+ete_160_revb1,core_area_um2,3.35061e+06
+ete_160_revb1,die_area_um2,3.43212e+06
+ete_160_revb1,eco_cells,13
+ete_160_revb1,excepted_endpoints,3168
+ete_160_revb1,exceptions,21
+ete_160_revb1,hold_slack_ns,0.055019
+ete_160_revb1,max_delays_ns,62.2727
+ete_160_revb1,period_ns,6.25
+ete_160_revb1,power_mw,112.119
+ete_160_revb1,setup_slack_ns,0.288636
+ete_160_revb1,synth_cells,36110
+ete_160_revb1,timed_endpoints,37104
+ete_160_revb1,wire_length_um,2.867e+06
 ete_reva1,bench_row_interval_cycles,64
 ete_reva1,bench_trigger_latency_cycles,5
 ete_reva1,bench_trigger_latency_spread_cycles,0
