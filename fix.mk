@@ -139,4 +139,4 @@ fix-ci: $($(REVA1)_SOURCES) $($(REVB1)_SOURCES)
 # the grade's A1 and B1, whose B1 keeps within rev B's 200 cells against the grade's base
 GRADE_REVB1_BUDGET = 18
 grade-fix-%: grade-sources
-	$(grade_make) REVB1_BUDGET=$(GRADE_REVB1_BUDGET) fix-$*
+	$(grade_make) REVB1_BUDGET=$(GRADE_REVB1_BUDGET) SWEEP_PERIODS=6.25 fix-$*
