@@ -348,6 +348,19 @@ Where requests meet
      - The head disarms and sets ``STATUS.done[h]``.
    * - An APB access while the clk domain is in reset
      - It completes with ``pslverr`` and has no effect, then or later.
+   * - ``rst_n`` falls while an APB access waits for the clk side
+     - In A1 and B1 the access completes at the fourth pclk edge after
+       ``rst_n`` falls, for any pulse: normally if the clk side performed
+       it, else with ``pslverr`` and no effect. ``pready`` rises within 8
+       pclk cycles of ``rst_n`` rising. In the base and rev B it is refused
+       when ``flag_p`` is seen at three pclk edges in a row, so after a pulse
+       that holds no pclk edge it never completes (specification, APB
+       bridge).
+   * - A panel start on an active head, with a smaller ``ROWS`` written after
+       it
+     - Rows that the new panel issued under the old ``ROWS`` before the write
+       lands are still hit. A smaller ``ROWS`` must be written before the
+       start.
    * - A status flag is set and cleared in one cycle
      - It stays set.
    * - A panel start while a panel is active
