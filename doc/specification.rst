@@ -515,7 +515,7 @@ Edge 4 follows from the reset tree. The flag's ``reset_sync`` sits by the
 ``rst_n`` pin, while the clk side's request and read logic is reset through
 the clear of its own ``reset_sync`` and the reset tree. The constraints bound
 the port to the stages at 5 ns and the tree by its recovery check against
-clk, and the routed layouts clear the last register 5.2 to 5.5 ns after the
+clk, and the routed layouts clear the last register 5.15 to 5.43 ns after the
 port at the slow corner (``make check-reset-spread``). A clk edge inside that
 delay can still perform an access and set ``ack`` after ``flag_p`` has
 risen. That ``ack`` reaches the first stage of its synchronizer within the
