@@ -783,6 +783,12 @@ the release's views. Both were built and read back with no warning. Each
 netlist gives sign-off's slack in every mode and corner, and the Liberty
 views agree with the netlists within 0.010 ns at 686 ports (V4, V5).
 
+``make fix-handoff`` and ``make grade-fix-handoff`` write the views of A1 and
+B1 of both grades into their build folders, from their layouts and sign-off
+output, with the same files, checks and bad cases (V6 to V9). Their ports,
+pins and outline are those of the start, so a top built on the start's LEF
+takes them unchanged.
+
 What was not checked
 --------------------
 
@@ -848,3 +854,8 @@ What was not checked
      - Its hand-off views are built and checked as the base's, from its own
        sign-off output.
      - V3
+   * - Bridge refusal inside the reset tree's delay
+     - Not simulated, since the simulations have no delays. The refusal edge
+       is derived in the specification and held against sign-off's
+       parasitics by ``make check-reset-spread``.
+     - BX2
