@@ -1,5 +1,5 @@
 Random seeds of review row P4 (runs P4a and W4)
-==============================================
+===============================================
 
 The four ``random`` failures that sweep W1 left open (review row P4) are
 faults of the testbench. In every failing run the design and the model
