@@ -12,7 +12,8 @@ and the grade's own runs added G4 to G7. Release 1.1.1 drew the testbench's APB
 clock from each run's seed, and the runs and sweeps at the new phases added P1
 to P4. The plan of the bridge fix of release 1.2 (revisions A1 and B1) was
 reviewed in the same way (BF1 to BF7), and its design added BF8 and BF9.
-The analysis of the ``random`` failures of row P4 added P5 to P8.
+The analysis of the ``random`` failures of row P4 added P5 to P8, and the
+runs of the fix's seed lists P9.
 Each finding is listed with its fix and the test
 or run that covers it. Tests are runs of the top-level testbench
 (``+test=NAME``), or of the rev B testbench, which is the same testbench with
@@ -617,3 +618,19 @@ the rev B patch applied. Runs are records under ``runs/``.
        since its row 1 completes one access later. The specification says
        that a lower ``ROWS`` limits only rows not yet issued.
      - ``random`` seed 28 at 7.0 ns in the release's second run lists
+   * - P9
+     - ``reset_clk+reset_pclk`` at seeds 12, 16 and 17 of the grade's A1 and
+       B1 second run lists fails sign-off's gate runs from random starts
+       (``mismatch trig_strobe: dut 1 model 0`` at clk cycle 53,712 for seed
+       16, in the ``reset_pclk`` part) and passes from all ones. ``reset_pclk``
+       alone with seed 16's drawn pclk (29.504 ns, offset 25.121 ns) at 6.25
+       ns fails the same on the RTL with random initial values
+       (``+verilator+rand+reset+2``) and on the grade's base H5 without the
+       fix, and passes from zero initial values and at 7.2727 ns. So a state
+       that no reset sets, in the RTL, the model or the stimulus, reaches a
+       trigger at this clock. The cause was not analysed.
+     - moderate
+     - None in release 1.2. Listed in ``signoff/pending`` for the grade's
+       builds. Sign-off's RTL runs of the list passed, and no configured run
+       reaches that clock.
+     - the grade's A1 and B1 second run lists (``make grade-fix-seeds``)

@@ -93,3 +93,16 @@ F3,cf7c67e (three builds),4,function checks,,,,,,,pclk_phases.rst,signoff --only
 HS3,cf7c67e+grade+revb,4,grade sign-off,0.289,0.000,0.055,0,0,813865,pclk_phases.rst,SIGNOFF PASS ete_160_revb 30 checks with --record on HE5; 12 runs and 24 gate runs pass; 29 of 30 and 20 of 20 control; 112.1 mW; own checks pass
 L6,cf7c67e+grade+revb,4,release sign-off,0.289,0.000,0.055,0,0,813865,release_base.rst,SIGNOFF PASS ete_160_revb with the release bars; 31 checks; lock and record pass; 58 min beside K4
 K4,cf7c67e,4,clean checkout,0.376,0.000,0.055,0,0,812548,clean_checkout.rst,make -j 2 signoff from a clean checkout of 15782d6 with an empty build folder and HOME in 104 min; R5 E1 H5 HE5 byte for byte; ete ete_revb ete_160 ete_160_revb all SIGNOFF PASS; every record check and own check passes; the first try on c422e33 stopped on the rev B ECO (tools include cut)
+P4a,cf7c67e (four builds),4,testbench analysis,,,,,,,random_seeds.rst,random seeds 32 33 14 28 traced to four testbench faults (unstable gains at one sample a cycle; too little traffic; draws inside one call evaluated in opposite orders by the two builds; smaller ROWS written after a start); mended with no check eased; 264 of 264 runs of six seeds at four periods pass
+W4,cf7c67e (four builds),4,seed sweeps,,,,,,,random_seeds.rst,W1 again on the fixed testbench in plain Verilator: 3240 of 3300 pass; the 60 that fail are reset_clk+reset_pclk at seeds 2 11 12 16 17 22 on the bridge fault (review row P2)
+BX1,cf7c67e+bridge (four builds),4,ECO,,,,,,,bridge_fix.rst,A1 on R5 B1 on E1 and the grade's on H5 and HE5: 12 12 12 and 13 cells added with 7 7 5 and 5 start gates removed; the new register on the pclk leaf of flag_last and after a member of chain 15 (93 registers); no repair cell; about 20 s a stage
+BX2-A1,cf7c67e+bridge,4,fix sign-off,0.812,0.000,0.039,0,0,792962,bridge_fix.rst,SIGNOFF PASS ete_reva1 30 checks with --record; 12 runs and 24 gate runs pass; 29 of 30 and 20 of 20 control with both mutants of the new logic caught; 97.4 mW; own checks pass
+BX2-B1,cf7c67e+revb+bridge,4,fix sign-off,0.316,0.000,0.036,0,0,793943,bridge_fix.rst,SIGNOFF PASS ete_revb1 30 checks with --record; 12 runs and 24 gate runs pass; 29 of 30 and 20 of 20 control; 97.4 mW; own checks pass; 192 cells against R5
+BX5,cf7c67e,4,bad case,,,,,,,bridge_fix.rst,reset_pulse on the base RTL without the model comparison stops on no pready within 8 pclk cycles of rst_n rising (make fix-pulse-bad)
+BX2-GA1,cf7c67e+grade+bridge,4,fix sign-off,0.376,0.000,0.055,0,0,812660,bridge_fix.rst,SIGNOFF PASS ete_160_reva1 30 checks with --record at 6.25 ns; 12 runs and 24 gate runs pass; 29 of 30 and 20 of 20 control with both mutants of the new logic caught; 112.1 mW; own checks pass
+BX2-GB1,cf7c67e+grade+revb+bridge,4,fix sign-off,0.289,0.000,0.055,0,0,814000,bridge_fix.rst,SIGNOFF PASS ete_160_revb1 30 checks with --record at 6.25 ns; 12 runs and 24 gate runs pass; 29 of 30 and 20 of 20 control; 112.1 mW; own checks pass; 195 cells against H5
+V6,cf7c67e+bridge,4,hand-off,0.812,0.000,0.039,,,,bridge_fix.rst,make fix-handoff: A1's views; HANDOFF PASS; netlist equals sign-off; Liberty within 0.0033 ns setup and 0.0082 ns hold
+V7,cf7c67e+revb+bridge,4,hand-off,0.316,0.000,0.036,,,,bridge_fix.rst,make fix-handoff: B1's views; HANDOFF PASS; netlist equals sign-off; Liberty within 0.0033 ns and 0.0081 ns
+V8,cf7c67e+grade+bridge,4,hand-off,0.376,0.000,0.055,,,,bridge_fix.rst,make grade-fix-handoff: the grade's A1 views; HANDOFF PASS; netlist equals sign-off; Liberty within 0.0033 ns and 0.0090 ns
+V9,cf7c67e+grade+revb+bridge,4,hand-off,0.289,0.000,0.055,,,,bridge_fix.rst,make grade-fix-handoff: the grade's B1 views; HANDOFF PASS; netlist equals sign-off; Liberty within 0.0033 ns and 0.0090 ns
+BX4,cf7c67e+bridge (four builds),4,seed sweeps,,,,,,,bridge_fix.rst,every configured test and reset_pulse with seeds 1 to 30 on the RTL of A1 and B1 at 6.25 6.6667 7.0 and 7.2727 ns (1440 of 1440 each) and of the grade's at 6.25 ns (360 of 360 each); no failure
