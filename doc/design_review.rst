@@ -628,7 +628,10 @@ the rev B patch applied. Runs are records under ``runs/``.
        (``+verilator+rand+reset+2``) and on the grade's base H5 without the
        fix, and passes from zero initial values and at 7.2727 ns. So a state
        that no reset sets, in the RTL, the model or the stimulus, reaches a
-       trigger at this clock. The cause was not analysed.
+       trigger at this clock. The cause was not analysed. A likely one is an
+       offset-table entry read before any write reached it, which the SRAM
+       and the model hold at different random values and at equal ones from
+       zero or all ones; that was not confirmed.
      - moderate
      - None in release 1.2. Listed in ``signoff/pending`` for the grade's
        builds. Sign-off's RTL runs of the list passed, and no configured run

@@ -284,7 +284,10 @@ alone at seed 16's drawn pclk (29.504 ns, offset 25.121 ns) fails the same
 way on the RTL with random initial values (``+verilator+rand+reset+2``) and
 on the grade's base H5 without the fix, and passes from zero initial values
 and at 7.2727 ns. Sign-off's RTL runs of the same list passed, and no
-configured run reaches that clock. It is a fault older than the fix, not analysed in this release
+configured run reaches that clock. A likely cause is an offset-table entry read before any write reached it,
+which the SRAM and the model hold at different random values but at equal
+ones from zero or all ones; that was not confirmed. It is a fault older than
+the fix, not analysed in this release
 (review row P9), and stands in ``signoff/pending`` for the grade's four
 builds.
 
