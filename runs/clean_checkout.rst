@@ -157,3 +157,53 @@ record check's 2% of the committed 97.6 and 112.2 mW. The two chains took
 104 minutes together. ``.ci/run`` passed on a clean checkout of ``c24f44c``
 with an empty home folder beside K4 and L6, at a lower priority, in 1,234 s,
 and the README's figures were compared with K4's reports.
+
+K5: release 1.2 from clean checkouts
+------------------------------------
+
+K5 ran the two halves of ``make signoff`` from clean checkouts, each with an
+empty build folder and an empty home folder, every part side by side and
+with the release bars: ``make -j 4 signoff-release SIGNOFF_JOBS=2
+SIGNOFF_FLAGS=--release`` on commit ``a9a69dd`` and ``make -j 4
+signoff-grade SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--release`` on commit
+``72abdc3``, whose changes after ``a9a69dd`` are the grade's recorded
+figures, the grade's sweep periods and documents. The checkouts lie outside
+the project's folder, so the lock check had no ``../shared/lock`` to compare
+and reads N/A there; CI compares it. The first try of the release half
+stopped at once: with every part side by side, make reached the technology
+file of rev B, A1 and B1 before their ECO stage had made the build folder,
+and ``a9a69dd`` makes it there. Two earlier tries of the grade half were
+stopped: one at ``-j 4`` beside the release half, for memory (eight sign-off
+runs held 45 of 47 GB), and one at ``-j 2``, which would not have ended in
+the session. The third ran after the release half had ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - ``final.def``
+     - Sign-off with the release bars
+     - Own checks, second run list
+   * - ``ete``
+     - ``938f6f88...``, byte for byte R5's
+     - ``SIGNOFF PASS ete: 29 passed``, record 18 of 18
+     - pass, bad cases fail; ``random`` seeds pass
+   * - ``ete_revb``
+     - ``a7a27dbb...``, byte for byte E1's
+     - ``SIGNOFF PASS ete_revb: 30 passed``, record 19 of 19
+     - pass; ``random`` seeds pass
+   * - ``ete_reva1``
+     - ``36f78e6c...``, byte for byte BX1's
+     - ``SIGNOFF PASS ete_reva1: 30 passed``, record 19 of 19
+     - pass, budget's bad case fails; 12 runs pass on RTL and netlists
+   * - ``ete_revb1``
+     - ``13573356...``, byte for byte BX1's
+     - ``SIGNOFF PASS ete_revb1: 30 passed``, record 19 of 19
+     - pass, budget's bad case fails; 12 runs pass on RTL and netlists
+
+The release half took 71 minutes (21:24 to 22:35) and exited 0. The grade half started at 22:38 on
+``72abdc3``, four sign-off runs side by side at three threads each, and had
+not ended when this release was submitted: it had built H5 and HE5 byte for
+byte again and was running their sign-off and that of the grade's A1 and
+B1. Its second run lists would fail on the grade's A1 and B1 (review row
+P9).

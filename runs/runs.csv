@@ -106,3 +106,4 @@ V7,cf7c67e+revb+bridge,4,hand-off,0.316,0.000,0.036,,,,bridge_fix.rst,make fix-h
 V8,cf7c67e+grade+bridge,4,hand-off,0.376,0.000,0.055,,,,bridge_fix.rst,make grade-fix-handoff: the grade's A1 views; HANDOFF PASS; netlist equals sign-off; Liberty within 0.0033 ns and 0.0090 ns
 V9,cf7c67e+grade+revb+bridge,4,hand-off,0.289,0.000,0.055,,,,bridge_fix.rst,make grade-fix-handoff: the grade's B1 views; HANDOFF PASS; netlist equals sign-off; Liberty within 0.0033 ns and 0.0090 ns
 BX4,cf7c67e+bridge (four builds),4,seed sweeps,,,,,,,bridge_fix.rst,every configured test and reset_pulse with seeds 1 to 30 on the RTL of A1 and B1 at 6.25 6.6667 7.0 and 7.2727 ns (1440 of 1440 each) and of the grade's at 6.25 ns (360 of 360 each); no failure
+K5r,cf7c67e (four release builds),4,clean checkout,0.812,0.000,0.039,0,0,792962,clean_checkout.rst,make -j 4 signoff-release SIGNOFF_JOBS=2 SIGNOFF_FLAGS=--release from a clean checkout of a9a69dd with an empty build folder and HOME in 71 min; R5 and E1 byte for byte; A1 and B1 as BX1; ete ete_revb ete_reva1 ete_revb1 SIGNOFF PASS with the release bars; every record check and own check passes; second run lists pass; first try stopped on the technology file's folder
