@@ -628,12 +628,16 @@ the rev B patch applied. Runs are records under ``runs/``.
        (``+verilator+rand+reset+2``) and on the grade's base H5 without the
        fix, and passes from zero initial values and at 7.2727 ns. So a state
        that no reset sets, in the RTL, the model or the stimulus, reaches a
-       trigger at this clock. The cause was not analysed. A likely one is an
-       offset-table entry read before any write reached it, which the SRAM
-       and the model hold at different random values and at equal ones from
-       zero or all ones; that was not confirmed.
+       trigger at this clock. ``traffic_on_all_heads`` writes zone 0 of each
+       offset table only, while its panels of 400 rows with a zone shift of 8
+       reach zone 1 at row 256. With the slow pclk the run lasts long enough
+       for head 0 to read zone 1, which the SRAM and the model hold at
+       different random values, and at equal ones from zero or all ones. A
+       probe in a copy of the model flagged that read 200 cycles before the
+       mismatch. A fault of the testbench.
      - moderate
-     - None in release 1.2. Listed in ``signoff/pending`` for the grade's
-       builds. Sign-off's RTL runs of the list passed, and no configured run
-       reaches that clock.
+     - None in release 1.2. The stimulus must write every zone that its
+       panels reach. Listed in ``signoff/pending`` for the grade's builds.
+       Sign-off's RTL runs of the list passed, and no configured run reaches
+       that clock.
      - the grade's A1 and B1 second run lists (``make grade-fix-seeds``)

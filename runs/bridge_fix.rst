@@ -284,10 +284,17 @@ alone at seed 16's drawn pclk (29.504 ns, offset 25.121 ns) fails the same
 way on the RTL with random initial values (``+verilator+rand+reset+2``) and
 on the grade's base H5 without the fix, and passes from zero initial values
 and at 7.2727 ns. Sign-off's RTL runs of the same list passed, and no
-configured run reaches that clock. A likely cause is an offset-table entry read before any write reached it,
-which the SRAM and the model hold at different random values but at equal
-ones from zero or all ones; that was not confirmed. It is a fault older than
-the fix, not analysed in this release
+configured run reaches that clock. The cause is in the testbench. ``traffic_on_all_heads`` writes zone 0 of
+each offset table only, and its panels of 400 rows with a zone shift of 8
+reach zone 1 at row 256. With the slow pclk the run lasts long enough for
+head 0 to read zone 1, which the SRAM and the model hold at different random
+values, and at equal ones from zero or all ones. A probe in a copy of the
+model flagged that read::
+
+    PROBE unwritten table entry head 0 zone 1 read at 120979000
+    [122157828] clk cycle 19539, pclk cycle 4140: mismatch trig_strobe: dut 1 model 0
+
+It is a fault older than the fix, not mended in this release
 (review row P9), and stands in ``signoff/pending`` for the grade's four
 builds.
 
