@@ -34,7 +34,7 @@
        fail($sformatf("mismatch on APB or irq: dut prdata %h pready %b pslverr %b irq %b, model prdata %h pready %b pslverr %b irq %b",
                       prdata, pready, pslverr, irq, model_prdata, model_pready, model_pslverr, model_irq));
    end
-@@ -1569,6 +1571,157 @@
+@@ -1590,6 +1592,157 @@
      require(total_strobes() > 40, "strobes during pclk resets");
    endtask
  
@@ -192,7 +192,7 @@
    // head disable
    task automatic run_disable();
      longint pitch = stage_vel * 64;
-@@ -2340,6 +2493,11 @@
+@@ -2361,6 +2514,11 @@
      draw_pclk(test_name, seed);
      test_rng ^= 64'(seed) * 64'h2545_F491_4F6C_DD1D;
      source_rng ^= 64'(seed) * 64'h9E37_79B9_7F4A_7C15;
@@ -204,7 +204,7 @@
      first = 0;
      for (int i = 0; i <= test_name.len(); i++)
        if (i == test_name.len() || test_name[i] == "+") begin
-@@ -2348,13 +2506,14 @@
+@@ -2369,13 +2527,14 @@
        end
  
      foreach (tests[i]) begin

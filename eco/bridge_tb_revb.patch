@@ -8,7 +8,7 @@
  
  module ete_tb;
    timeunit 1ns;
-@@ -1648,6 +1649,157 @@
+@@ -1669,6 +1670,157 @@
      require(total_strobes() > 40, "strobes during pclk resets");
    endtask
  
@@ -166,7 +166,7 @@
    // head disable
    task automatic run_disable();
      longint pitch = stage_vel * 64;
-@@ -2867,6 +3019,7 @@
+@@ -2888,6 +3040,7 @@
          "workload": run_workload();
          "reset_clk": run_reset_clk();
          "reset_pclk": run_reset_pclk();

@@ -246,7 +246,7 @@
      if (id[7:0] != 8'(N_PHASES))
        fail($sformatf("ID gives N_PHASES %0d but the bench is built for %0d", id[7:0], N_PHASES));
    endtask
-@@ -1108,7 +1175,8 @@
+@@ -1128,7 +1195,8 @@
    // first strobe can come before that write completes. The source waits for the completion,
    // since the old panel may still take words until the abort.
    task automatic start_panel(int h, int rows, longint start, longint pitch, int zone_shift, bit source = 1'b1);
@@ -254,9 +254,9 @@
 +    bit quiet = !panel_active[h] || (head_clean[h] && head_strobes[h] + head_skips[h] >= head_rows[h]
 +                                     && clk_cycle - last_strobe[h] > 80);
      bit rows_first = !panel_active[h] || rows < head_rows[h];
+     check_zones_written(h, quiet ? rows : (rows > head_rows[h] ? rows : head_rows[h]), zone_shift);
      source_on[h] = 1'b0;
-     if (!quiet) begin
-@@ -1127,6 +1195,13 @@
+@@ -1148,6 +1216,13 @@
      head_rows[h] = rows;
      head_zone_shift[h] = zone_shift;
      head_strobes[h] = 0;
@@ -270,7 +270,7 @@
      source_row[h] = 0;
      source_word[h] = 0;
      source_rows[h] = rows;
-@@ -1142,11 +1217,12 @@
+@@ -1163,11 +1238,12 @@
  
    task automatic wait_strobes(int h, int count, int limit_cycles);
      int waited = 0;
@@ -285,7 +285,7 @@
      end
    endtask
  
-@@ -1231,11 +1307,13 @@
+@@ -1252,11 +1328,13 @@
               strobe_count[0], strobe_count[1], strobe_count[2], strobe_count[3],
               word_count[0], word_count[1], word_count[2], word_count[3],
               transfer_count[0], transfer_count[1], transfer_count[2], transfer_count[3]);
@@ -301,7 +301,7 @@
    endtask
  
    function automatic longint total_strobes();
-@@ -1265,8 +1343,9 @@
+@@ -1286,8 +1364,9 @@
      measure_on = 1'b0;
  
      read_status(status);
@@ -313,7 +313,7 @@
  
      for (int h = 0; h < head_count; h++) begin
        if (start_count[h] < rows) fail($sformatf("head %0d: %0d row starts measured of %0d", h, start_count[h], rows));
-@@ -1638,9 +1717,12 @@
+@@ -1659,9 +1738,12 @@
      $display("SLOT_STATUS %h while head 1 row 3 is incomplete", data);
      wait_panels(4'b0111, 2500);
      read_status(data);
@@ -328,7 +328,7 @@
    endtask
  
    // encoder time base
-@@ -1743,15 +1825,18 @@
+@@ -1764,15 +1846,18 @@
      start_panel(0, 10, start_ahead(240, 1), pitch, 8);
      start_panel(1, 10, start_ahead(230, 2), stage_vel * 63, 8);
      start_panel(2, 12, start_ahead(220, 3), pitch, 0);
@@ -349,7 +349,7 @@
      wait_panels(4'h1, 1200);
      read_status(status);
      if (!status[S_OVERRUN]) fail("fires 3 cycles apart did not set overrun");
-@@ -1920,7 +2005,7 @@
+@@ -1941,7 +2026,7 @@
        logic [31:0] value = test_random();
        apb_write(table_address(h, zone), value);
        apb_read_check(table_address(h, zone));
@@ -358,7 +358,7 @@
      end
      $display("table accesses during generator reads: pready after %0d to %0d pclk cycles", apb_min_wait, apb_max_wait);
      for (int h = 0; h < head_count; h++) begin
-@@ -1930,19 +2015,24 @@
+@@ -1951,19 +2036,24 @@
      set_ctrl(1'b1, 4'h0);
      for (int z = 0; z < 16; z++) apb_read_check(table_address(z % 4, z));
  
@@ -390,7 +390,7 @@
      pclk_cycles(8);
      if (irq) fail("irq high after its flag was cleared");
      inject_age = 50000;
-@@ -2236,9 +2326,426 @@
+@@ -2257,9 +2347,426 @@
              "a table read at a generator read with the queue empty");
    endtask
  
@@ -818,7 +818,7 @@
    endfunction
  
    // Seeded mix of all of the above. Each draw is a statement of its own, in the order in which
-@@ -2327,7 +2834,7 @@
+@@ -2348,7 +2855,7 @@
      end
      stage_acc = 0;
      clk_cycles(2000);
@@ -827,7 +827,7 @@
      require(rows_checked > 10, "checked rows");
    endtask
  
-@@ -2340,6 +2847,11 @@
+@@ -2361,6 +2868,11 @@
      draw_pclk(test_name, seed);
      test_rng ^= 64'(seed) * 64'h2545_F491_4F6C_DD1D;
      source_rng ^= 64'(seed) * 64'h9E37_79B9_7F4A_7C15;
@@ -839,7 +839,7 @@
      first = 0;
      for (int i = 0; i <= test_name.len(); i++)
        if (i == test_name.len() || test_name[i] == "+") begin
-@@ -2348,8 +2860,8 @@
+@@ -2369,8 +2881,8 @@
        end
  
      foreach (tests[i]) begin
@@ -850,7 +850,7 @@
        power_up();
        case (tests[i])
          "workload": run_workload();
-@@ -2357,6 +2869,8 @@
+@@ -2378,6 +2890,8 @@
          "reset_pclk": run_reset_pclk();
          "disable": run_disable();
          "early_hit": run_early_hit();

@@ -1088,11 +1088,13 @@ module ete_tb;
     return stage_pos >>> 16;
   endfunction
 
-  // Leads are given for a 20 ns pclk. Between the start position's choice and the start, a panel
-  // start makes six APB accesses of six to seven pclk cycles each, so a slower pclk adds 40 of its
-  // extra periods to the lead.
+  // Leads are given for a 20 ns pclk and the release's 7.272 ns clk. Between the start position's
+  // choice and the start, a panel start makes six APB accesses of six to seven pclk cycles each, about
+  // 40 pclk periods, so a slower pclk adds 40 of its extra periods to the lead, and a faster clk the
+  // clk cycles by which 40 periods of 20 ns exceed their 110 cycles at 7.272 ns (18 at 6.25 ns).
   function automatic int apb_lead(int lead);
-    return lead + int'($ceil(40.0 * (2.0 * pclk_half - 20.0) / (2.0 * clk_half)));
+    int faster_clk = 2.0 * clk_half < 7.27 ? int'($ceil(800.0 / (2.0 * clk_half) - 110.0)) : 0;
+    return lead + int'($ceil(40.0 * (2.0 * pclk_half - 20.0) / (2.0 * clk_half))) + faster_clk;
   endfunction
 
   // a start position lead cycles ahead of the stage, placed between two phase positions
@@ -1100,6 +1102,24 @@ module ete_tb;
     longint step = stage_vel / N_PHASES;
     return stage_pos + stage_vel * apb_lead(lead) + step * phase - step / 2;
   endfunction
+
+  // The offset tables hold no reset value, so every zone that a panel's rows reach is written
+  // before its start (specification, Offset tables): row r reads zone (r >> ZONE_SHIFT) % 256. The
+  // zone shift is written before the start, so an active panel's remaining rows read under it too,
+  // and a head that is not quiet counts the old panel's rows as well.
+  function automatic void check_zones_written(int h, int rows, int zone_shift);
+    for (int r = 0; r < rows && r < (256 << zone_shift); r += 1 << zone_shift) begin
+      int zone = (r >> zone_shift) % 256;
+      if (!table_known[h][zone])
+        fail($sformatf("panel start on head %0d reaches offset-table zone %0d (row %0d, zone shift %0d), which no access wrote",
+                       h, zone, r, zone_shift));
+    end
+  endfunction
+
+  // write every zone that rows 0 to rows - 1 reach under zone_shift with one entry
+  task automatic write_zones(int h, int rows, int zone_shift, int offset, int shift);
+    for (int z = 0; z <= ((rows - 1) >> zone_shift) && z < 256; z++) write_table(h, z, offset, shift);
+  endtask
 
   // A larger ROWS wakes a finished panel that is still active, so on such a head a larger ROWS
   // is written after the start. A smaller one is written before it, because the start issues
@@ -1110,6 +1130,7 @@ module ete_tb;
   task automatic start_panel(int h, int rows, longint start, longint pitch, int zone_shift, bit source = 1'b1);
     bit quiet = !panel_active[h] || (head_clean[h] && head_strobes[h] >= head_rows[h] && clk_cycle - last_strobe[h] > 80);
     bit rows_first = !panel_active[h] || rows < head_rows[h];
+    check_zones_written(h, quiet ? rows : (rows > head_rows[h] ? rows : head_rows[h]), zone_shift);
     source_on[h] = 1'b0;
     if (!quiet) begin
       head_clean[h] = 1'b0;
@@ -1286,7 +1307,7 @@ module ete_tb;
   task automatic traffic_on_all_heads(int rows);
     longint pitch = stage_vel * 64;
     for (int h = 0; h < head_count; h++) begin
-      write_table(h, 0, 0, 4 * h - 3);
+      write_zones(h, rows, 8, 0, 4 * h - 3);
       start_panel(h, rows, start_ahead(200, h + 1), pitch, 8);
     end
   endtask
@@ -1910,7 +1931,7 @@ module ete_tb;
     // table traffic against a generator that reads on nearly every cycle
     prefill(4'hF);
     for (int h = 0; h < head_count; h++)
-      for (int z = 0; z < 16; z++) write_table(h, z, z * 16, 0);
+      for (int z = 0; z <= (8000 - 1) >> 8; z++) write_table(h, z, z * 16, 0);
     for (int h = 0; h < head_count; h++) begin
       start_panel(h, 8000, start_ahead(150, h), stage_vel * 2, 8, 1'b0);
     end
