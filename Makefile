@@ -130,11 +130,11 @@ signoff-grade: grade-sources
 	$(grade_make) REVB1_BUDGET=$(GRADE_REVB1_BUDGET) seeds revb-seeds fix-seeds
 
 # the random seeds that failed outside the configured runs, each a run of the configuration's second
-# list, on the RTL
+# list, on the RTL and both netlists
 .PHONY: seeds
-seeds:
+seeds: $(BUILD)/final.v
 	@mkdir -p $(BUILD)/logs
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -D runs=seeds -D build=$(BUILD) --out $(BUILD)/seeds \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,gatesim -j 4 -D runs=seeds -D build=$(BUILD) --out $(BUILD)/seeds \
 	    > $(BUILD)/logs/seeds.log 2>&1
 
 .PHONY: signoff-parts signoff-base-checks
@@ -220,6 +220,7 @@ check-function:
 ci: check-function ci-flow
 	$(MAKE) check-compare-mutant
 	! $(MAKE) check-compare-mutant-bad > $(BUILD)/logs/check_compare_mutant_bad.log 2>&1
+	$(MAKE) check-zones-bad > $(BUILD)/logs/check_zones_bad.log 2>&1
 	$(MAKE) revb-ci
 	$(MAKE) grade-ci
 	$(MAKE) fix-ci
