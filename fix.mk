@@ -11,6 +11,8 @@ REVB1 = $(BUILD)_revb1
 REVA1_BUDGET = 20
 REVB1_BUDGET = 20
 FIX_BUDGET_BAD = 2
+# the revision that a fix folder holds, as the ECO budget check names it
+fix_revision = $(if $(findstring _revb1,$(1)),B1,A1)
 
 .PHONY: fix-sources fix-synth fix-layout fix-signoff fix-own-checks fix-check-function fix-ci fix-pulse-bad \
     fix-bench-sweep fix-handoff
@@ -74,13 +76,14 @@ $(1)-own-checks: $(1)/final.odb $(1)/final.v $$($(1)_SOURCES)
 	! $$(MAKE) $(1)-budget-bad > $(1)/logs/check_eco_budget_bad.log 2>&1
 
 $(1)-budget:
-	python3 checks/eco_budget.py $(1)/reports/eco_patch.rpt $(2)/final.def $(1)/final.def --budget $(7)
+	python3 checks/eco_budget.py $(1)/reports/eco_patch.rpt $(2)/final.def $(1)/final.def --budget $(7) --revision $$(call fix_revision,$(1))
 
 # expected to fail, the case gives a budget below the fix's cells
 $(1)-budget-bad:
-	python3 checks/eco_budget.py $(1)/reports/eco_patch.rpt $(2)/final.def $(1)/final.def --budget $$(FIX_BUDGET_BAD)
+	python3 checks/eco_budget.py $(1)/reports/eco_patch.rpt $(2)/final.def $(1)/final.def --budget $$(FIX_BUDGET_BAD) --revision $$(call fix_revision,$(1))
 
-# the runs at the seeds on which the released bridge hangs, on the RTL and both netlists
+# the second run list (the seeds on which the released bridge hangs and the random seeds that failed
+# outside the configured runs), on the RTL and both netlists
 $(1)-seeds: $(1)/final.v $$($(1)_SOURCES)
 	signoff run signoff/$(notdir $(1)).toml --only lock,design,bench,gatesim -j 4 -D runs=seeds -D build=$(1) -D base=$(2) \
 	    --out $(1)/seeds > $(1)/logs/seeds.log 2>&1

@@ -76,17 +76,17 @@ revb-own-checks: $(REVB)/final.odb $(REVB)/final.v $(REVB_SOURCES)
 # cells added, resized or moved by the patch, against the rev B budget
 ECO_BUDGET = 200
 check-eco-budget:
-	python3 checks/eco_budget.py $(REVB)/reports/eco_patch.rpt $(BUILD)/final.def $(REVB)/final.def --budget $(ECO_BUDGET)
+	python3 checks/eco_budget.py $(REVB)/reports/eco_patch.rpt $(BUILD)/final.def $(REVB)/final.def --budget $(ECO_BUDGET) --revision 'rev B'
 
 # expected to fail, the case gives a budget of 10 cells
 check-eco-budget-bad:
-	python3 checks/eco_budget.py $(REVB)/reports/eco_patch.rpt $(BUILD)/final.def $(REVB)/final.def --budget 10
+	python3 checks/eco_budget.py $(REVB)/reports/eco_patch.rpt $(BUILD)/final.def $(REVB)/final.def --budget 10 --revision 'rev B'
 
-# the random seeds that failed outside the configured runs, on the RTL
+# the random seeds that failed outside the configured runs, on the RTL and both netlists
 .PHONY: revb-seeds
-revb-seeds: $(REVB_SOURCES)
+revb-seeds: $(REVB)/final.v $(REVB_SOURCES)
 	@mkdir -p $(REVB)/logs
-	signoff run $(REVB_SIGNOFF_CONFIG) --only lock,design,bench -D runs=seeds -D build=$(REVB) -D base=$(BUILD) \
+	signoff run $(REVB_SIGNOFF_CONFIG) --only lock,design,bench,gatesim -j 4 -D runs=seeds -D build=$(REVB) -D base=$(BUILD) \
 	    --out $(REVB)/seeds > $(REVB)/logs/seeds.log 2>&1
 
 # RTL checks of rev B, and its constraints on its synthesized netlist

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Cells that the rev B ECO added, resized or moved, from the base and rev B DEF files."""
+"""Cells that an ECO added, resized or moved, from the DEF files of its start and of the revision
+it makes (rev B on the base, A1 on the base, B1 on rev B); --revision names the revision counted."""
 
 import argparse
 import re
@@ -33,6 +34,7 @@ def main():
     parser.add_argument('base_def')
     parser.add_argument('revised_def')
     parser.add_argument('--budget', type=int, required=True)
+    parser.add_argument('--revision', required=True, help='the revision counted, as the report names it')
     arguments = parser.parse_args()
 
     report = open(arguments.patch_report).read()
@@ -55,7 +57,7 @@ def main():
     total = len(added) + len(resized) + len(moved)
     print(f'the patch adds {claimed.group(1)} cells, the ECO stage the other {len(added) - int(claimed.group(1))}')
     verdict = 'PASS' if total <= arguments.budget else 'FAIL'
-    print(f'{verdict} rev B cells added, resized or moved: {total} (budget {arguments.budget})')
+    print(f'{verdict} {arguments.revision} cells added, resized or moved: {total} (budget {arguments.budget})')
     return 0 if verdict == 'PASS' else 1
 
 
