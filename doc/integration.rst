@@ -648,6 +648,15 @@ released both resets, ``rst_n`` 4.1 ns ahead of ``presetn``. It found no
 control or data output unknown afterwards, on the RTL and on the routed
 netlist (R5).
 
+Neither reset clears the four offset tables: they are SRAM macros without a
+reset value, which hold unknown data after power-up and keep what was written
+through ``rst_n`` and ``presetn``. Software writes every zone that a panel can
+reach before its start, the zones ``(r >> ZONE_SHIFT) mod 256`` of its rows
+``r`` from 0 to ``ROWS - 1``, and after power-up before the first panel of each
+head (Newtown-ETE specification, Offset tables). A row that reads an unwritten
+zone fires at an undefined position with an undefined shift. The testbench
+stops a run that breaks the rule (Design review, row P9).
+
 Scan and test mode
 ------------------
 

@@ -201,6 +201,30 @@ when an entry leaves the queue for ``T_arm`` in cycle ``n``. ``START`` is taken 
 the panel start, and ``PITCH``, ``ROWS`` and ``ZONE_SHIFT`` as they are when each
 row is issued.
 
+Offset tables
+-------------
+
+Each head has an offset table of 256 entries of 32 bits in a
+``RM_IHPSG13_1P_256x32_c2_bm_bist`` macro, written and read over APB at
+``0x1000 + 0x400 * h + 4 * zone`` and read by the target generator as above.
+The tables have no reset value: neither ``rst_n`` nor ``presetn`` nor a panel
+start or abort changes them, and after power-up every entry holds whatever
+the macro came up with. A row that reads an entry that no access wrote gets an
+undefined target and shift.
+
+Software therefore writes, before a panel's start, every zone that its rows
+can reach: ``zone(r) = (r >> ZONE_SHIFT) mod 256`` for ``r`` from 0 to
+``ROWS - 1``, with the ``ROWS`` and ``ZONE_SHIFT`` under which the rows are
+issued. Since ``ZONE_SHIFT`` is read when each row is issued, a zone shift
+written while a panel is still issuing rows applies to its remaining rows as
+well, so those rows' zones under the new shift are written too. Once written, an
+entry keeps its value through both resets.
+
+The testbench holds itself to the same rule: it records which zones of each
+table were written in the run, and a panel start whose rows, or the rows that
+an active panel on that head still issues, can reach an unwritten zone stops
+the run with its own message (Design review, row P9).
+
 Panel start, panel end and head disable
 ---------------------------------------
 
