@@ -13,7 +13,8 @@ clock from each run's seed, and the runs and sweeps at the new phases added P1
 to P4. The plan of the bridge fix of release 1.2 (revisions A1 and B1) was
 reviewed in the same way (BF1 to BF7), and its design added BF8 and BF9.
 The analysis of the ``random`` failures of row P4 added P5 to P8, and the
-runs of the fix's seed lists P9.
+runs of the fix's seed lists P9. Release 1.2.1 mended P9, and a probe of
+that fix added P10.
 Each finding is listed with its fix and the test
 or run that covers it. Tests are runs of the top-level testbench
 (``+test=NAME``), or of the rev B testbench, which is the same testbench with
@@ -432,7 +433,9 @@ the rev B patch applied. Runs are records under ``runs/``.
        base and rev B keep the fault, listed in ``signoff/pending`` for their
        four builds.
      - sweep W1 (6 of 30 seeds of ``reset_clk+reset_pclk`` on each build, at
-       every clk period swept). On A1 and B1: ``reset_pulse`` and
+       every clk period swept) and W5 (from random initial values, with the
+       leads of row P10: seed 26 too at 6.25 ns, so 7 of 30 there). On A1
+       and B1: ``reset_pulse`` and
        ``reset_clk+reset_pclk`` at those six seeds, in every configuration
    * - P3
      - Stimulus written for a 20 ns pclk failed at slower ones. Panel leads
@@ -636,8 +639,39 @@ the rev B patch applied. Runs are records under ``runs/``.
        probe in a copy of the model flagged that read 200 cycles before the
        mismatch. A fault of the testbench.
      - moderate
-     - None in release 1.2. The stimulus must write every zone that its
-       panels reach. Listed in ``signoff/pending`` for the grade's builds.
-       Sign-off's RTL runs of the list passed, and no configured run reaches
-       that clock.
-     - the grade's A1 and B1 second run lists (``make grade-fix-seeds``)
+     - Release 1.2.1: ``traffic_on_all_heads`` writes every zone that its
+       panels reach, and ``table`` every zone of its 8,000-row panels (0 to
+       31, where it wrote 0 to 15). The testbench records the zones written
+       in the run, and a panel start whose rows, or an active panel's
+       remaining rows, can reach an unwritten zone stops the run with its own
+       message (``make check-zones-bad`` stops ``reset_pclk`` so on the
+       stimulus of release 1.2, in CI). The specification (Offset tables)
+       and the integration notes state the rule for software. No check was
+       eased and no run dropped.
+     - seed sweep W5 from random initial values; ``reset_clk+reset_pclk``
+       at seeds 12, 16 and 17 in the second lists of A1 and B1 of both
+       grades, and ``reset_pclk`` at those seeds' drawn pclk in the second
+       lists of the base, rev B, H5 and HE5, whose full runs stop on P2
+       first; each on the RTL and both netlists (``make signoff``)
+   * - P10
+     - Found by a probe of the P9 fix: ``reset_pclk`` with seed 16's drawn
+       pclk (29.504 ns, offset 25.121 ns) at 6.25 ns fails on rev B's RTL
+       (release and grade) with ``run exercised too little: strobes during
+       pclk resets``, from zero and random initial values. Rev B's guard
+       skipped every row of the four heads (1,032 skips, no strobe), because
+       ``traffic_on_all_heads``'s lead of 200 cycles left fewer cycles than a
+       row's 64 words need after the six APB accesses of each start. Leads
+       were given for a 20 ns pclk and grew by a slower pclk's extra periods
+       counted in clk cycles, but not by the extra clk cycles that those 40
+       pclk periods take at a clk faster than 7.272 ns (18 at 6.25 ns). With
+       the testbench of release 1.2 the same run passed its require on head 3
+       alone, heads 0 to 2 skipping every row. No check missed a fault; runs
+       at the grade's period exercised less than they were written for.
+     - moderate
+     - ``apb_lead`` adds the clk cycles by which 40 periods of 20 ns exceed
+       their 110 cycles at 7.272 ns: 18 at 6.25 ns, 10 at 6.6667 ns, 5 at
+       7.0 ns and none at 7.2727 ns, so the release's configured runs keep
+       their leads. The run then checks 1,028 rows with no skip. No check
+       was changed.
+     - seed sweep W5; the second lists of rev B and HE5 (``reset_pclk`` at
+       seed 16's pclk)
