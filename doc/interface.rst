@@ -207,7 +207,10 @@ second. An address with no register reads 0 and ignores writes.
      - RW
      - [15:0] trigger offset, [27:16] cross-scan shift, [31:28] stored and read back
 
-All RW registers reset to 0. Each field is as wide as listed, and unlisted bits
+All RW registers reset to 0, except the offset tables: they are SRAM with no
+reset value, unknown after power-up and kept through both resets, so software
+writes every zone that a panel reaches before its start (Newtown-ETE
+specification, Offset tables). Each field is as wide as listed, and unlisted bits
 read 0. A write of 1 to a ``STATUS`` bit clears it, and a flag that is set in
 the cycle of the clearing write stays set. ``HEAD_STATUS`` and the tracker
 registers are sampled in the access cycle.
