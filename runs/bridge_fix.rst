@@ -296,7 +296,7 @@ model flagged that read::
 
 It is a fault older than the fix, not mended in this release
 (review row P9), and stands in ``signoff/pending`` for the grade's four
-builds.
+builds. Release 1.2.1 mended it (``runs/testbench_zones.rst``).
 
 The new run's bad case (BX5)
 ----------------------------
