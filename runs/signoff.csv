@@ -10,7 +10,7 @@ ete,exceptions,21
 ete,hold_slack_ns,0.039304
 ete,max_delays_ns,62.2727
 ete,period_ns,7.2727
-ete,power_mw,97.5558
+ete,power_mw,97.4001
 ete,setup_slack_ns,0.812186
 ete,synth_cells,35277
 ete,timed_endpoints,36334
@@ -26,7 +26,7 @@ ete_160,exceptions,21
 ete_160,hold_slack_ns,0.055016
 ete_160,max_delays_ns,62.2727
 ete_160,period_ns,6.25
-ete_160,power_mw,112.197
+ete_160,power_mw,111.948
 ete_160,setup_slack_ns,0.376089
 ete_160,synth_cells,36130
 ete_160,timed_endpoints,37114
@@ -43,7 +43,7 @@ ete_160_reva1,exceptions,21
 ete_160_reva1,hold_slack_ns,0.055015
 ete_160_reva1,max_delays_ns,62.2727
 ete_160_reva1,period_ns,6.25
-ete_160_reva1,power_mw,112.095
+ete_160_reva1,power_mw,111.953
 ete_160_reva1,setup_slack_ns,0.376088
 ete_160_reva1,synth_cells,36177
 ete_160_reva1,timed_endpoints,37120
@@ -60,7 +60,7 @@ ete_160_revb,exceptions,21
 ete_160_revb,hold_slack_ns,0.055019
 ete_160_revb,max_delays_ns,62.2727
 ete_160_revb,period_ns,6.25
-ete_160_revb,power_mw,112.114
+ete_160_revb,power_mw,111.973
 ete_160_revb,setup_slack_ns,0.288637
 ete_160_revb,synth_cells,36055
 ete_160_revb,timed_endpoints,37098
@@ -77,7 +77,7 @@ ete_160_revb1,exceptions,21
 ete_160_revb1,hold_slack_ns,0.055019
 ete_160_revb1,max_delays_ns,62.2727
 ete_160_revb1,period_ns,6.25
-ete_160_revb1,power_mw,112.119
+ete_160_revb1,power_mw,111.977
 ete_160_revb1,setup_slack_ns,0.288636
 ete_160_revb1,synth_cells,36110
 ete_160_revb1,timed_endpoints,37104
@@ -111,7 +111,7 @@ ete_revb,exceptions,21
 ete_revb,hold_slack_ns,0.036441
 ete_revb,max_delays_ns,62.2727
 ete_revb,period_ns,7.2727
-ete_revb,power_mw,97.5732
+ete_revb,power_mw,97.4175
 ete_revb,setup_slack_ns,0.316258
 ete_revb,synth_cells,35320
 ete_revb,timed_endpoints,36334
