@@ -207,3 +207,99 @@ not ended when this release was submitted: it had built H5 and HE5 byte for
 byte again and was running their sign-off and that of the grade's A1 and
 B1. Its second run lists would fail on the grade's A1 and B1 (review row
 P9).
+
+K6: release 1.2.1 from one clean checkout
+-----------------------------------------
+
+K6 ran the whole ``make signoff``, both halves, from one clean checkout of
+commit ``d43515e`` with an empty build folder and an empty home folder:
+``make -j 4 signoff SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--release``. Before it,
+run M1 measured one whole sign-off run at 8.9 GB of memory
+(``runs/testbench_zones.rst``); ``make -j 4`` runs at most four sign-off runs
+at a time. K6's own processes, summed every 5 s, peaked at 34.3 GB of the
+machine's 47 GB. The checkout lies outside the project's folder, so the lock
+check had no ``../shared/lock`` to compare and reads N/A there; CI compares
+it. The testbench is release 1.2.1's (review rows P9 and P10), so every
+function group (design, bench, coverage, mutants, gate runs) of the eight
+configurations ran on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - ``final.def``
+     - Sign-off with the release bars
+     - Coverage, mutants
+     - Second run list on RTL and both netlists
+   * - ``ete``
+     - ``938f6f88...``, R5's
+     - ``SIGNOFF PASS ete: 29 passed``, record 18 of 18
+     - 99.8% / 99.1%, 29 of 30, 20 of 20
+     - 8 runs, bench and gatesim pass
+   * - ``ete_revb``
+     - ``a7a27dbb...``, E1's
+     - ``SIGNOFF PASS ete_revb: 30 passed``, record 19 of 19
+     - 99.8% / 99.1%, 29 of 30, 20 of 20
+     - 8 runs pass
+   * - ``ete_reva1``
+     - ``36f78e6c...``, A1's
+     - ``SIGNOFF PASS ete_reva1: 30 passed``, record 19 of 19
+     - 99.8% / 99.1%, 29 of 30, 20 of 20
+     - 12 runs pass
+   * - ``ete_revb1``
+     - ``13573356...``, B1's
+     - ``SIGNOFF PASS ete_revb1: 30 passed``, record 19 of 19
+     - 99.8% / 99.1%, 29 of 30, 20 of 20
+     - 12 runs pass
+   * - ``ete_160``
+     - ``1d67b18b...``, H5's
+     - ``SIGNOFF PASS ete_160: 29 passed``, record 18 of 18
+     - 99.8% / 99.1%, 29 of 30, 20 of 20
+     - 7 runs, bench and gatesim pass
+   * - ``ete_160_revb``
+     - ``c30461a3...``, HE5's
+     - ``SIGNOFF PASS ete_160_revb: 30 passed``, record 19 of 19
+     - 99.8% / 99.1%, 29 of 30, 20 of 20
+     - 7 runs pass
+   * - ``ete_160_reva1``
+     - ``4aca07c2...``, the grade's A1
+     - ``SIGNOFF PASS ete_160_reva1: 30 passed``, record 19 of 19
+     - 99.8% / 99.1%, 29 of 30, 20 of 20
+     - 11 runs pass, seeds 12, 16 and 17 of ``reset_clk+reset_pclk`` among them (P9)
+   * - ``ete_160_revb1``
+     - ``1e8b87d9...``, the grade's B1
+     - ``SIGNOFF PASS ete_160_revb1: 30 passed``, record 19 of 19
+     - 99.8% / 99.1%, 29 of 30, 20 of 20
+     - 11 runs pass, the same
+
+Every ``final.def`` equals the hash of its release. The project's own checks
+(scan shift, four-state reset, routed measurements, loops, ``rst_n`` spread,
+ECO budgets) passed on every build and each bad case failed as it must; the
+budget checks print ``PASS rev B cells ... 180``, ``PASS A1 cells ... 12``
+and ``PASS B1 cells ... 12`` for the release, and 182, 12 and 13 for the
+grade.
+
+Recorded figures. Every record check passed. Power moved within the check's
+2% and was recorded again with ``--only power --record`` on the working
+folder's identical layouts, which gave K6's figures: the release's base and
+rev B from 97.56 and 97.57 to 97.40 and 97.42 mW, and the grade's base from
+112.20 to 111.95 mW, rev B from 112.11 to 111.97 mW, A1 from 112.10 to
+111.95 mW and B1 from 112.12 to 111.98 mW. The release's two and the grade's base had kept figures recorded
+before release 1.1.1 drew the workload's pclk offset (K4 saw 97.4 and 112.1
+mW); the grade's figures moved again with the leads of review row P10, which
+start the workload's panels 19 cycles later at 6.25 ns. No other recorded
+figure moved.
+
+K6 started at 00:38 and exited 0 at 03:47 (3 h 09 min). Each layout and ECO
+took a few minutes once make had a job slot for it (R5 and H5 stood at 00:40).
+The release's four sign-off runs took 38 to 43 minutes each and the grade's
+81 to 96, whose routing, antenna and LVS checks ran two to four times longer
+on layouts with decap in the fill. The second run lists took about five
+minutes each. The README's figures were compared with
+K6's reports: every sign-off verdict, slack, coverage and mutant figure in its
+tables is K6's, and power and IR are given as K6 measured them.
+
+CI alone (C2). After K6 had ended, with nothing else running on the machine,
+``.ci/run`` passed on a clean checkout of ``6530258`` (the testbench, make
+files and configurations of ``d43515e``, with run records) with an empty home
+folder in 815 s, ``make check-zones-bad`` among its steps.

@@ -107,3 +107,9 @@ V8,cf7c67e+grade+bridge,4,hand-off,0.376,0.000,0.055,,,,bridge_fix.rst,make grad
 V9,cf7c67e+grade+revb+bridge,4,hand-off,0.289,0.000,0.055,,,,bridge_fix.rst,make grade-fix-handoff: the grade's B1 views; HANDOFF PASS; netlist equals sign-off; Liberty within 0.0033 ns and 0.0090 ns
 BX4,cf7c67e+bridge (four builds),4,seed sweeps,,,,,,,bridge_fix.rst,every configured test and reset_pulse with seeds 1 to 30 on the RTL of A1 and B1 at 6.25 6.6667 7.0 and 7.2727 ns (1440 of 1440 each) and of the grade's at 6.25 ns (360 of 360 each); no failure
 K5r,cf7c67e (four release builds),4,clean checkout,0.812,0.000,0.039,0,0,792962,clean_checkout.rst,make -j 4 signoff-release SIGNOFF_JOBS=2 SIGNOFF_FLAGS=--release from a clean checkout of a9a69dd with an empty build folder and HOME in 71 min; R5 and E1 byte for byte; A1 and B1 as BX1; ete ete_revb ete_reva1 ete_revb1 SIGNOFF PASS with the release bars; every record check and own check passes; second run lists pass; first try stopped on the technology file's folder
+TZ1,cf7c67e (eight builds),4,testbench before and after,,,,,,,testbench_zones.rst,make bench-before-after OLD=5b208b7 at d43515e: all 96 configured runs of the eight configurations pass on release 1.2's testbench and on release 1.2.1's from zero initial values; the grade's reset_clk+reset_pclk checks 1036 rows where it checked 284; table in testbench_before_after.rst
+W5,cf7c67e (eight builds),4,seed sweeps,,,,,,,testbench_zones.rst,every configured test and reset_pulse on A1 and B1 with seeds 1 to 30 from random initial values on the RTL at 6.25 6.6667 7.0 and 7.2727 ns for the release and 6.25 ns for the grade: 6836 of 6900; base and rev B 1295 of 1320 each; grade base and rev B 323 of 330 each; A1 B1 1440 each and the grade's 360 each; every failure is reset_clk+reset_pclk hanging on P2 at seeds 2 11 12 16 17 22 and at 6.25 ns 26
+M1,cf7c67e,4,sign-off memory,,,,,,,testbench_zones.rst,signoff run signoff/ete.toml -j 4 on R5 in the working folder: 8.9 GB peak summed over the run's processes in 5 s samples and 26.5 min; its function checks read a testbench being changed and count for nothing
+K6r,cf7c67e (four release builds),4,clean checkout,0.812,0.000,0.039,0,0,792962,clean_checkout.rst,make -j 4 signoff SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--release from one clean checkout of d43515e with an empty build folder and HOME in 3 h 09 min for all eight; R5 E1 A1 B1 byte for byte; ete ete_revb ete_reva1 ete_revb1 SIGNOFF PASS with the release bars on the final testbench; coverage 99.8/99.1 and mutants 29 of 30 and 20 of 20 each; record checks own checks and bad cases pass; second run lists of 8 and 12 runs pass on RTL and both netlists; peak 34.3 GB
+K6g,cf7c67e+grade (four grade builds),4,clean checkout,0.376,0.000,0.055,0,0,812548,clean_checkout.rst,the grade half of K6: H5 HE5 and the grade's A1 and B1 byte for byte; ete_160 ete_160_revb ete_160_reva1 ete_160_revb1 SIGNOFF PASS with the release bars on the final testbench; 99.8/99.1 and 29 of 30 and 20 of 20 each; second run lists of 7 and 11 runs pass on RTL and both netlists with seeds 12 16 and 17 of review row P9; power then recorded again for six configurations (clean_checkout.rst)
+C2,cf7c67e,4,CI,,,,,,,clean_checkout.rst,.ci/run alone on the machine on a clean checkout of 6530258 with an empty HOME: passed in 815 s with check-zones-bad
