@@ -168,7 +168,7 @@ SIGNOFF_FLAGS=--release`` on commit ``a9a69dd`` and ``make -j 4
 signoff-grade SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--release`` on commit
 ``72abdc3``, whose changes after ``a9a69dd`` are the grade's recorded
 figures, the grade's sweep periods and documents. The checkouts lie outside
-the project's folder, so the lock check had no ``../shared/lock`` to compare
+the project's folder, so the lock check had no locked copy of the specification beside it to compare
 and reads N/A there; CI compares it. The first try of the release half
 stopped at once: with every part side by side, make reached the technology
 file of rev B, A1 and B1 before their ECO stage had made the build folder,
@@ -218,7 +218,7 @@ run M1 measured one whole sign-off run at 8.9 GB of memory
 (``runs/testbench_zones.rst``); ``make -j 4`` runs at most four sign-off runs
 at a time. K6's own processes, summed every 5 s, peaked at 34.3 GB of the
 machine's 47 GB. The checkout lies outside the project's folder, so the lock
-check had no ``../shared/lock`` to compare and reads N/A there; CI compares
+check had no locked copy of the specification beside it to compare and reads N/A there; CI compares
 it. The testbench is release 1.2.1's (review rows P9 and P10), so every
 function group (design, bench, coverage, mutants, gate runs) of the eight
 configurations ran on it.
