@@ -21,8 +21,17 @@ proc um {value} { expr {$value / double($::dbu)} }
 
 # settings against the floorplan and scan targets
 set bank_target {0 R0 1 MX 2 R0 3 MX}
-check {$utilization == 0.50} "settings: starting utilization $utilization (target 0.50)"
-check {$aspect_ratio == 1.5} "settings: aspect ratio $aspect_ratio (target 1.5, west to east)"
+lassign $utilization_limits used_min used_max
+if {[dict exists $outline_target aspect]} {
+    set aspect_target [dict get $outline_target aspect]
+    set utilization_target [dict get $outline_target utilization]
+    check {$utilization == $utilization_target} "settings: starting utilization $utilization (target $utilization_target)"
+    check {$aspect_ratio == $aspect_target} "settings: aspect ratio $aspect_ratio (target $aspect_target, west to east)"
+} else {
+    lassign [dict get $outline_target slot] slot_width slot_height
+    check {[info exists slot] && [lindex $slot 0] == $slot_width && [lindex $slot 1] == $slot_height} \
+        "settings: die at the slot [expr {[info exists slot] ? $slot : "unset"}] (target $slot_width x $slot_height um)"
+}
 foreach head {0 1 2 3} {
     check {[dict get $bank_orientation $head] eq [dict get $bank_target $head]} \
         "settings: head $head row banks [dict get $bank_orientation $head] (target [dict get $bank_target $head])"
@@ -33,7 +42,16 @@ check {$signal_layers eq "Metal1-Metal5" && $clock_layers eq "Metal1-Metal5"} "s
 # outline and utilization
 set width [expr {[$die xMax] - [$die xMin]}]
 set height [expr {[$die yMax] - [$die yMin]}]
-check {abs(double($width) / $height - 1.5) < 0.005} [format "die %.2f x %.2f um, aspect %.4f" [um $width] [um $height] [expr {double($width) / $height}]]
+if {[dict exists $outline_target aspect]} {
+    check {abs(double($width) / $height - $aspect_target) < 0.005} [format "die %.2f x %.2f um, aspect %.4f" [um $width] [um $height] [expr {double($width) / $height}]]
+} else {
+    check {abs([um $width] - $slot_width) < 0.01 && abs([um $height] - $slot_height) < 0.01} \
+        [format "die %.2f x %.2f um (slot %.2f x %.2f um)" [um $width] [um $height] $slot_width $slot_height]
+    set margins [list [um [expr {[$core xMin] - [$die xMin]}]] [um [expr {[$core yMin] - [$die yMin]}]] \
+        [um [expr {[$die xMax] - [$core xMax]}]] [um [expr {[$die yMax] - [$core yMax]}]]]
+    check {[tcl::mathfunc::min {*}$margins] >= 10.0 && [lindex $margins 0] < 10.5 && [lindex $margins 1] < 11.5} \
+        [format "core margins west %.2f south %.2f east %.2f north %.2f um" {*}$margins]
+}
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -43,7 +61,7 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set used [expr {($cell_area + $macro_area) / $core_area}]
-check {$used >= 0.495 && $used <= 0.65} [format "utilization now %.3f (from 0.50 at the floorplan, at most 0.65 placed)" $used]
+check {$used >= $used_min && $used <= $used_max} [format "utilization now %.3f (%.3f to %.3f)" $used $used_min $used_max]
 
 # macros by head
 set banks {}

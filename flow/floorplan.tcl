@@ -44,6 +44,13 @@ if {[info exists frozen_core]} {
 set die_width [expr {$core_width + 2.0 * $margin_x}]
 set die_height [expr {$core_height + 2.0 * $margin_y}]
 
+# a fixed slot takes the largest core on the grid that keeps the margin on every side
+if {[info exists slot]} {
+    lassign $slot die_width die_height
+    set core_width [expr {floor(($die_width - $margin_x - $core_margin) / $site_width) * $site_width}]
+    set core_height [expr {floor(($die_height - $margin_y - $core_margin) / $row_height) * $row_height}]
+}
+
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

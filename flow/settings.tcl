@@ -1,6 +1,8 @@
 # floorplan
 set utilization 0.50
 set aspect_ratio 1.5
+set outline_target {aspect 1.5 utilization 0.50}
+set utilization_limits {0.495 0.65}
 # core fixed at RTL freeze, the size that 0.50 gives for the frozen netlist
 set frozen_core {2249.76 1489.32}
 set core_margin 10.0
