@@ -105,11 +105,11 @@ foreach pin $registers { set total [expr {$total + [arrival $pin]}] }
 set mean [expr {$total / [llength $registers]}]
 set target [expr {$mean - $sram_clock_offset}]
 
-# pins of one macro on one net move together
+# pins of one macro move together, onto the leaf of its first clock pin where the tree split them
 set groups {}
 foreach pin [sram_clock_pins] {
     set iterm [$block findITerm [get_full_name $pin]]
-    dict lappend groups "[[$iterm getInst] getName] [[$iterm getNet] getName]" $iterm
+    dict lappend groups [[$iterm getInst] getName] $iterm
 }
 proc group_arrival {iterms} {
     set worst -1e9
