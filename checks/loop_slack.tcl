@@ -17,13 +17,14 @@ proc worst_self_loop {cells} {
     return $worst
 }
 
-proc judge {label path_end} {
+proc judge {label path_end {minimum ""}} {
+    if {$minimum eq ""} { set minimum $::loop_slack_min }
     if {$path_end eq ""} {
         check {0} "$label: no path found"
         return
     }
     describe $label $path_end
-    check {[slack_ns $path_end] >= $::loop_slack_min} [format "%s: %.3f ns, at least %.3f" $label [slack_ns $path_end] $::loop_slack_min]
+    check {[slack_ns $path_end] >= $minimum} [format "%s: %.3f ns, at least %.3f" $label [slack_ns $path_end] $minimum]
 }
 
 note "loops at the slow corner: slack (ns), logic levels, start -> end"
@@ -54,6 +55,23 @@ foreach head {0 1 2 3} {
     set fired [require [named $cells {\.(fire_q|phase_q|since_fire)\y}] "head $head fire registers"]
     set flags [named [sequential u_regfile.status*] [format {status\\?\[(%d|%d)\\?\]} [expr {8 + $head}] [expr {16 + $head}]]]
     judge "head $head fire" [worst_path $cells [concat $fired $flags]]
+    if {[info exists row_count_pattern]} {
+        set counts [require [named $cells $row_count_pattern] "head $head row count registers"]
+        judge "head $head fire from the row counts" [worst_path $counts [concat $fired $flags]]
+    }
+}
+
+# SRAM reads into the registers, where the settings ask for them
+if {[info exists sram_read_slack_min]} {
+    set registers [all_registers -edge_triggered]
+    foreach head {0 1 2 3} {
+        set macros [get_cells -filter "ref_name =~ RM_IHPSG13_*" u_head$head.*]
+        note "\nhead $head SRAM reads"
+        foreach {label pattern} {"row-bank read" {\.u_bank_(lo|hi)\.} "table read" {\.u_table\.}} {
+            set from [require [named $macros $pattern] "head $head $label macros"]
+            judge "head $head $label" [worst_path $from $registers] $sram_read_slack_min
+        }
+    }
 }
 
 note ""

@@ -6,8 +6,10 @@ MEASURE_OUT = $(BUILD)/checks
 MEASURE_DB = $(BUILD)/final.odb
 MEASURE_SETTINGS = checks/measure_settings.tcl
 MEASURE_BAD = 
+MEASURE_PARASITICS = routed
+LOOPS_REPORT = loops
 MEASURE_RUN = $(if $(findstring -threads $(MEASURE_THREADS),$(MEASURE_PNR)),,$(error the place-and-route command sets no thread count of $(MEASURE_THREADS))) \
-    mkdir -p $(MEASURE_OUT) && CHECK_DB=$(MEASURE_DB) SDC=$(FUNC_SDC)
+    mkdir -p $(MEASURE_OUT) && CHECK_DB=$(MEASURE_DB) CHECK_PARASITICS=$(MEASURE_PARASITICS) SDC=$(FUNC_SDC)
 
 .PHONY: check-routed check-loops check-revb check-routed-bad check-loops-bad check-revb-bad
 
@@ -16,8 +18,8 @@ check-routed:
 	    $(MEASURE_PNR) checks/routed_report.tcl > $(MEASURE_OUT)/routed.log 2>&1
 
 check-loops:
-	$(MEASURE_RUN) CHECK_SETTINGS=$(MEASURE_SETTINGS) REPORT=$(MEASURE_OUT)/loops.rpt \
-	    $(MEASURE_PNR) checks/loop_slack.tcl > $(MEASURE_OUT)/loops.log 2>&1
+	$(MEASURE_RUN) CHECK_SETTINGS=$(MEASURE_SETTINGS) REPORT=$(MEASURE_OUT)/$(LOOPS_REPORT).rpt \
+	    $(MEASURE_PNR) checks/loop_slack.tcl > $(MEASURE_OUT)/$(LOOPS_REPORT).log 2>&1
 
 check-revb:
 	$(MEASURE_RUN) CHECK_SETTINGS=$(MEASURE_SETTINGS) REPORT=$(MEASURE_OUT)/revb.rpt \

@@ -42,6 +42,10 @@ proc finish {} {
 # routed database at both corners, propagated clocks, extracted parasitics
 proc read_routed {} {
     if {![file readable $::env(CHECK_DB)]} { error "no database at $::env(CHECK_DB)" }
+    if {[info exists ::env(CHECK_PARASITICS)] && $::env(CHECK_PARASITICS) eq "placement"} {
+        read_placed
+        return
+    }
     set ::clock_tree_built 1
     read_corner_libraries
     read_db $::env(CHECK_DB)
@@ -53,6 +57,19 @@ proc read_routed {} {
     note "database $::env(CHECK_DB), [file rootname [file tail $::env(SDC)]] mode"
     note "parasitics extracted from the routed wires with the platform's rules, the same RC at both corners"
     note "propagated clocks, 5% derates, settings $::env(CHECK_SETTINGS)\n"
+}
+
+# placed database before the clock tree, ideal clocks, placement parasitics
+proc read_placed {} {
+    read_corner_libraries
+    read_db $::env(CHECK_DB)
+    read_sdc $::env(SDC)
+    source $::platform/setRC.tcl
+    estimate_parasitics -placement
+    set ::block [ord::get_db_block]
+    set ::dbu [$::block getDbUnitsPerMicron]
+    note "database $::env(CHECK_DB), [file rootname [file tail $::env(SDC)]] mode"
+    note "placement parasitics, ideal clocks, 5% derates, settings $::env(CHECK_SETTINGS)\n"
 }
 
 proc slack_ns {path_end} { number [get_property $path_end slack] "slack" }
