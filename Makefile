@@ -19,7 +19,7 @@ export SHIFT_SDC
 hashes = $(foreach file,$(1),$(HASH)/$(file).sha)
 
 .PHONY: all synth floorplan place reports picture check-floorplan check-floorplan-bad check-function own-checks ci ci-flow equiv handoff \
-    drc-extra decap-trial signoff signoff-base signoff-release signoff-grade layout-picture groups clean FORCE
+    drc-extra decap-trial signoff signoff-base signoff-release signoff-grade signoff-compact layout-picture groups clean FORCE
 .PRECIOUS: $(HASH)/%.sha
 .DELETE_ON_ERROR:
 
@@ -113,13 +113,13 @@ $(BUILD)/reports/routed_shift.rpt: $(call hashes,flow/report_routed.tcl $(FLOW_C
 include handoff.mk
 
 # the whole sign-off, both modes and every corner, of the base, rev B, A1 and B1, each part as soon as
-# its layout stands, then the 160 MHz grade's; make -j 2 runs the grade beside the release, and make
-# -j 8 every part side by side, best with SIGNOFF_JOBS=4
+# its layout stands, then the 160 MHz grade's and the compact derivative's; make -j 3 runs the three
+# side by side, and make -j 8 every part, best with SIGNOFF_JOBS=4
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_FLAGS =
 SIGNOFF_JOBS = 8
-signoff: signoff-release signoff-grade
+signoff: signoff-release signoff-grade signoff-compact
 
 signoff-release:
 	$(MAKE) signoff-parts
@@ -128,6 +128,8 @@ signoff-release:
 signoff-grade: grade-sources
 	$(grade_make) REVB1_BUDGET=$(GRADE_REVB1_BUDGET) signoff-parts
 	$(grade_make) REVB1_BUDGET=$(GRADE_REVB1_BUDGET) seeds revb-seeds fix-seeds
+
+signoff-compact: compact-signoff
 
 # the random seeds that failed outside the configured runs, each a run of the configuration's second
 # list, on the RTL and both netlists
@@ -207,7 +209,7 @@ $(LAYOUT_PICTURE): $(call hashes,flow/picture.tcl $(BUILD)/final.def)
 check-floorplan: $(BUILD)/9_place_detail.odb
 	CHECK_DB=$(BUILD)/9_place_detail.odb CHECK_SETTINGS=flow/settings.tcl $(PNR) flow/check_floorplan.tcl
 
-# expected to fail, the case sets head 1's row banks to R0
+# expected to fail on one item alone, head 1's row banks set to R0
 check-floorplan-bad: $(BUILD)/9_place_detail.odb
 	CHECK_DB=$(BUILD)/9_place_detail.odb CHECK_SETTINGS=tests/cases/head1_banks_r0.tcl \
 	    $(PNR) flow/check_floorplan.tcl
@@ -224,13 +226,17 @@ ci: check-function ci-flow
 	$(MAKE) revb-ci
 	$(MAKE) grade-ci
 	$(MAKE) fix-ci
+	$(MAKE) compact-ci
 
 ci-flow: $(BUILD)/8_scan_stitch.odb
 	SDC=$(FUNC_SDC) CHECK_DB=$(BUILD)/8_scan_stitch.odb $(PNR) flow/ci_checks.tcl > $(BUILD)/logs/ci_func.log 2>&1
 	SDC=$(SHIFT_SDC) CHECK_DB=$(BUILD)/8_scan_stitch.odb $(PNR) flow/ci_checks.tcl > $(BUILD)/logs/ci_shift.log 2>&1
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/8_scan_stitch.def -D build=$(BUILD) > $(BUILD)/logs/early.log 2>&1
 	$(MAKE) equiv
+	$(MAKE) check-floorplan > $(BUILD)/logs/check_floorplan.log 2>&1
 	! $(MAKE) check-floorplan-bad > $(BUILD)/logs/check_floorplan_bad.log 2>&1
+	grep '^FAIL' $(BUILD)/logs/check_floorplan_bad.log | cmp -s - tests/cases/head1_banks_r0.fail \
+	    || { echo "the floorplan check's bad case failed on other items than its own"; exit 1; }
 
 equiv: $(BUILD)/equivalence/report.json
 $(BUILD)/equivalence/report.json: $(call hashes,$(RTL) $(BUILD)/8_scan_stitch.odb $(EQUIV_JOB) flow/equiv_netlist.tcl)
@@ -249,6 +255,7 @@ include revb.mk
 include sweep.mk
 include grade.mk
 include fix.mk
+include compact.mk
 
 # worst path of each budgeted group, GROUP_STAGE=9_place_detail, 11_cts_repair, 12_global_route or final
 GROUP_STAGE = 9_place_detail

@@ -1,0 +1,99 @@
+# compact derivative: revision B1's function at 137.5 MHz in a 2,200 x 1,120 um slot, a new layout
+# from the 160 MHz grade's B1 RTL, synthesized whole with the release's clock and scripts
+COMPACT = build/ete_compact
+COMPACT_PATCHES = grade/rtl.patch grade/revb_rtl.patch eco/tb.patch \
+    eco/bridge_rtl.patch eco/bridge_model.patch eco/bridge_tb_revb.patch
+COMPACT_SETTINGS_FILE = flow/compact.tcl
+COMPACT_RTL = $(sort $(addprefix $(COMPACT)/rtl/,$(notdir $(FROZEN_RTL)) underrun_guard.sv))
+COMPACT_SOURCES = $(COMPACT_RTL) $(COMPACT)/model/ete_model.sv $(COMPACT)/tb/ete_tb.sv
+
+.PHONY: compact-sources compact-synth compact-place compact-cts compact-route compact-layout compact-reports \
+    compact-routed-reports compact-check-function compact-ci compact-equiv compact-signoff compact-own-checks \
+    compact-seeds compact-handoff compact-layout-picture compact-groups compact-check-floorplan \
+    compact-check-floorplan-bad compact-check-loops-placed compact-check-loops-placed-bad
+
+# patched copies, rewritten only where their content changes
+.PRECIOUS: $(COMPACT)/hash/%.sha
+$(COMPACT)/hash/%.sha: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* | cmp -s - $@ 2>/dev/null || sha256sum $* > $@
+
+compact-sources: $(COMPACT)/sources.stamp
+$(COMPACT)/sources.stamp: $(foreach file,$(FROZEN_RTL) model/ete_model.sv tb/ete_tb.sv $(COMPACT_PATCHES),$(COMPACT)/hash/$(file).sha)
+	rm -rf $(COMPACT)/patched && mkdir -p $(COMPACT)/patched
+	cp -r rtl model tb $(COMPACT)/patched/
+	for patch in $(COMPACT_PATCHES); do patch -p1 -s -d $(COMPACT)/patched < $$patch || exit 1; done
+	for folder in rtl model tb; do \
+	    mkdir -p $(COMPACT)/$$folder; \
+	    for file in $(COMPACT)/patched/$$folder/*; do \
+	        cmp -s $$file $(COMPACT)/$$folder/$${file##*/} || cp $$file $(COMPACT)/$$folder/ || exit 1; \
+	    done; \
+	done
+	touch $@
+$(COMPACT_SOURCES): | $(COMPACT)/sources.stamp
+
+# the release's stage rules on the derivative's folder, sources and settings
+compact_make = $(MAKE) BUILD=$(COMPACT) RTL="$(COMPACT_RTL)" GRADE_SETTINGS=$(COMPACT_SETTINGS_FILE) \
+    FLOW_COMMON="$(FLOW_COMMON) $(COMPACT_SETTINGS_FILE)" SIGNOFF_CONFIG=signoff/$(TOP)_compact.toml \
+    MEASURE_SETTINGS=checks/measure_settings_compact.tcl MEASURE_BAD=_compact REVISION=1
+
+compact-synth: compact-sources
+	$(compact_make) synth
+compact-place: compact-sources
+	$(compact_make) place reports
+compact-cts: compact-sources
+	$(compact_make) cts
+compact-route: compact-sources
+	$(compact_make) route routed-reports
+compact-layout: compact-sources
+	$(compact_make) layout
+compact-layout-picture: compact-sources
+	$(compact_make) layout-picture LAYOUT_PICTURE=doc/ete_compact_layout.png
+compact-groups: compact-sources
+	$(compact_make) groups
+compact-equiv: compact-sources
+	$(compact_make) equiv
+compact-handoff: compact-sources
+	$(compact_make) handoff
+compact-check-floorplan: compact-sources
+	$(compact_make) check-floorplan
+compact-check-floorplan-bad: compact-sources
+	$(compact_make) check-floorplan-bad
+
+compact-check-function: compact-sources
+	signoff run signoff/$(TOP)_compact.toml --only lock,design,bench,coverage,mutants
+
+# every loop and the SRAM reads at the first placement, on placement parasitics
+compact-check-loops-placed: compact-sources
+	$(compact_make) check-loops MEASURE_DB=$(COMPACT)/9_place_detail.odb MEASURE_PARASITICS=placement \
+	    MEASURE_SETTINGS=checks/measure_settings_compact_placed.tcl LOOPS_REPORT=loops_placed
+
+# expected to fail, the case asks every loop for a whole period of slack
+compact-check-loops-placed-bad: compact-sources
+	$(compact_make) check-loops MEASURE_DB=$(COMPACT)/9_place_detail.odb MEASURE_PARASITICS=placement \
+	    MEASURE_SETTINGS=tests/cases/loop_slack_period_compact.tcl LOOPS_REPORT=loops_placed_bad
+
+compact-signoff: compact-sources
+	$(compact_make) signoff-base
+	$(MAKE) compact-own-checks
+	$(compact_make) seeds
+
+compact-own-checks: compact-sources
+	$(compact_make) check-scan check-reset-x check-routed check-loops check-reset-spread
+	! $(compact_make) check-scan-bad > $(COMPACT)/logs/check_scan_bad.log 2>&1
+	! $(compact_make) check-reset-spread-bad > $(COMPACT)/logs/check_reset_spread_bad.log 2>&1
+	! $(compact_make) check-reset-x-bad > $(COMPACT)/logs/check_reset_x_bad.log 2>&1
+	! $(compact_make) check-routed-bad > $(COMPACT)/logs/check_routed_bad.log 2>&1
+	! $(compact_make) check-loops-bad > $(COMPACT)/logs/check_loops_bad.log 2>&1
+
+# B1's second run list, on the RTL and both netlists
+compact-seeds: compact-sources
+	$(compact_make) seeds
+
+# CI: the RTL checks, the flow through global placement and stitching with the early check and
+# equivalence, the floorplan check's bad case, and the loop check at the first placement
+compact-ci: compact-sources
+	signoff run signoff/$(TOP)_compact.toml --only lock,design,bench -D build=$(COMPACT) --out $(COMPACT)/ci
+	$(compact_make) ci-flow
+	$(MAKE) compact-check-loops-placed
+	! $(MAKE) compact-check-loops-placed-bad > $(COMPACT)/logs/check_loops_placed_bad.log 2>&1

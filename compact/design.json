@@ -1,0 +1,91 @@
+{
+  "top": "ete",
+  "files": [
+    "build/ete_compact/rtl/sync_bit.sv",
+    "build/ete_compact/rtl/reset_sync.sv",
+    "build/ete_compact/rtl/clock_gate.sv",
+    "build/ete_compact/rtl/sram_1p_256x32.sv",
+    "build/ete_compact/rtl/sram_2p_256x32.sv",
+    "build/ete_compact/rtl/encoder_tracker.sv",
+    "build/ete_compact/rtl/underrun_guard.sv",
+    "build/ete_compact/rtl/trigger_generator.sv",
+    "build/ete_compact/rtl/target_generator.sv",
+    "build/ete_compact/rtl/raster_writer.sv",
+    "build/ete_compact/rtl/frame_formatter.sv",
+    "build/ete_compact/rtl/head.sv",
+    "build/ete_compact/rtl/apb_bridge.sv",
+    "build/ete_compact/rtl/register_file.sv",
+    "build/ete_compact/rtl/ete.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.2727,
+      "target_ns": 7.2727
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ete_tb",
+    "files": [
+      "build/ete_compact/model/ete_model.sv",
+      "build/ete_compact/tb/ete_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_clk+reset_pclk+reset_pulse",
+      "+test=disable",
+      "+test=early_hit+underrun",
+      "+test=timebase",
+      "+test=overrun+shifts",
+      "+test=row_length",
+      "+test=table",
+      "+test=table_race",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=underrun_reset"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/ete_compact/model/ete_model.sv",
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/ete_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_row_interval_cycles",
+    "claimed": 64
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
