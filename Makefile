@@ -63,7 +63,9 @@ $(BUILD)/9_place_detail.def: $(BUILD)/9_place_detail.odb
 floorplan: $(BUILD)/5_pdn.odb
 place: $(BUILD)/9_place_detail.odb
 
-# clock tree, repair at both corners, routing and fill
+# clock tree, repair at both corners, routing and fill; the fill reads the route ECO's database in
+# a build that has one
+ROUTED_STAGE = 13_detailed_route
 $(BUILD)/10_cts.odb: $(call hashes,flow/cts.tcl $(FLOW_COMMON) $(FUNC_SDC) $(BUILD)/9_place_detail.odb)
 	$(PNR) flow/cts.tcl > $(BUILD)/logs/10_cts.log 2>&1
 $(BUILD)/11_cts_repair.odb: $(call hashes,flow/cts_repair.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/10_cts.odb)
@@ -72,8 +74,10 @@ $(BUILD)/12_global_route.odb: $(call hashes,flow/global_route.tcl $(FLOW_COMMON)
 	$(PNR) flow/global_route.tcl > $(BUILD)/logs/12_global_route.log 2>&1
 $(BUILD)/13_detailed_route.odb: $(call hashes,flow/detailed_route.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/12_global_route.odb)
 	$(PNR) flow/detailed_route.tcl > $(BUILD)/logs/13_detailed_route.log 2>&1
-$(BUILD)/final.odb: $(call hashes,flow/final.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/13_detailed_route.odb)
-	$(PNR) flow/final.tcl > $(BUILD)/logs/final.log 2>&1
+$(BUILD)/14_route_eco.odb: $(call hashes,flow/route_eco.tcl flow/split_nets.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/13_detailed_route.odb)
+	$(PNR) flow/route_eco.tcl > $(BUILD)/logs/14_route_eco.log 2>&1
+$(BUILD)/final.odb: $(call hashes,flow/final.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/$(ROUTED_STAGE).odb)
+	ROUTED_STAGE=$(ROUTED_STAGE) $(PNR) flow/final.tcl > $(BUILD)/logs/final.log 2>&1
 $(BUILD)/12_global_route.guide: $(BUILD)/12_global_route.odb
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
 

@@ -35,7 +35,7 @@ $(COMPACT_SOURCES): | $(COMPACT)/sources.stamp
 # the release's stage rules on the derivative's folder, sources and settings
 compact_make = $(MAKE) BUILD=$(COMPACT) RTL="$(COMPACT_RTL)" GRADE_SETTINGS=$(COMPACT_SETTINGS_FILE) \
     FLOW_COMMON="$(FLOW_COMMON) $(COMPACT_SETTINGS_FILE)" SIGNOFF_CONFIG=signoff/$(TOP)_compact.toml \
-    MEASURE_SETTINGS=checks/measure_settings_compact.tcl MEASURE_BAD=_compact REVISION=1
+    MEASURE_SETTINGS=checks/measure_settings_compact.tcl MEASURE_BAD=_compact REVISION=1 ROUTED_STAGE=14_route_eco
 
 compact-synth: compact-sources
 	$(compact_make) synth

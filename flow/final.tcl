@@ -2,7 +2,7 @@ source flow/libs.tcl
 source flow/settings.tcl
 
 set ::clock_tree_built 1
-read_stage_scenes 13_detailed_route
+read_stage_scenes $::env(ROUTED_STAGE)
 
 filler_placement $fill_cells
 global_connect
