@@ -10,7 +10,7 @@ COMPACT_SOURCES = $(COMPACT_RTL) $(COMPACT)/model/ete_model.sv $(COMPACT)/tb/ete
 .PHONY: compact-sources compact-synth compact-place compact-cts compact-route compact-layout compact-reports \
     compact-routed-reports compact-check-function compact-ci compact-equiv compact-signoff compact-own-checks \
     compact-seeds compact-handoff compact-layout-picture compact-groups compact-check-floorplan \
-    compact-check-floorplan-bad compact-check-loops-placed compact-check-loops-placed-bad
+    compact-check-floorplan-bad compact-check-loops-placed compact-check-loops-placed-bad compact-sram-window
 
 # patched copies, rewritten only where their content changes
 .PRECIOUS: $(COMPACT)/hash/%.sha
@@ -85,6 +85,14 @@ compact-own-checks: compact-sources
 	! $(compact_make) check-reset-x-bad > $(COMPACT)/logs/check_reset_x_bad.log 2>&1
 	! $(compact_make) check-routed-bad > $(COMPACT)/logs/check_routed_bad.log 2>&1
 	! $(compact_make) check-loops-bad > $(COMPACT)/logs/check_loops_bad.log 2>&1
+
+# the SRAM clock lead's window on the derivative's own binding paths, with sign-off's parasitics
+compact-sram-window: compact-sources
+	@test -s $(COMPACT)/signoff/parasitics/slow_1p08V_125C.spef || { echo "no sign-off parasitics in $(COMPACT)/signoff"; exit 1; }
+	mkdir -p $(COMPACT)/checks
+	NETLIST=$(COMPACT)/final.v TOP=$(TOP) SPEF_DIR=$(COMPACT)/signoff/parasitics SDC=$(FUNC_SDC) \
+	    REPORT=$(COMPACT)/checks/sram_window.rpt $(RESET_SPREAD_TIMER) checks/sram_window.tcl \
+	    > $(COMPACT)/checks/sram_window.log 2>&1
 
 # B1's second run list, on the RTL and both netlists
 compact-seeds: compact-sources
