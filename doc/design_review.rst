@@ -14,7 +14,8 @@ to P4. The plan of the bridge fix of release 1.2 (revisions A1 and B1) was
 reviewed in the same way (BF1 to BF7), and its design added BF8 and BF9.
 The analysis of the ``random`` failures of row P4 added P5 to P8, and the
 runs of the fix's seed lists P9. Release 1.2.1 mended P9, and a probe of
-that fix added P10.
+that fix added P10. The plan of the compact derivative was reviewed in the
+same way (CD1 and CD2).
 Each finding is listed with its fix and the test
 or run that covers it. Tests are runs of the top-level testbench
 (``+test=NAME``), or of the rev B testbench, which is the same testbench with
@@ -675,3 +676,44 @@ the rev B patch applied. Runs are records under ``runs/``.
        was changed.
      - seed sweep W5; the second lists of rev B and HE5 (``reset_pclk`` at
        seed 16's pclk)
+   * - CD1
+     - The slot could not be signed off as first planned. The floorplan
+       script set the die to the core plus 10.08 and 11.34 um on each side,
+       so a core of 2,179.68 x 1,096.2 um gave a die of 2,199.84 x
+       1,118.88 um (2,461,357 um2), which misses a band of 2 um2 around
+       2,464,000 um2. A goal on the area alone would pass a die of 1,760 x
+       1,400 um as well. The floorplan check required an aspect within 0.005
+       of 1.5 and a utilization of 0.495 to 0.65, so it failed the derivative
+       (1.964, about 0.70), and its bad case in CI would have failed for the
+       wrong reason.
+     - serious
+     - Goals on ``die_width_um`` and ``die_height_um`` beside the area. The
+       floorplan script draws the die at a build's slot, with the core at the
+       release's offsets from the south-west corner and the largest size on
+       the grid inside. The floorplan check takes its outline and utilization
+       targets from each build's settings, and CI requires its bad case to
+       fail on the row-bank item alone.
+     - sign-off goals of CS2 (die 2,200.00 x 1,120.00 um); the floorplan
+       check and its bad case on CF2 and R5 with each build's settings, and
+       the release's settings on CF2 (2 failures, which CI's comparison
+       rejects); run record "CF0 to CF2: floorplan of the compact derivative"
+   * - CD2
+     - The plan's loop margins were the base's, not B1's. B1's guard reads
+       bits 2 to 15 of ``hit_count - release_count``, a ripple of about
+       3.9 ns. E1 closed head 0's fire path (``hit_count[0]`` to
+       ``u_regfile.status[8]``, 31 levels) at +0.231 ns at sign-off and
+       +0.057 ns on the flow's timer. Synthesized whole at 7.27 ns the path
+       already meets on ideal wires, so synthesis has no reason to
+       restructure it, and 0.23 ns covers about 300 um of detour at drive 1
+       in a layout 40% denser.
+     - serious
+     - The derivative's source is the 160 MHz grade's B1 RTL, whose
+       ``unreleased`` register brings the arrival at the fire registers to
+       about 3 ns, and which passes the same locked testbench. Every loop,
+       the fire path from the row counts and the SRAM reads are timed at the
+       first placement against 0.5 ns on the flow's timer (make
+       compact-check-loops-placed, in CI, with a bad case), and every loop
+       again at sign-off.
+     - loop check at CF2's first placement (fire from the row counts
+       +1.470 ns, every loop +0.977 ns or more) and on the routed layout of
+       CS2

@@ -798,6 +798,98 @@ output, with the same files, checks and bad cases (V6 to V9). Their ports,
 pins and outline are those of the start, so a top built on the start's LEF
 takes them unchanged.
 
+Compact derivative
+------------------
+
+``build/ete_compact`` holds the compact derivative: revision B1's function,
+ports, pin names, pin sides, constraints and clocks in a die of
+2,200.00 x 1,120.00 um. It is a layout of its own (CF2), signed off in CS2,
+and not an ECO on any released layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - B1 (``build/ete_revb1``)
+     - Derivative (``build/ete_compact``)
+   * - Die
+     - 2,269.92 x 1,512.00 um (3,432,119 um2)
+     - 2,200.00 x 1,120.00 um (2,464,000 um2)
+   * - Core
+     - 2,249.76 x 1,489.32 um, 10.08 um inside the die in x and 11.34 um in
+       y
+     - 2,179.68 x 1,096.20 um, 10.08 um from the west and 11.34 um from the
+       south edge, 10.24 um from the east and 12.46 um from the north edge
+   * - Layout
+     - ECO on E1, itself an ECO on R5
+     - own layout from synthesis of the 160 MHz grade's B1 source at
+       7.2727 ns
+   * - Registers
+     - 7,092
+     - 7,248, every one a scan flop
+   * - Scan chains
+     - 15 clk chains and chain 15 of 93 pclk registers, R5's order
+     - 15 clk chains of 477 registers and chain 15 of 93 pclk registers, in
+       the derivative's own order
+   * - ``ID``
+     - 0xE7E00104
+     - 0xE7E00104
+
+The derivative matches B1 at every port in every cycle: it runs B1's
+testbench and model, its configured runs and its second run list, on the RTL
+and on both netlists. The extra registers of the grade's source (the
+tracker's partial products, ``unreleased``, the revision register) change no
+port value. The scan chains differ from B1's, so test patterns made for B1
+do not apply to the derivative.
+
+``ID`` reads as rev B's and B1's (Design review, row BF1). The chip team
+therefore tells the derivative apart by its hand-off: the build folder, the
+hash of its ``final.def`` that the README lists, and the outline of its LEF,
+2,200.00 by 1,120.00 um.
+
+.. list-table:: Pins of the derivative (CF2)
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Span
+   * - West, raster inputs and ``rs_ready``
+     - 268, 67 for each head, level with the head's strip half
+     - y = 163.38 to 952.14 um
+   * - East, SLM outputs and triggers
+     - 272, 68 for each head, level with the head's strip half
+     - y = 191.94 to 934.50 um
+   * - North, encoder
+     - 65
+     - x = 1,859.04 to 2,067.36 um
+   * - South, APB, scan, clocks and resets
+     - 121
+     - x = 1,859.04 to 2,157.60 um
+
+Pins lie on Metal3 on the west and east edges and on Metal4 on the north and
+south edges, as in the release. A top must take the derivative's own LEF,
+since every coordinate differs from B1's.
+
+The grid has the release's layers, widths and pitches. The sign-off
+configuration (``signoff/ete_compact.toml``) feeds it where TopMetal2 straps
+at a 100 um pitch cross the block's TopMetal1 straps:
+
+.. list-table:: Assumed feed points of the derivative, block coordinates
+   :header-rows: 1
+
+   * - Net
+     - TopMetal2 straps, y
+     - TopMetal1 strap centres, x
+     - Points
+   * - VDD
+     - 50, 250 ... 1,050 um (6 straps)
+     - 39.68 to 2,156.48 um, every 50.4 um (43 straps)
+     - 258
+   * - VSS
+     - 150, 350 ... 950 um (5 straps)
+     - 35.28 to 2,152.08 um, every 50.4 um (43 straps)
+     - 215
+
 What was not checked
 --------------------
 

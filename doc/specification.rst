@@ -653,6 +653,22 @@ document holds in both grades, so a head takes a row every 400 ns instead of
 tracker's error pipeline and the trigger generators that change no value at a
 port in any cycle. Its design is described under 160 MHz grade.
 
+Compact derivative
+------------------
+
+Revision B1's function is also built as the compact derivative
+``ete_compact``, at 137.5 MHz in a die of 2,200.00 x 1,120.00 um, a new
+layout from the RTL. Its source is the 160 MHz grade's B1 source synthesized
+at 7.2727 ns, because rev B's fire path through the ripple difference of the
+row counts closed at only +0.231 ns in E1, too thin for a layout 40% denser,
+and the grade's ``unreleased`` register brings the arrival at the fire
+registers to about 3 ns. The grade's source matches B1 at every port in every
+cycle, so every cycle of this document holds as for B1, and ``ID`` reads as
+rev B's. Every requirement other than the outline holds as for the release.
+Its design is described under Compact derivative.
+
 .. include:: floorplan.rst
 
 .. include:: grade_160.rst
+
+.. include:: compact.rst

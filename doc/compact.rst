@@ -1,0 +1,222 @@
+Compact derivative
+------------------
+
+The compact derivative ``ete_compact`` is revision B1's function at 137.5 MHz
+in a die of 2,200.00 x 1,120.00 um (2,464,000 um2), long axis west to east,
+which is 71.8% of the release's 3,432,119 um2. It is laid out from its own
+synthesis in ``build/ete_compact``, not as an ECO. Clocks, uncertainties, OCV
+and corners, port delays, pin sides, routing on Metal1 to Metal5, the grid on
+Metal5 and TopMetal1, IR drop, full scan with 16 chains, clock gating, the
+cycle targets and the cell ceiling are those of the release.
+
+Figures marked with a run name come from the run records. CF0 to CF2 are the
+derivative's floorplan runs and CT1 to CT9 its trials (run record
+"CF0 to CF2: floorplan of the compact derivative"), and CS2 is its sign-off.
+Slacks of the flow's own timer are marked as such, and all others are
+sign-off's.
+
+Source
+~~~~~~
+
+The source is the 160 MHz grade's B1 source: the frozen RTL with the grade
+patch, the grade's rev B patch and the bridge fix applied in a copy, in that
+order, synthesized whole at 7.2727 ns with ``N_PHASES`` = 4. The guard and the
+bridge fix are therefore ordinary logic, and rev B's flops get no leaves of
+their own in the clock tree. The model and the testbench are B1's, the locked
+files with the rev B and bridge patches, so the derivative runs B1's
+configured runs and second run list unchanged.
+
+The release's B1 source is not used because of rev B's fire path. B1's guard
+reads bits 2 to 15 of ``hit_count - release_count``, a ripple difference of
+about 3.9 ns, which E1 closed at +0.231 ns at sign-off and +0.057 ns on the
+flow's timer. Synthesized whole at 7.27 ns, the path already meets on ideal
+wires, so synthesis has no reason to restructure it, and 0.23 ns covers about
+300 um of detour at drive 1 in a layout 40% denser. The grade holds the
+difference in the ``unreleased`` register, which brings the arrival at the
+fire registers to about 3 ns, and its other changes keep every port value in
+every cycle (160 MHz grade, Source). In the derivative's first placement the
+fire path from the row counts keeps 1.470 ns or more on the flow's timer
+(CF2), and every fire path 1.096 ns (Design review, row CD2).
+
+The ``ID`` register reads 0xE7E00104, as rev B and B1 do. The integration
+notes say how the derivative is told apart.
+
+Outline
+~~~~~~~
+
+The die is the chip's slot. The core keeps the release's offsets from the
+die's south-west corner, 10.08 um in x and 11.34 um in y, and takes the
+largest size on the site and row grid that leaves at least 10 um to the east
+and north edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Source
+   * - Die
+     - 2,200.00 x 1,120.00 um (aspect 1.9643)
+     - slot
+   * - Core
+     - 2,179.68 x 1,096.20 um (4,541 sites, 290 rows), 2,389,365 um2
+     - slot and grid
+   * - Core margins
+     - 10.08 um west, 11.34 um south, 10.24 um east, 12.46 um north
+     - slot and grid
+   * - Scan-inserted cell area
+     - 723,291 um2
+     - CF2
+   * - Macro area
+     - 968,087 um2
+     - kit LEF
+   * - Starting utilization
+     - 70.79%
+     - CF2
+
+The starting utilization is counted as for the release, the cell area of the
+scan-inserted netlist plus the macro area over the core area. The cell area
+is 2.1% above R5's 708,746 um2, since the derivative carries the grade's
+registers, the guard and the fix.
+
+The derivative gives up the 3:2 outline. The four macro rows fix the block's
+width: each row holds a head's two row banks, which end at x = 1,426.19 um,
+and the spine east of them must hold the offset tables, 427 um with their gap
+and keep-out, beside an open part for the 65 encoder pins on the north edge
+and the 121 APB, scan, clock and reset pins on the south edge. At 3:2 and 70%
+this netlist would give a core of 1,910.88 x 1,266.30 um, whose spine is
+494.8 um wide and leaves 62.7 um of the north and south edges beside the
+tables. The south pins alone need 116 um at the pin spacing of two Metal4
+tracks, and the pin placement keeps 20 um from each corner. The slot's
+height is therefore spent on a wider block with the release's topology.
+
+Floorplan
+~~~~~~~~~
+
+Rows 0 to 3 lie from north to south with the release's orientations (R0, MX,
+R0, MX), rows 0 and 3 on the core edges and rows 1 and 2 back to back. The
+strips are 269.16 um tall. The offset tables stand in pairs at the spine's
+north and south ends along its west side, from x = 1,436.64 to 1,853.28 um,
+and the open part runs from x = 1,858.28 um to the core's east edge
+(331.5 um).
+
+The pin channel inside each table pair is 25 um instead of the release's
+40 um. The table pairs close the spine's west edge for 267 um at each end, so
+all east-west wiring between a strip and the spine passes an opening of
+133.6 um between the table pair and the nearest macro row. With 40 um the
+opening was 118.6 um, and the first global route (CF0) overflowed 52 gcell
+edges there. The channel holds the pins of the outer table (head 0 and head
+3), and no route overflowed in it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release (R5)
+     - Derivative (CF2)
+   * - Strip height
+     - 465.72 um
+     - 269.16 um
+   * - Spine width
+     - 833.6 um
+     - 763.6 um
+   * - Open part of the spine
+     - 401.6 um
+     - 331.5 um
+   * - Opening of each strip into the spine
+     - 315.1 um
+     - 133.6 um
+   * - Pin channel inside a table pair
+     - 40 um
+     - 25 um
+   * - Strip half, for 67 west and 68 east pins
+     - 232.9 um
+     - 134.6 um
+
+Each head's raster and SLM pins stand level with its strip half, and the
+encoder and south pins in the open part, as in the release.
+
+Placement aims at a density of 0.65, below the 0.73 that CF0's cells reached
+at the strips' openings, and global routing keeps back 0.3 of Metal3's
+capacity instead of 0.4, for the east-west traffic through the openings. The
+other layers keep the release's adjustments. Each change acts on the
+openings, and together they took the overflow from 52 gcell edges to 3, each
+one track over the kept-back capacity with free tracks left (CF2). Detailed
+routing then finished in 16 s with no violation.
+
+.. list-table:: Placed density per region, cell area over the free area (CF2)
+   :header-rows: 1
+
+   * - Region
+     - Density
+   * - Strip A, strip B
+     - 56.3%, 56.4%
+   * - Spine
+     - 57.0%
+   * - Strip halves, heads 0 to 3
+     - 54.6, 58.0, 57.9, 54.8%
+   * - Spine bands, heads 0 to 3
+     - 61.3, 60.8, 64.0, 60.8%
+
+No region is above 64.0%. The spine holds 352,600 um2 of cells, and the rest
+of the formatters' logic lies in the east ends of the strips.
+
+The floorplan check takes its outline and utilization targets from each
+build's settings: the release's 3:2 with 0.50 starting utilization and 0.495
+to 0.65 placed, and the derivative's slot with 0.695 to 0.78 placed (Design
+review, row CD1).
+
+Clocks and timing
+~~~~~~~~~~~~~~~~~
+
+One clk tree drives every clk flop and SRAM clock pin, and pclk has its own.
+Leaves take up to 8 sinks. The SRAM clock pins get their own buffers and are
+aimed 0.31 ns ahead of the mean flop arrival on placement parasitics, as in
+the release.
+
+Every loop and both SRAM reads were timed at the first placement against
+0.5 ns on the flow's timer, with ideal clocks and placement parasitics (make
+compact-check-loops-placed, in CI):
+
+.. list-table:: Worst slack at the first placement (CF2, flow's timer)
+   :header-rows: 1
+
+   * - Path
+     - Slack (ns)
+   * - Tracker position loop
+     - +0.977
+   * - Compare, hit and reload, worst head
+     - +1.339
+   * - Fire, worst head
+     - +1.096
+   * - Fire from the row counts, worst head
+     - +1.470
+   * - Row-bank read, worst head
+     - +0.708
+   * - Offset-table read, worst head
+     - +0.900
+
+The loops stay single-cycle with no exception. The port budgets, the clk and
+pclk crossing bounds and the hold repair's margins are the release's.
+
+Routing and the route ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's extractor split the resistor network of one net of CF2
+(``u_head3._0822_``, a nand2 driving four gates) into two pieces and found
+it open, although the router had left it connected and the flow's own
+extraction joined it. A scripted stage after detailed routing writes the DEF,
+lists the nets that the same extractor splits (``flow/split_nets.tcl``),
+destroys their wires and routes them again, until it lists none. In CS2 it
+routed that one net again in one round, with no DRC marker, and the release's
+layouts, whose nets the extractor does not split, keep their flow.
+
+Power
+~~~~~
+
+The grid keeps the release's layers, widths and pitches. The chip feeds the
+block where its TopMetal2 straps, taken at a 100 um pitch over the slot's
+height, cross the block's TopMetal1 straps: 258 VDD points at y = 50 to
+1,050 um and 215 VSS points at y = 150 to 950 um. The routed report writes
+the list from the database, and the configuration holds the same list. The
+fill holds decap cells from the first layout on, as in the 160 MHz grade.
