@@ -113,3 +113,14 @@ M1,cf7c67e,4,sign-off memory,,,,,,,testbench_zones.rst,signoff run signoff/ete.t
 K6r,cf7c67e (four release builds),4,clean checkout,0.812,0.000,0.039,0,0,792962,clean_checkout.rst,make -j 4 signoff SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--release from one clean checkout of d43515e with an empty build folder and HOME in 3 h 09 min for all eight; R5 E1 A1 B1 byte for byte; ete ete_revb ete_reva1 ete_revb1 SIGNOFF PASS with the release bars on the final testbench; coverage 99.8/99.1 and mutants 29 of 30 and 20 of 20 each; record checks own checks and bad cases pass; second run lists of 8 and 12 runs pass on RTL and both netlists; peak 34.3 GB
 K6g,cf7c67e+grade (four grade builds),4,clean checkout,0.376,0.000,0.055,0,0,812548,clean_checkout.rst,the grade half of K6: H5 HE5 and the grade's A1 and B1 byte for byte; ete_160 ete_160_revb ete_160_reva1 ete_160_revb1 SIGNOFF PASS with the release bars on the final testbench; 99.8/99.1 and 29 of 30 and 20 of 20 each; second run lists of 7 and 11 runs pass on RTL and both netlists with seeds 12 16 and 17 of review row P9; power then recorded again for six configurations (clean_checkout.rst)
 C2,cf7c67e,4,CI,,,,,,,clean_checkout.rst,.ci/run alone on the machine on a clean checkout of 6530258 with an empty HOME: passed in 815 s with check-zones-bad
+CF0,cf7c67e+grade B1,4,routed layout,0.708,0.000,0.031,52,0,806414,compact_floorplan.rst,the derivative's first layout in the 2200 x 1120 um slot with the release's topology and settings; placement density 0.70; overflow at strip B's opening into the spine; detailed route clean; flow's timer
+CF1,cf7c67e+grade B1,4,routed layout,0.421,0.000,0.017,27,0,803852,compact_floorplan.rst,CF0 with keep-outs 40 um each side of the spine's west edge over both strip openings; the crowding moved to their edges; not kept
+CT1,cf7c67e+grade B1,4,routed layout,0.793,0.000,0.045,12,0,806916,compact_floorplan.rst,trial: Metal3 keeps back 0.3
+CT2,cf7c67e+grade B1,4,routed layout,0.481,0.000,0.041,14,0,809404,compact_floorplan.rst,trial: table pair channel 25 um
+CT4,cf7c67e+grade B1,4,routed layout,0.597,0.000,0.025,84,0,814747,compact_floorplan.rst,trial: inner tables turned so both tables of a pair face the channel; not kept
+CT5,cf7c67e+grade B1,4,routed layout,0.557,0.000,0.028,8,0,811091,compact_floorplan.rst,trial: CT1 and CT2
+CT6,cf7c67e+grade B1,4,routed layout,0.661,0.000,0.031,15,0,806319,compact_floorplan.rst,trial: CT1 and Metal2 0.4
+CT9,cf7c67e+grade B1,4,routed layout,0.662,0.000,0.024,7,0,810692,compact_floorplan.rst,trial: CT1 and placement density 0.65
+CF2,cf7c67e+grade B1,4,routed layout,0.637,0.000,0.035,3,0,808680,compact_floorplan.rst,CT1 CT2 and density 0.65 (trial CT8) in the derivative's folder; 3 edges one track over the kept-back capacity; loops at first placement 0.977 ns or more; flow's timer
+CS1,cf7c67e+grade B1,4,derivative sign-off,0.567,0.000,0.039,3,0,808680,compact_floorplan.rst,SIGNOFF FAIL on CF2: parasitics (u_head3._0822_ split by sign-off's extractor) and record (no row yet); every other group passed
+CS2,cf7c67e+grade B1,4,derivative sign-off,0.567,0.000,0.039,3,0,808680,signoff_compact.rst,SIGNOFF PASS ete_compact 29 checks with --record on CF2 with the route ECO (final.def 301a88d4); own checks and bad cases pass; 98.53 mW; reproduced byte for byte from a clean clone

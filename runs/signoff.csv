@@ -82,6 +82,22 @@ ete_160_revb1,setup_slack_ns,0.288636
 ete_160_revb1,synth_cells,36110
 ete_160_revb1,timed_endpoints,37104
 ete_160_revb1,wire_length_um,2.867e+06
+ete_compact,bench_row_interval_cycles,64
+ete_compact,bench_trigger_latency_cycles,5
+ete_compact,bench_trigger_latency_spread_cycles,0
+ete_compact,cell_area_um2,808680
+ete_compact,core_area_um2,2.38937e+06
+ete_compact,die_area_um2,2.464e+06
+ete_compact,excepted_endpoints,3168
+ete_compact,exceptions,21
+ete_compact,hold_slack_ns,0.039383
+ete_compact,max_delays_ns,62.2727
+ete_compact,period_ns,7.2727
+ete_compact,power_mw,98.5291
+ete_compact,setup_slack_ns,0.566824
+ete_compact,synth_cells,35857
+ete_compact,timed_endpoints,37104
+ete_compact,wire_length_um,2.81719e+06
 ete_reva1,bench_row_interval_cycles,64
 ete_reva1,bench_trigger_latency_cycles,5
 ete_reva1,bench_trigger_latency_spread_cycles,0
