@@ -10,7 +10,7 @@ COMPACT_SOURCES = $(COMPACT_RTL) $(COMPACT)/model/ete_model.sv $(COMPACT)/tb/ete
 .PHONY: compact-sources compact-synth compact-place compact-cts compact-route compact-layout compact-reports \
     compact-routed-reports compact-check-function compact-ci compact-equiv compact-signoff compact-own-checks \
     compact-seeds compact-handoff compact-layout-picture compact-groups compact-check-floorplan \
-    compact-check-floorplan-bad compact-check-loops-placed compact-check-loops-placed-bad compact-sram-window
+    compact-check-floorplan-bad compact-check-loops-placed compact-check-loops-placed-bad compact-sram-window compact-figures
 
 # patched copies, rewritten only where their content changes
 .PRECIOUS: $(COMPACT)/hash/%.sha
@@ -93,6 +93,12 @@ compact-sram-window: compact-sources
 	NETLIST=$(COMPACT)/final.v TOP=$(TOP) SPEF_DIR=$(COMPACT)/signoff/parasitics SDC=$(FUNC_SDC) \
 	    REPORT=$(COMPACT)/checks/sram_window.rpt $(RESET_SPREAD_TIMER) checks/sram_window.tcl \
 	    > $(COMPACT)/checks/sram_window.log 2>&1
+
+# the derivative's figures beside B1's, from both sign-off reports and routed checks
+compact-figures:
+	python3 checks/figures_beside.py --left "B1 (build/ete_revb1)=$(BUILD)_revb1,$(BUILD)/2_floorplan.rpt" \
+	    --right "Derivative (build/ete_compact)=$(COMPACT),$(COMPACT)/2_floorplan.rpt" \
+	    --title "Compact derivative beside B1" --out runs/compact_figures.rst
 
 # B1's second run list, on the RTL and both netlists
 compact-seeds: compact-sources
