@@ -161,6 +161,13 @@ routing then finished in 16 s with no violation.
 No region is above 64.0%. The spine holds 352,600 um2 of cells, and the rest
 of the formatters' logic lies in the east ends of the strips.
 
+The tracker's position register lies in the spine at (2,038, 665) um. Heads 1
+to 3 register its broadcast within 242 um and keep their phase positions
+within 406 um, but head 0's arrival registers lie 706 um away and its phase
+positions 870 um, at the east end of strip A (CF2, Manhattan distances from
+the placed report), where the plan expected about 550 um at most. Those
+paths are bounded by the whole design's worst setup slack, +0.567 ns in CS2.
+
 The floorplan check takes its outline and utilization targets from each
 build's settings: the release's 3:2 with 0.50 starting utilization and 0.495
 to 0.65 placed, and the derivative's slot with 0.695 to 0.78 placed (Design

@@ -890,6 +890,12 @@ at a 100 um pitch cross the block's TopMetal1 straps:
      - 35.28 to 2,152.08 um, every 50.4 um (43 straps)
      - 215
 
+``make compact-handoff`` writes the derivative's views into
+``build/ete_compact/handoff``, with the same files, checks and bad cases as
+the release's views. Its LEF is 2,200.00 by 1,120.00 um with the 726 pins,
+its netlist gives sign-off's slack in every mode and corner, and its Liberty
+views agree with the netlist within 0.010 ns at 686 ports (V10).
+
 What was not checked
 --------------------
 

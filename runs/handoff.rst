@@ -333,3 +333,38 @@ The Liberty views of both agree with their netlists at 686 ports within
 0.0034 ns of setup and 0.0090 ns of hold. V5 is written from a sign-off whose
 verdict is open on the testbench fault of review row G4, and its hand-off
 check reads that verdict as it stands.
+
+V10: hand-off views of the compact derivative
+---------------------------------------------
+
+``make compact-handoff`` wrote the derivative's 16 views into
+``build/ete_compact/handoff`` from CF2's routed database and CS2's sign-off
+output, in 14 minutes beside other runs. The check read sign-off's report as
+it stands (``final.def`` SHA-256 ``301a88d4...``) and passed::
+
+    LEF ete: class BLOCK, 2200.00 x 1120.00 um
+    LEF against netlist                       726 pins, 0 missing, 0 extra
+    HANDOFF PASS
+
+.. list-table:: Worst slack of the hand-off netlist, setup / hold (ns), each equal to sign-off's within 0.1 ps
+   :header-rows: 1
+
+   * - Mode, corner
+     - V10
+   * - func slow
+     - +0.5668 / +0.1688
+   * - func typ
+     - +1.5864 / +0.0850
+   * - func fast
+     - +2.1644 / +0.0394
+   * - shift slow
+     - +0.6064 / +0.2625
+   * - shift typ
+     - +3.4254 / +0.1548
+   * - shift fast
+     - +4.9321 / +0.0840
+
+The Liberty views agree with the netlist at 686 ports within 0.0038 ns of
+setup and 0.0099 ns of hold, just inside the 0.010 ns tolerance. The four
+bad cases failed as they must (a stale sign-off report, a port missing from
+the SDC, a budget from the port, a view of the wrong corner).
