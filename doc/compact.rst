@@ -206,6 +206,36 @@ compact-check-loops-placed, in CI):
 The loops stay single-cycle with no exception. The port budgets, the clk and
 pclk crossing bounds and the hold repair's margins are the release's.
 
+The SRAM clock lead ``d`` is defined as in the release (floorplan and
+clocking, SRAM clock offset), and its window was derived again on the
+derivative's own binding paths with sign-off's parasitics (make
+compact-sram-window). Each bound moves one for one with ``d``, so a macro's
+bound is its lead less its worst read setup slack, or plus its worst SRAM
+input setup slack:
+
+.. list-table:: SRAM clock lead window (CS2)
+   :header-rows: 1
+
+   * - Bound
+     - Binding path
+     - Value
+   * - Read setup, slow
+     - head 2 row bank ``B_DOUT[27]`` to the formatter's capture
+     - -0.48 ns or more
+   * - SRAM input setup, slow
+     - ``u_regfile.cfg_rows[1]`` to head 0's table ``A_MEN``
+     - 1.46 ns or less
+   * - Read data hold, fast
+     - every macro, over its fast-to-slow lead ratio of 0.31 to 0.54
+     - 3.47 ns or less
+
+The leads lie at 0.20 to 0.46 ns with sign-off's parasitics, and the routed
+check holds them to this window. The window is narrower than the release's
+-0.72 to 1.80 ns on R5: the binding read keeps 0.24 ns less than R5's, and
+the binding SRAM input, now a table's enable rather than a row bank's, 0.34 ns
+less. Hold repair pads the SRAM inputs as in the release, and they keep
+0.039 ns or more at the fast corner.
+
 Routing and the route ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
