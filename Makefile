@@ -156,9 +156,9 @@ signoff-base: $(BUILD)/final.gds $(BUILD)/final.def
 # the kit's extra DRC rules, once, from a copy of the configuration with that one setting on
 drc-extra: $(BUILD)/final.gds $(BUILD)/final.def
 	mkdir -p $(BUILD)/extra_rules
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(TOP).toml > $(BUILD)/extra_rules/$(TOP).toml
-	grep -q '^extra_rules = true$$' $(BUILD)/extra_rules/$(TOP).toml
-	signoff run $(BUILD)/extra_rules/$(TOP).toml --only drc -D build=$(BUILD) --out $(BUILD)/extra_rules/out \
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > $(BUILD)/extra_rules/$(notdir $(SIGNOFF_CONFIG))
+	grep -q '^extra_rules = true$$' $(BUILD)/extra_rules/$(notdir $(SIGNOFF_CONFIG))
+	signoff run $(BUILD)/extra_rules/$(notdir $(SIGNOFF_CONFIG)) --only drc -D build=$(BUILD) --out $(BUILD)/extra_rules/out \
 	    > $(BUILD)/extra_rules/run.log 2>&1
 
 # decap trial: a copy of the routed base refilled with decap cells, streamed and checked by DRC alone

@@ -10,7 +10,7 @@ COMPACT_SOURCES = $(COMPACT_RTL) $(COMPACT)/model/ete_model.sv $(COMPACT)/tb/ete
 .PHONY: compact-sources compact-synth compact-place compact-cts compact-route compact-layout compact-reports \
     compact-routed-reports compact-check-function compact-ci compact-equiv compact-signoff compact-own-checks \
     compact-seeds compact-handoff compact-layout-picture compact-groups compact-check-floorplan \
-    compact-check-floorplan-bad compact-check-loops-placed compact-check-loops-placed-bad compact-sram-window compact-figures
+    compact-check-floorplan-bad compact-drc-extra compact-check-loops-placed compact-check-loops-placed-bad compact-sram-window compact-figures
 
 # patched copies, rewritten only where their content changes
 .PRECIOUS: $(COMPACT)/hash/%.sha
@@ -51,6 +51,8 @@ compact-layout-picture: compact-sources
 	$(compact_make) layout-picture LAYOUT_PICTURE=doc/ete_compact_layout.png
 compact-groups: compact-sources
 	$(compact_make) groups
+compact-drc-extra: compact-sources
+	$(compact_make) drc-extra
 compact-equiv: compact-sources
 	$(compact_make) equiv
 compact-handoff: compact-sources
