@@ -967,9 +967,10 @@ What was not checked
        parasitics by ``make check-reset-spread``.
      - BX2
    * - Compact derivative
-     - The kit's extra DRC rules, metal density and the stricter antenna deck
-       were not run on it. Its SRAMs are black boxes in DRC and LVS as in the
+     - The kit's extra DRC rules ran once on its GDS, 862 rules, no marker
+       (D2). Metal density and the stricter antenna deck were not run on
+       it. Its SRAMs are black boxes in DRC and LVS as in the
        release. Its global route left three gcell edges one track over the
        router's kept-back capacity, which detailed routing met with no
        violation.
-     - CF2, CS2
+     - CF2, CS2, D2

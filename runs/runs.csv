@@ -125,3 +125,4 @@ CF2,cf7c67e+grade B1,4,routed layout,0.637,0.000,0.035,3,0,808680,compact_floorp
 CS1,cf7c67e+grade B1,4,derivative sign-off,0.567,0.000,0.039,3,0,808680,compact_floorplan.rst,SIGNOFF FAIL on CF2: parasitics (u_head3._0822_ split by sign-off's extractor) and record (no row yet); every other group passed
 CS2,cf7c67e+grade B1,4,derivative sign-off,0.567,0.000,0.039,3,0,808680,signoff_compact.rst,SIGNOFF PASS ete_compact 29 checks with --record on CF2 with the route ECO (final.def 301a88d4); own checks and bad cases pass; 98.53 mW; reproduced byte for byte from a clean clone
 V10,cf7c67e+grade B1,4,hand-off views,,,,,,,handoff.rst,make compact-handoff on CF2 and CS2: 16 views; LEF 2200 x 1120 um with 726 pins; netlist equals sign-off's slack in both modes at three corners; Liberty within 0.0038 ns setup and 0.0099 ns hold at 686 ports; four bad cases fail
+D2,cf7c67e+grade B1,4,extra DRC rules,,,,,0,,drc_extra.rst,make compact-drc-extra: the kit's extra rules on the derivative's GDS (final.def 301a88d4); 862 rules; no marker; 24 min beside K7
