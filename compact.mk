@@ -10,7 +10,7 @@ COMPACT_SOURCES = $(COMPACT_RTL) $(COMPACT)/model/ete_model.sv $(COMPACT)/tb/ete
 .PHONY: compact-sources compact-synth compact-place compact-cts compact-route compact-layout compact-reports \
     compact-routed-reports compact-check-function compact-ci compact-equiv compact-signoff compact-own-checks \
     compact-seeds compact-handoff compact-layout-picture compact-groups compact-check-floorplan \
-    compact-check-floorplan-bad compact-drc-extra compact-check-loops-placed compact-check-loops-placed-bad compact-sram-window compact-figures
+    compact-check-floorplan-bad compact-drc-extra compact-check-compare-mutant compact-check-loops-placed compact-check-loops-placed-bad compact-sram-window compact-figures
 
 # patched copies, rewritten only where their content changes
 .PRECIOUS: $(COMPACT)/hash/%.sha
@@ -53,6 +53,14 @@ compact-groups: compact-sources
 	$(compact_make) groups
 compact-drc-extra: compact-sources
 	$(compact_make) drc-extra
+# the phase compare's mutant that only the sign bit hides, proved on the derivative's trigger generator
+compact-check-compare-mutant: compact-sources
+	$(compact_make) check-compare-mutant COMPARE_RTL=$(COMPACT)/rtl/trigger_generator.sv \
+	    COMPARE_MODULES=$(COMPACT)/rtl/underrun_guard.sv
+	mkdir -p $(COMPACT)/logs
+	! $(compact_make) check-compare-mutant-bad COMPARE_RTL=$(COMPACT)/rtl/trigger_generator.sv \
+	    COMPARE_MODULES=$(COMPACT)/rtl/underrun_guard.sv > $(COMPACT)/logs/check_compare_mutant_bad.log 2>&1
+	grep -q 'Found 4 unproven' $(COMPACT)/checks/bad/compare_mutant/proof.log
 compact-equiv: compact-sources
 	$(compact_make) equiv
 compact-handoff: compact-sources
@@ -107,9 +115,11 @@ compact-seeds: compact-sources
 	$(compact_make) seeds
 
 # CI: the RTL checks, the flow through global placement and stitching with the early check and
-# equivalence, the floorplan check's bad case, and the loop check at the first placement
+# equivalence, the floorplan check's bad case, the loop check at the first placement, and the
+# compare mutant's proof
 compact-ci: compact-sources
 	signoff run signoff/$(TOP)_compact.toml --only lock,design,bench -D build=$(COMPACT) --out $(COMPACT)/ci
 	$(compact_make) ci-flow
 	$(MAKE) compact-check-loops-placed
 	! $(MAKE) compact-check-loops-placed-bad > $(COMPACT)/logs/check_loops_placed_bad.log 2>&1
+	$(MAKE) compact-check-compare-mutant

@@ -12,7 +12,7 @@ GRADE_PERIOD = +period_ns=6.25
 
 .PHONY: grade-sources grade-synth grade-place grade-cts grade-route grade-layout grade-reports grade-routed-reports \
     grade-check-function grade-ci grade-equiv grade-signoff grade-own-checks grade-revb-sources grade-revb-layout \
-    grade-revb-check-function grade-revb-signoff grade-revb-own-checks grade-handoff grade-layout-picture grade-groups grade-revb-handoff grade-check-compare-mutant grade-revb-phase-runs grade-bench-sweep grade-revb-bench-sweep
+    grade-revb-check-function grade-revb-signoff grade-revb-own-checks grade-handoff grade-layout-picture grade-groups grade-revb-handoff grade-check-compare-mutant grade-revb-check-compare-mutant grade-revb-phase-runs grade-bench-sweep grade-revb-bench-sweep
 
 # patched copy, rewritten only where its content changes
 # its stamps lie in the grade's own folder, so that the release's stages never see them rewritten
@@ -64,17 +64,26 @@ grade-check-function: grade-sources
 grade-equiv: grade-sources
 	$(grade_make) equiv
 # CI: the grade's RTL checks on both revisions, then its flow through global placement with the early
-# check and equivalence, and the compare mutant's proof on the grade's trigger generator
+# check and equivalence, and the compare mutant's proof on the grade's trigger generators of both revisions
 grade-ci: grade-sources grade-revb-sources
 	signoff run signoff/$(TOP)_160.toml --only lock,design,bench
 	signoff run signoff/$(TOP)_160_revb.toml --only lock,design,bench
 	$(grade_make) ci-flow
 	$(MAKE) grade-check-compare-mutant
+	$(MAKE) grade-revb-check-compare-mutant
 
 grade-check-compare-mutant: grade-sources
 	$(grade_make) check-compare-mutant COMPARE_RTL=$(GRADE)/rtl/trigger_generator.sv
 	! $(grade_make) check-compare-mutant-bad COMPARE_RTL=$(GRADE)/rtl/trigger_generator.sv \
 	    > $(GRADE)/logs/check_compare_mutant_bad.log 2>&1
+# the same proof on the grade's rev B trigger generator, which counts the unreleased rows (A1 and B1 keep it)
+GRADE_REVB_COMPARE = BUILD=$(GRADE_REVB) COMPARE_RTL=$(GRADE_REVB)/rtl/trigger_generator.sv \
+    COMPARE_MODULES=$(GRADE_REVB)/rtl/underrun_guard.sv
+grade-revb-check-compare-mutant: grade-revb-sources
+	$(MAKE) check-compare-mutant $(GRADE_REVB_COMPARE)
+	mkdir -p $(GRADE_REVB)/logs
+	! $(MAKE) check-compare-mutant-bad $(GRADE_REVB_COMPARE) > $(GRADE_REVB)/logs/check_compare_mutant_bad.log 2>&1
+	grep -q 'Found 4 unproven' $(GRADE_REVB)/checks/bad/compare_mutant/proof.log
 
 grade-revb-sources: grade-sources
 	$(grade_make) revb-sources
