@@ -303,3 +303,93 @@ CI alone (C2). After K6 had ended, with nothing else running on the machine,
 ``.ci/run`` passed on a clean checkout of ``6530258`` (the testbench, make
 files and configurations of ``d43515e``, with run records) with an empty home
 folder in 815 s, ``make check-zones-bad`` among its steps.
+
+K7: release 1.3 from one clean checkout
+---------------------------------------
+
+K7 ran the whole ``make signoff``, the release half, the grade half and the
+compact derivative, from one clean checkout of commit ``126d6ae`` with an
+empty build folder and an empty home folder: ``make -j 4 signoff
+SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--release``, as K6 did, so at most four sign-off
+runs at a time. It started at 09:38:21 UTC and exited 0 at 11:08:56 (1 h 30
+min 35 s). K7's own processes, summed every 5 s, peaked at 35.8 GB of the
+machine's 47 GB (at 10:17:55). From 09:53 to 10:17 the extra DRC rules of run
+D2 ran beside it in the working folder (3.1 cores, 3.4 GB, not in that sum).
+The checkout lies outside the project's folder, so the lock check read N/A
+there; CI compares it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - ``final.def``
+     - Sign-off with the release bars
+     - Coverage, mutants
+     - Second run list on RTL and both netlists
+   * - ``ete``
+     - ``938f6f88...``, R5's
+     - ``SIGNOFF PASS ete: 29 passed``, record 18 of 18
+     - 99.8% / 99.1%, 30 of 30, 20 of 20
+     - bench and gatesim pass
+   * - ``ete_revb``
+     - ``a7a27dbb...``, E1's
+     - ``SIGNOFF PASS ete_revb: 30 passed``, record 19 of 19
+     - 99.8% / 99.1%, 30 of 30, 20 of 20
+     - bench and gatesim pass
+   * - ``ete_reva1``
+     - ``36f78e6c...``, A1's
+     - ``SIGNOFF PASS ete_reva1: 30 passed``, record 19 of 19
+     - 99.8% / 99.1%, 30 of 30, 20 of 20
+     - bench and gatesim pass
+   * - ``ete_revb1``
+     - ``13573356...``, B1's
+     - ``SIGNOFF PASS ete_revb1: 30 passed``, record 19 of 19
+     - 99.8% / 99.1%, 30 of 30, 20 of 20
+     - bench and gatesim pass
+   * - ``ete_160``
+     - ``1d67b18b...``, H5's
+     - ``SIGNOFF PASS ete_160: 29 passed``, record 18 of 18
+     - 99.8% / 99.1%, 30 of 30, 20 of 20
+     - bench and gatesim pass
+   * - ``ete_160_revb``
+     - ``c30461a3...``, HE5's
+     - ``SIGNOFF PASS ete_160_revb: 30 passed``, record 19 of 19
+     - 99.8% / 99.1%, 30 of 30, 20 of 20
+     - bench and gatesim pass
+   * - ``ete_160_reva1``
+     - ``4aca07c2...``, the grade's A1
+     - ``SIGNOFF PASS ete_160_reva1: 30 passed``, record 19 of 19
+     - 99.8% / 99.1%, 30 of 30, 20 of 20
+     - bench and gatesim pass
+   * - ``ete_160_revb1``
+     - ``1e8b87d9...``, the grade's B1
+     - ``SIGNOFF PASS ete_160_revb1: 30 passed``, record 19 of 19
+     - 99.8% / 99.1%, 30 of 30, 20 of 20
+     - bench and gatesim pass
+   * - ``ete_compact``
+     - ``301a88d4...``, CS2's
+     - ``SIGNOFF PASS ete_compact: 29 passed``, record 18 of 18
+     - 99.8% / 99.1%, 29 of 30, 20 of 20
+     - bench and gatesim pass
+
+Every ``final.def`` came out byte for byte: the eight released layouts and
+the derivative's, which CS2 signed off. ``make`` also ran every own check and
+bad case that ``make signoff`` holds, and exited 0.
+
+Mutants. In K7, sign-off's own proof settled the phase compare's mutant (bit
+36 of ``phase_position[k] - target`` stuck at 1) as equivalent on all eight
+released builds, which count 30 of 30 caught with two mutants proved
+equivalent; in K6 it had not finished there, and they read 29 of 30. On the
+derivative the same mutant is listed as survived again (29 of 30, as in
+CS2). Only the sign bit of that difference is read, so no test can see it:
+``make compact-check-compare-mutant`` proves the derivative's trigger
+generator equal to a copy with that bit forced (632 of 632 points), and its
+bad case, which forces the sign bit, leaves the four ``reached`` bits unproven
+and fails. ``make grade-revb-check-compare-mutant`` does the same on the
+grade's rev B trigger generator, which A1 and B1 of the grade keep. Both run
+in CI.
+
+Recorded figures. Every record check passed with no figure recorded again:
+setup +0.812, +0.316, +0.812, +0.316 ns (release), +0.376, +0.289, +0.376,
++0.289 ns (grade) and +0.567 ns (derivative), power 97.40 to 111.98 mW and
+98.53 mW, as recorded.
