@@ -49,7 +49,10 @@ CS2 ran on the result with ``--record``::
        netlist from three random starts and from ones
    * - Coverage, mutants
      - 99.8% lines, 99.1% branches (rev B's write bypass excluded); 29 of 30
-       mutants, 20 of 20 control
+       mutants, 20 of 20 control; the survivor, bit 36 of the phase compare's
+       difference, whose sign bit alone is read, is proved equivalent on the
+       derivative's trigger generator by ``make
+       compact-check-compare-mutant`` (632 of 632 points; K7 read the same)
    * - Equivalence, RTL check
      - 7,248 registers and 327 outputs proved against the synthesized
        netlist
