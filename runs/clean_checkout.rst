@@ -393,3 +393,10 @@ Recorded figures. Every record check passed with no figure recorded again:
 setup +0.812, +0.316, +0.812, +0.316 ns (release), +0.376, +0.289, +0.376,
 +0.289 ns (grade) and +0.567 ns (derivative), power 97.40 to 111.98 mW and
 98.53 mW, as recorded.
+
+CI alone (C3). After K7 and D2 had ended, with nothing else running on the
+machine, ``.ci/run`` passed on a clean checkout of ``4616c30`` (K7's commit
+with the make target of D2 and the two compare mutant proofs added to CI)
+with an empty home folder in 511 s, the derivative's steps and both new
+proofs with their bad cases among them. The earlier CI1, on ``c80059d``, had
+run beside sign-off run CS2 (962 s) and is not a figure of CI alone.

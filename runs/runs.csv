@@ -127,3 +127,4 @@ CS2,cf7c67e+grade B1,4,derivative sign-off,0.567,0.000,0.039,3,0,808680,signoff_
 V10,cf7c67e+grade B1,4,hand-off views,,,,,,,handoff.rst,make compact-handoff on CF2 and CS2: 16 views; LEF 2200 x 1120 um with 726 pins; netlist equals sign-off's slack in both modes at three corners; Liberty within 0.0038 ns setup and 0.0099 ns hold at 686 ports; four bad cases fail
 D2,cf7c67e+grade B1,4,extra DRC rules,,,,,0,,drc_extra.rst,make compact-drc-extra: the kit's extra rules on the derivative's GDS (final.def 301a88d4); 862 rules; no marker; 24 min beside K7
 K7,cf7c67e + grade + derivative (nine builds),4,clean checkout,0.289,0.000,0.036,3,0,,clean_checkout.rst,make -j 4 signoff SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--release from one clean checkout of 126d6ae with an empty build folder and HOME in 1 h 30 min; all nine final.def byte for byte (eight released and the derivative's 301a88d4); SIGNOFF PASS with the release bars on all nine; record checks own checks bad cases and second run lists pass; mutants 30 of 30 on the eight and 29 of 30 on the derivative; peak 35.8 GB; worst setup and hold over the nine
+C3,cf7c67e + grade + derivative,4,CI alone,,,,,,,clean_checkout.rst,.ci/run alone on a clean checkout of 4616c30 with an empty HOME: pass in 511 s with the derivative's CI steps and the compare mutant proofs
