@@ -15,7 +15,7 @@ proc split_nets {round} {
     set list $::env(BUILD)/route_eco/round$round.nets
     write_def $def
     exec env SPLIT_DEF=$def SPLIT_LIST=$list openroad -no_splash -exit flow/split_nets.tcl \
-        > $::env(BUILD)/route_eco/round$round.log 2>&1
+        > $::env(BUILD)/route_eco/round$round.log 2>@1
     set names [split [string trim [read [open $list]]] \n]
     lmap name $names { $::block findNet $name }
 }
