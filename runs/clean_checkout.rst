@@ -400,3 +400,9 @@ with the make target of D2 and the two compare mutant proofs added to CI)
 with an empty home folder in 511 s, the derivative's steps and both new
 proofs with their bad cases among them. The earlier CI1, on ``c80059d``, had
 run beside sign-off run CS2 (962 s) and is not a figure of CI alone.
+
+After K7 and C3, commit ``aacbfc3`` changed only where the route ECO stage
+sends its extractor's error output (into the round's log rather than a stray
+file in the working folder). The stage ran again in the working folder: it
+found and routed again the same net, and the derivative's ``final.def``
+stayed ``301a88d4...``.
