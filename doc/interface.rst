@@ -137,11 +137,11 @@ second. An address with no register reads 0 and ignores writes.
    * - 0x000
      - ``ID``
      - RO
-     - [31:16] 0xE7E0, [15:8] revision (0 base, 1 rev B), [7:0] ``N_PHASES``
+     - [31:16] 0xE7E0, [15:8] revision (see Revision codes), [7:0] ``N_PHASES``
    * - 0x004
      - ``CTRL``
      - RW
-     - [0] ``track_en``, [7:4] ``head_en[3:0]``
+     - [0] ``track_en``, [7:4] ``head_en[3:0]``, [8] ``guard_bypass`` (``ete_compact_eco1`` only, see Guard bypass)
    * - 0x008
      - ``TRK_GAIN``
      - RW
@@ -214,6 +214,67 @@ specification, Offset tables). Each field is as wide as listed, and unlisted bit
 read 0. A write of 1 to a ``STATUS`` bit clears it, and a flag that is set in
 the cycle of the clearing write stays set. ``HEAD_STATUS`` and the tracker
 registers are sampled in the access cycle.
+
+Revision codes
+--------------
+
+Every build reads 0xE7E0 in ``ID[31:16]`` and ``N_PHASES`` in ``ID[7:0]``.
+The revision field tells the function apart. In the compact derivative the
+field is driven by tie cells, so a metal-only revision gets a code of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Function
+     - ``ID[15:8]``
+   * - ``ete``, ``ete_160``
+     - base
+     - 0x00
+   * - ``ete_reva1``, ``ete_160_reva1``
+     - base with the bridge fix (A1)
+     - 0x00
+   * - ``ete_revb``, ``ete_160_revb``
+     - rev B
+     - 0x01
+   * - ``ete_revb1``, ``ete_160_revb1``
+     - rev B with the bridge fix (B1)
+     - 0x01
+   * - ``ete_compact`` of release 1.3
+     - B1
+     - 0x01
+   * - ``ete_compact`` from release 1.4
+     - B1, with spare cells
+     - 0x10
+   * - ``ete_compact_eco1``
+     - B1 with the guard bypass, a metal-only ECO of ``ete_compact``
+     - 0x11
+
+Guard bypass
+------------
+
+``CTRL[8]`` of ``ete_compact_eco1`` lets every head fire a hit whose row is
+not yet complete in the bank. It resets to 0 on ``rst_n``, is kept through a
+``presetn`` alone, and reads back as written. A write shows from the cycle
+after the access cycle. With the bit at 0 the build behaves as the derivative.
+In the other builds the bit reads 0 and ignores writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case (``guard_bypass`` = 1)
+     - Outcome
+   * - A hit on row ``r`` with ``r < rel + 4``, the row not complete
+     - The row fires. Its words are sent as the bank holds them at each read,
+       so words not yet written come from the slot's earlier row.
+   * - A hit on row ``r`` with ``r >= rel + 4``
+     - The row is skipped and ``STATUS.underrun[h]`` is set, as in rev B.
+   * - The writer writes a word of a fired row in the cycle in which the
+       formatter reads it
+     - The formatter returns the word being written.
+   * - A row fired before it is complete
+     - It is released once its row-complete bit reads 1 and its read window
+       is over, as any fired row.
 
 Rev B underrun flags
 --------------------

@@ -667,6 +667,47 @@ cycle, so every cycle of this document holds as for B1, and ``ID`` reads as
 rev B's. Every requirement other than the outline holds as for the release.
 Its design is described under Compact derivative.
 
+From release 1.4 the derivative carries spare cells and reads its own
+revision, 0x10, in ``ID[15:8]``. The field is driven by constant cells, one
+tie-high and one tie-low for each bit, so that a change of the metal wiring
+alone can give a later revision its own code. This is the derivative's only
+change to B1's RTL, and it closes review row BF1 for the derivative. The
+testbench and the model of B1 are patched for the expected code alone, and
+every other cycle of this document holds as for B1.
+
+Guard bypass
+------------
+
+Revision ``ete_compact_eco1`` is the derivative with a metal-only ECO that
+adds the guard bypass, ``CTRL[8]``. It reads 0x11 in ``ID[15:8]``. With the
+bit at 0 it behaves as the derivative in every cycle.
+
+The bit is a register of the clk domain. It resets to 0 on ``rst_n``, a
+``presetn`` alone leaves it as it is, and it is written and read back like the
+other ``CTRL`` bits. A write in access cycle ``a`` shows in cycle ``a + 1``.
+While the bit is 1, the rev B guard of every head takes a row's slot as
+complete at its hit::
+
+    complete(n) = (slot_complete[r mod 4](n) or guard_bypass(n)) and r < rel(n) + 4
+    fire(n)     = hit(n) and complete(n)
+
+The second term is kept, so a hit whose slot still holds an unreleased row
+(``hit_count - rel`` of 4 or more) is skipped and sets
+``STATUS.underrun[h]`` as in rev B. The last fired row therefore stays within
+four rows of ``rel``, and the release rule of the row bank holds unchanged. A
+row that fires before it is complete is released only once its row-complete
+bit reads 1 and its read window is over.
+
+A row fired before it is complete is sent as the bank holds it at each read,
+as in the base revision. A word that the writer has written before its read
+is sent, a word not yet written is sent as the slot holds it from an earlier
+row (or unknown after power-up), and a word written in the cycle of its read
+is returned by the formatter's write bypass as the word being written. The
+assertion ``write_read_apart`` therefore holds only while the bit is 0.
+
+Hits, skips and flags behave as in rev B in every other respect, and
+``SLOT_STATUS`` shows the row-complete bits whatever the bit's value.
+
 .. include:: floorplan.rst
 
 .. include:: grade_160.rst
