@@ -104,10 +104,13 @@ compact-sram-window: compact-sources
 	    REPORT=$(COMPACT)/checks/sram_window.rpt $(RESET_SPREAD_TIMER) checks/sram_window.tcl \
 	    > $(COMPACT)/checks/sram_window.log 2>&1
 
-# the derivative's figures beside B1's, from both sign-off reports and routed checks
+# the derivative's figures beside B1's and release 1.3's, from sign-off reports and routed checks;
+# COMPACT_13 is a build folder of the derivative made from the release 1.3 commit
+COMPACT_13 = build/ete_compact_1.3
 compact-figures:
-	python3 checks/figures_beside.py --left "B1 (build/ete_revb1)=$(BUILD)_revb1,$(BUILD)/2_floorplan.rpt" \
-	    --right "Derivative (build/ete_compact)=$(COMPACT),$(COMPACT)/2_floorplan.rpt" \
+	python3 checks/figures_beside.py --column "B1 (build/ete_revb1)=$(BUILD)_revb1,$(BUILD)/2_floorplan.rpt" \
+	    --column "Derivative, release 1.4 (build/ete_compact)=$(COMPACT),$(COMPACT)/2_floorplan.rpt" \
+	    --column "Derivative, release 1.3=$(COMPACT_13),$(COMPACT_13)/2_floorplan.rpt" \
 	    --title "Compact derivative beside B1" --out runs/compact_figures.rst
 
 # B1's second run list, on the RTL and both netlists
