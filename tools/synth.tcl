@@ -31,6 +31,13 @@ if {[llength $clock_gates] == 0} { error "no clock gate found" }
 set_dont_touch $clock_gates
 puts "clock gates held: [llength $clock_gates]"
 
+# instantiated tie cells, open ones included
+set tie_cells [get_cells -hierarchical -quiet -filter "ref_name == sg13g2_tiehi || ref_name == sg13g2_tielo"]
+if {[llength $tie_cells] > 0} {
+    set_dont_touch $tie_cells
+    puts "tie cells held: [llength $tie_cells]"
+}
+
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
 synthesize -stages $build/synth_stages
