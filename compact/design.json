@@ -3,6 +3,7 @@
   "files": [
     "build/ete_compact/rtl/sync_bit.sv",
     "build/ete_compact/rtl/reset_sync.sv",
+    "build/ete_compact/rtl/revision_code.sv",
     "build/ete_compact/rtl/clock_gate.sv",
     "build/ete_compact/rtl/sram_1p_256x32.sv",
     "build/ete_compact/rtl/sram_2p_256x32.sv",
