@@ -703,7 +703,11 @@ as in the base revision. A word that the writer has written before its read
 is sent, a word not yet written is sent as the slot holds it from an earlier
 row (or unknown after power-up), and a word written in the cycle of its read
 is returned by the formatter's write bypass as the word being written. The
-assertion ``write_read_apart`` therefore holds only while the bit is 0.
+assertion ``write_read_apart`` is therefore checked only while the bit is 0.
+A row fired under the bypass can still meet the writer after a write that
+clears the bit, and the assertion then reports the meeting although the row
+is sent as specified, so simulation runs clear the bit only once such rows
+are sent.
 
 Hits, skips and flags behave as in rev B in every other respect, and
 ``SLOT_STATUS`` shows the row-complete bits whatever the bit's value.
