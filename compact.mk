@@ -2,15 +2,17 @@
 # from the 160 MHz grade's B1 RTL, synthesized whole with the release's clock and scripts
 COMPACT = build/ete_compact
 COMPACT_PATCHES = grade/rtl.patch grade/revb_rtl.patch eco/tb.patch \
-    eco/bridge_rtl.patch eco/bridge_model.patch eco/bridge_tb_revb.patch
+    eco/bridge_rtl.patch eco/bridge_model.patch eco/bridge_tb_revb.patch compact/rtl.patch compact/model.patch compact/tb.patch
 COMPACT_SETTINGS_FILE = flow/compact.tcl
-COMPACT_RTL = $(sort $(addprefix $(COMPACT)/rtl/,$(notdir $(FROZEN_RTL)) underrun_guard.sv))
+SPARE_FLOW = flow/spares.tcl flow/spare_grid.tcl flow/spare_targets.tcl
+COMPACT_RTL = $(sort $(addprefix $(COMPACT)/rtl/,$(notdir $(FROZEN_RTL)) underrun_guard.sv revision_code.sv))
 COMPACT_SOURCES = $(COMPACT_RTL) $(COMPACT)/model/ete_model.sv $(COMPACT)/tb/ete_tb.sv
 
 .PHONY: compact-sources compact-synth compact-place compact-cts compact-route compact-layout compact-reports \
     compact-routed-reports compact-check-function compact-ci compact-equiv compact-signoff compact-own-checks \
     compact-seeds compact-handoff compact-layout-picture compact-groups compact-check-floorplan \
-    compact-check-floorplan-bad compact-drc-extra compact-check-compare-mutant compact-check-loops-placed compact-check-loops-placed-bad compact-sram-window compact-figures
+    compact-check-floorplan-bad compact-drc-extra compact-check-compare-mutant compact-check-loops-placed compact-check-loops-placed-bad compact-sram-window compact-figures \
+    compact-check-spares compact-check-spares-routed compact-check-spares-bad compact-spare-list
 
 # patched copies, rewritten only where their content changes
 .PRECIOUS: $(COMPACT)/hash/%.sha
@@ -34,8 +36,8 @@ $(COMPACT_SOURCES): | $(COMPACT)/sources.stamp
 
 # the release's stage rules on the derivative's folder, sources and settings
 compact_make = $(MAKE) BUILD=$(COMPACT) RTL="$(COMPACT_RTL)" GRADE_SETTINGS=$(COMPACT_SETTINGS_FILE) \
-    FLOW_COMMON="$(FLOW_COMMON) $(COMPACT_SETTINGS_FILE)" SIGNOFF_CONFIG=signoff/$(TOP)_compact.toml \
-    MEASURE_SETTINGS=checks/measure_settings_compact.tcl MEASURE_BAD=_compact REVISION=1 ROUTED_STAGE=14_route_eco
+    FLOW_COMMON="$(FLOW_COMMON) $(COMPACT_SETTINGS_FILE) $(SPARE_FLOW)" SIGNOFF_CONFIG=signoff/$(TOP)_compact.toml \
+    MEASURE_SETTINGS=checks/measure_settings_compact.tcl MEASURE_BAD=_compact REVISION=16 ROUTED_STAGE=14_route_eco
 
 compact-synth: compact-sources
 	$(compact_make) synth
@@ -83,6 +85,26 @@ compact-check-loops-placed-bad: compact-sources
 	$(compact_make) check-loops MEASURE_DB=$(COMPACT)/9_place_detail.odb MEASURE_PARASITICS=placement \
 	    MEASURE_SETTINGS=tests/cases/loop_slack_period_compact.tcl LOOPS_REPORT=loops_placed_bad
 
+# spare clusters: count, kinds, coverage, the guards' and the register file's clusters, and the
+# spare flops on ungated leaves and in chains, on the first placement and on the routed database
+SPARE_CHECK = GRADE_SETTINGS=$(COMPACT_SETTINGS_FILE) $(PNR) flow/check_spares.tcl
+compact-check-spares: compact-sources
+	$(compact_make) place
+	CHECK_DB=$(COMPACT)/9_place_detail.odb CHECK_SETTINGS=flow/settings.tcl $(SPARE_CHECK)
+compact-check-spares-routed:
+	@test -s $(COMPACT)/final.odb || { echo "no database $(COMPACT)/final.odb"; exit 1; }
+	CHECK_DB=$(COMPACT)/final.odb CHECK_SETTINGS=flow/settings.tcl $(SPARE_CHECK)
+
+# expected to fail on its coverage item alone, the case asks for every row point within 60 um
+compact-check-spares-bad: compact-sources
+	$(compact_make) place
+	CHECK_DB=$(COMPACT)/9_place_detail.odb CHECK_SETTINGS=tests/cases/spare_radius_60.tcl $(SPARE_CHECK)
+
+# the spares and their places for the ECO scripts, from the routed database
+compact-spare-list:
+	@test -s $(COMPACT)/final.odb || { echo "no database $(COMPACT)/final.odb"; exit 1; }
+	SPARE_DB=$(COMPACT)/final.odb SPARE_LIST=compact/spares.csv $(PNR) flow/spare_list.tcl
+
 compact-signoff: compact-sources
 	$(compact_make) signoff-base
 	$(MAKE) compact-own-checks
@@ -90,6 +112,7 @@ compact-signoff: compact-sources
 
 compact-own-checks: compact-sources
 	$(compact_make) check-scan check-reset-x check-routed check-loops check-reset-spread
+	$(MAKE) compact-check-spares-routed > $(COMPACT)/logs/check_spares_routed.log 2>&1
 	! $(compact_make) check-scan-bad > $(COMPACT)/logs/check_scan_bad.log 2>&1
 	! $(compact_make) check-reset-spread-bad > $(COMPACT)/logs/check_reset_spread_bad.log 2>&1
 	! $(compact_make) check-reset-x-bad > $(COMPACT)/logs/check_reset_x_bad.log 2>&1
@@ -118,11 +141,15 @@ compact-seeds: compact-sources
 	$(compact_make) seeds
 
 # CI: the RTL checks, the flow through global placement and stitching with the early check and
-# equivalence, the floorplan check's bad case, the loop check at the first placement, and the
-# compare mutant's proof
+# equivalence, the floorplan check's bad case, the loop check at the first placement, the spare
+# check and its bad case, and the compare mutant's proof
 compact-ci: compact-sources
 	signoff run signoff/$(TOP)_compact.toml --only lock,design,bench -D build=$(COMPACT) --out $(COMPACT)/ci
 	$(compact_make) ci-flow
 	$(MAKE) compact-check-loops-placed
 	! $(MAKE) compact-check-loops-placed-bad > $(COMPACT)/logs/check_loops_placed_bad.log 2>&1
+	$(MAKE) compact-check-spares > $(COMPACT)/logs/check_spares.log 2>&1
+	! $(MAKE) compact-check-spares-bad > $(COMPACT)/logs/check_spares_bad.log 2>&1
+	grep '^FAIL' $(COMPACT)/logs/check_spares_bad.log | cmp -s - tests/cases/spare_radius_60.fail \
+	    || { echo "the spare check's bad case failed on other items than its own"; exit 1; }
 	$(MAKE) compact-check-compare-mutant

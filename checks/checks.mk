@@ -23,7 +23,7 @@ check-scan-bad:
 	@! cmp -s $(BUILD)/final.v $(CHECKS)/bad/final.v || { echo "the case matches nothing in the netlist"; exit 2; }
 	$(call scan_shift,$(CHECKS)/bad/final.v,$(CHECKS)/bad)
 
-# REVISION=1 for rev B, whose ID register reads revision 1
+# REVISION=1 for rev B, whose ID register reads revision 1, 16 and 17 for the derivative and its ECO
 REVISION = 0
 check-reset-x:
 	@mkdir -p $(CHECKS)

@@ -12,6 +12,21 @@ set utilization_limits {0.695 0.78}
 # where the first global route overflowed
 set table_channel 25.0
 
+# spare cells
+# the netlist's own cell mix and drives, with the register file's scan flop
+set spare_clusters 1
+set spare_cells {sg13g2_sdfrbpq_1 2 sg13g2_mux2_1 2 sg13g2_nand2_1 3 sg13g2_nor2_1 3 sg13g2_inv_2 2
+    sg13g2_and2_1 1 sg13g2_or2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_buf_4 1}
+set spare_tie_cells {low sg13g2_tielo high sg13g2_tiehi}
+# the kit's max_fanout
+set spare_tie_fanout 8
+set spare_cluster_rows 3
+set spare_channel_rows 1
+set spare_radius 110.0
+set spare_targets {u_head0.u_trigger.u_guard u_head1.u_trigger.u_guard u_head2.u_trigger.u_guard
+    u_head3.u_trigger.u_guard u_regfile}
+set spare_target_distance 50.0
+
 # placement
 # below the 0.73 that the first placement reached at the strips' openings
 set place_density 0.65

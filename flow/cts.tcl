@@ -95,6 +95,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 
+# spare flops are held from here on, since the chains and the tree now hold them
+if {$spare_clusters} {
+    set_dont_touch [get_cells spare_*]
+}
+
 # SRAM clock offset, against the mean arrival at the flops
 proc arrival {pin} { get_property $pin arrival_max_rise }
 set registers [lmap pin [all_registers -clock clk -clock_pins] {

@@ -91,6 +91,11 @@ foreach inst [concat [dict values [dict get $banks 0]] [dict values [dict get $b
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# spare clusters on a grid over the rows
+if {$spare_clusters} {
+    source flow/spare_grid.tcl
+}
+
 set report [open $::env(BUILD)/3_macros.rpt w]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
                  [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]] {

@@ -18,6 +18,9 @@ set table_gap 10.0
 set bank_orientation {0 R0 1 MX 2 R0 3 MX}
 set table_orientation {0 R0 1 R0 2 MX 3 MX}
 
+# spare cells
+set spare_clusters 0
+
 # pins
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4

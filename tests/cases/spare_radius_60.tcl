@@ -1,0 +1,2 @@
+source flow/settings.tcl
+set spare_radius 60.0
