@@ -231,6 +231,7 @@ ci: check-function ci-flow
 	$(MAKE) grade-ci
 	$(MAKE) fix-ci
 	$(MAKE) compact-ci
+	$(MAKE) compact-eco1-ci
 
 ci-flow: $(BUILD)/8_scan_stitch.odb
 	SDC=$(FUNC_SDC) CHECK_DB=$(BUILD)/8_scan_stitch.odb $(PNR) flow/ci_checks.tcl > $(BUILD)/logs/ci_func.log 2>&1
@@ -260,6 +261,8 @@ include sweep.mk
 include grade.mk
 include fix.mk
 include compact.mk
+include compact_eco.mk
+include compact_eco1_bad.mk
 
 # worst path of each budgeted group, GROUP_STAGE=9_place_detail, 11_cts_repair, 12_global_route or final
 GROUP_STAGE = 9_place_detail
