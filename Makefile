@@ -117,7 +117,7 @@ $(BUILD)/reports/routed_shift.rpt: $(call hashes,flow/report_routed.tcl $(FLOW_C
 include handoff.mk
 
 # the whole sign-off, both modes and every corner, of the base, rev B, A1 and B1, each part as soon as
-# its layout stands, then the 160 MHz grade's and the compact derivative's; make -j 3 runs the three
+# its layout stands, then the 160 MHz grade's and the compact derivative's with its ECO; make -j 3 runs the three
 # side by side, and make -j 8 every part, best with SIGNOFF_JOBS=4
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_OUT = $(BUILD)/signoff
@@ -133,7 +133,9 @@ signoff-grade: grade-sources
 	$(grade_make) REVB1_BUDGET=$(GRADE_REVB1_BUDGET) signoff-parts
 	$(grade_make) REVB1_BUDGET=$(GRADE_REVB1_BUDGET) seeds revb-seeds fix-seeds
 
+# the derivative, then its metal-only ECO on the derivative's routed database
 signoff-compact: compact-signoff
+	$(MAKE) compact-eco1-signoff
 
 # the random seeds that failed outside the configured runs, each a run of the configuration's second
 # list, on the RTL and both netlists

@@ -36,12 +36,14 @@ $(ECO1)/synth.v: $(call hashes,$(ECO1_RTL) $(SYNTH_SCRIPT) $(FUNC_SDC) $(BUILD)/
 compact-eco1-check-function: compact-eco1-sources
 	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(ECO1)/function
 
-# CI: the ECO's lock, design and bench on its patched RTL, and the first planned bypass failing
+# CI: the ECO's lock, design and bench on its patched RTL, the first planned bypass failing, and
+# the compare mutant's proof
 compact-eco1-ci: compact-eco1-sources
 	signoff run $(ECO1_CONFIG) --only lock,design,bench --out $(ECO1)/ci
 	@mkdir -p $(ECO1)/logs
 	! $(MAKE) compact-eco1-sm2-bad > $(ECO1)/logs/sm2_bad.log 2>&1
 	grep -q 'slot 0 of head 0 still holds row 0' $(ECO1)/sm2_bad/run.log
+	$(MAKE) compact-eco1-check-compare-mutant
 
 # the ECO stage on the derivative's routed database, with the derivative's settings
 eco1_make = $(MAKE) BUILD=$(ECO1) RTL="$(ECO1_RTL)" GRADE_SETTINGS=$(COMPACT_SETTINGS_FILE) \
@@ -111,3 +113,13 @@ compact-eco1-layout-picture: compact-eco1-layout
 
 compact-eco1-handoff: compact-eco1-sources
 	$(eco1_make) handoff
+
+# the phase compare's mutant that only the sign bit hides, proved on the ECO's trigger generator
+.PHONY: compact-eco1-check-compare-mutant
+compact-eco1-check-compare-mutant: compact-eco1-sources
+	$(eco1_make) check-compare-mutant COMPARE_RTL=$(ECO1)/rtl/trigger_generator.sv \
+	    COMPARE_MODULES=$(ECO1)/rtl/underrun_guard.sv
+	@mkdir -p $(ECO1)/logs
+	! $(eco1_make) check-compare-mutant-bad COMPARE_RTL=$(ECO1)/rtl/trigger_generator.sv \
+	    COMPARE_MODULES=$(ECO1)/rtl/underrun_guard.sv > $(ECO1)/logs/check_compare_mutant_bad.log 2>&1
+	grep -q 'Found 4 unproven' $(ECO1)/checks/bad/compare_mutant/proof.log
