@@ -31,6 +31,19 @@ set spare_target_distance 50.0
 # below the 0.73 that the first placement reached at the strips' openings
 set place_density 0.65
 
+# Repair keeps a fifth of the slew and load limits in hand, because sign-off's extraction read the
+# spare layout's long nets above the flow's (scan_en to the guard clusters' flops at 3.05 ns for a
+# 2.51 ns limit, an SRAM output at 69 fF for 64 fF). scan_en is held by case analysis in the flow's
+# constraints, so its net is buffered only when repair is told to.
+set repair_design_options {-case_ports -slew_margin 20 -cap_margin 20}
+
+# repair behind the tree
+# The clk and pclk crossings are repaired against 6.5 ns rather than the SDC's 7.2727 ns: the
+# register read from held_address to ack_rdata kept +0.27 ns on the flow's timer and missed by
+# 0.026 ns at sign-off, and the ECO's read-back of CTRL[8] joins that path. The bound is the
+# repair's alone.
+set crossing_repair_bound 6.5
+
 # clock tree
 # rev B's flops are synthesized with the rest, so no leaves are built by hand
 set revb_leaf_regions {}

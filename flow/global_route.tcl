@@ -22,7 +22,7 @@ report_tns
 
 # repair on the routes
 global_route -start_incremental
-repair_design
+repair_design {*}$repair_design_options
 # a tighter bound on the clk and pclk crossings where the settings give one, for the repair alone
 if {[info exists crossing_repair_bound]} {
     set_max_delay -ignore_clock_latency $crossing_repair_bound -from [get_clocks clk] -to [get_clocks pclk]

@@ -8,7 +8,7 @@ set_dont_touch [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
 
 # electrical repair, scan_en gets its buffer tree here
 estimate_parasitics -placement
-repair_design
+repair_design {*}$repair_design_options
 detailed_placement
 
 estimate_parasitics -placement

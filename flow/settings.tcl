@@ -65,6 +65,8 @@ set sram_clock_offset 0.31
 # the delay cells are freed for hold repair, the latches stay barred
 set dont_use_after_tree {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*}
 set setup_margin 0.05
+# extra words for repair_design, where a build's settings give them
+set repair_design_options {}
 set hold_margin 0.05
 # the SDC's 0.05 ns plus 0.1 ns, on the SRAM clock pins only
 set sram_hold_uncertainty 0.15
