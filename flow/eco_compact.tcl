@@ -36,6 +36,23 @@ proc output_of {inst} {
     error "no output on [$inst getName]"
 }
 
+# wiring on Via4 and above, which the ECO must not touch
+proc upper {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return 0 }
+    set shape [odb::dbShape]
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+            if {[regexp {^(Via4|TopVia)} [[$shape getTechVia] getName]]} { return 1 }
+        } elseif {[[$shape getTechLayer] getName] in {Metal5 TopMetal1 TopMetal2}} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -86,8 +103,10 @@ proc nearest_spare {kind target_name x y} {
     return $best
 }
 
-# spares and their tie nets keep dont_touch, which is lifted only while a pin is rewired
+# spares and their tie nets keep dont_touch, which is lifted only while a pin is rewired; a net
+# that loses a pin is routed again, and one that only gains a pin keeps its wiring
 set touched {}
+set lost {}
 proc attach {iterm net} {
     set objects [list [$iterm getInst] $net]
     set old [$iterm getNet]
@@ -96,6 +115,7 @@ proc attach {iterm net} {
     foreach object $objects { $object setDoNotTouch 0 }
     if {$old ne "NULL"} {
         dict set ::touched [$old getName] $old
+        dict set ::lost [$old getName] $old
         $iterm disconnect
     }
     $iterm connect $net
@@ -111,12 +131,20 @@ proc new_net {name} {
 
 # targets in the derivative's netlist, which its synthesis gives the same names at every build:
 # the CTRL write enable, its complement and write data bit 8, the CTRL read select, the input of bit 8's read
-# gate that takes the new term, and ID bit 8's AND input; the read select is taken at the
-# head_en read gate that repair left on one of its buffered copies
+# gate that takes the new term, and ID bit 8's AND input; the read select is taken at a CTRL
+# read gate, on the first of repair's buffered copies that has no wiring above Metal4
 set write_enable [net_named u_regfile._0891_]
 set write_enable_n [net_named u_regfile._0892_]
 set write_data [[[inst_named {u_bridge.held_wdata\[8\]$_DFFE_PP_}] findITerm Q] getNet]
-set read_select [[pin_of u_bridge._1401_ A1] getNet]
+set read_select ""
+foreach pin {{u_bridge._1401_ A1} {u_bridge._1351_ A2} {u_bridge._1226_ B2}} {
+    set net [[pin_of {*}$pin] getNet]
+    if {![upper $net]} {
+        set read_select $net
+        break
+    }
+}
+if {$read_select eq ""} { error "every copy of the CTRL read select has wiring above Metal4" }
 set read_gate_pin [pin_of u_bridge._1497_ A]
 set revision_pin [pin_of u_bridge._1496_ A2]
 set revision_high [[output_of [inst_named {u_regfile.u_revision.gen_bit\[0\].u_high}]] getNet]
@@ -141,7 +169,7 @@ set best 1e18
 foreach inst [$block getInsts] {
     if {![string match u_regfile.* [$inst getName]] || ![string match *sdfrbpq* [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm RESET_B] getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] >= 9} continue
+    if {$net eq "NULL" || [llength [$net getITerms]] >= 9 || [upper $net]} continue
     lassign [centre $inst] rx ry
     lassign [centre $flop] fx fy
     set distance [expr {abs($rx - $fx) + abs($ry - $fy)}]
@@ -189,24 +217,35 @@ attach [$and findITerm B] $read_term
 attach [$and findITerm X] $read_in
 attach $read_gate_pin $read_in
 
-# guards: every load of the slot-complete term moves behind an or2 with the bypass
+# Guards: the slot-complete term is an o21ai, ~((A1 | A2) & B1), so the bypass enters as
+# B1 & ~bypass, which leaves the term's own net, whose wiring crosses a row bank on Metal5 in
+# head 1, as it is. One spare inv_2 near the guards' middle gives ~bypass to an and2 beside each.
+set xs {}
+set ys {}
 foreach {head name} $slot_complete {
-    set term [net_named $name]
-    set driver [$term getFirstOutput]
-    if {$driver eq "NULL" || ![string match u_head$head.u_trigger.u_guard.* [[$driver getInst] getName]]} {
-        error "$name is not driven inside head $head's guard"
+    set driver [[net_named $name] getFirstOutput]
+    if {$driver eq "NULL" || ![string match u_head$head.u_trigger.u_guard.* [[$driver getInst] getName]]
+        || ![string match sg13g2_o21ai_* [[[$driver getInst] getMaster] getName]]} {
+        error "$name is not driven by an o21ai inside head $head's guard"
     }
     lassign [centre [$driver getInst]] x y
-    set or [nearest_spare or2 u_head$head.u_trigger.u_guard $x $y]
-    set complete [new_net u_head$head.u_trigger.u_guard.complete_or_bypass]
-    set loads {}
-    foreach iterm [$term getITerms] {
-        if {[$iterm isInputSignal]} { lappend loads $iterm }
-    }
-    foreach load $loads { attach $load $complete }
-    attach [$or findITerm A] $term
-    attach [$or findITerm B] $bypass
-    attach [$or findITerm X] $complete
+    lappend xs $x
+    lappend ys $y
+}
+set inverter [nearest_spare inv guards [expr {([tcl::mathop::+ {*}$xs]) / 4}] [expr {([tcl::mathop::+ {*}$ys]) / 4}]]
+set bypass_n [new_net u_regfile.guard_bypass_n]
+attach [$inverter findITerm A] $bypass
+attach [$inverter findITerm Y] $bypass_n
+
+foreach {head name} $slot_complete {
+    set term_gate [[[net_named $name] getFirstOutput] getInst]
+    lassign [centre $term_gate] x y
+    set and [nearest_spare and2 u_head$head.u_trigger.u_guard $x $y]
+    set gated [new_net u_head$head.u_trigger.u_guard.select_or_bypass_n]
+    attach [$and findITerm A] [[$term_gate findITerm B1] getNet]
+    attach [$and findITerm B] $bypass_n
+    attach [$and findITerm X] $gated
+    attach [$term_gate findITerm B1] $gated
 }
 
 # ID bit 8 from its tie-low to the tie-high beside it
@@ -236,19 +275,11 @@ set free {}
 foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    set upper 0
-    $iterator begin $wire
-    while {[$iterator next $shape]} {
-        if {[$shape isVia]} {
-            if {[regexp {^(Via4|TopVia)} [[$shape getTechVia] getName]]} { set upper 1 }
-        } elseif {[[$shape getTechLayer] getName] in {Metal5 TopMetal1 TopMetal2}} {
-            set upper 1
-        }
-    }
-    if {!$upper || [dict exists $touched [$net getName]]} {
+    if {![upper $net]} {
         dict set free [$net getName] $net
         continue
     }
+    if {[dict exists $touched [$net getName]]} { error "touched net [$net getName] has wiring above Metal4" }
     set swire [odb::dbSWire_create $net ROUTED]
     $iterator begin $wire
     while {[$iterator next $shape]} {
@@ -271,9 +302,8 @@ foreach name [dict keys $touched] {
 # wiring on Metal1 to Metal4 only, so that Metal5 and above keep the derivative's shapes
 set_net_routing -layers Metal1-Metal4 [dict values $free]
 set_routing_layers -signal Metal1-Metal4 -clock Metal1-Metal4
-set nets [dict values $touched]
 global_route -start_incremental
-foreach net $nets {
+dict for {name net} $lost {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental
