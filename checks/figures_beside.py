@@ -32,7 +32,21 @@ def search(pattern, text, where):
 
 
 def starting_utilization(floorplan):
-    return float(search(r"^utilization\s+([0-9.]+)$", read(floorplan), floorplan).group(1))
+    """The floorplan's utilization, with the spare clusters where the build has them."""
+    utilization = float(search(r"^utilization\s+([0-9.]+)$", read(floorplan), floorplan).group(1))
+    grid = floorplan.parent / "3_spares.rpt"
+    if not grid.is_file():
+        return utilization
+    text = read(floorplan)
+    width, height = (float(value) for value in search(r"^core\s+([0-9.]+) x\s+([0-9.]+) um$", text, floorplan).groups())
+    spares = read(grid)
+    area = float(search(r"^spare cells \d+, ([0-9.]+) um2", spares, grid).group(1))
+    cluster = float(search(r"^cluster \d+ cells, ([0-9.]+) um2$", spares, grid).group(1))
+    beside = floorplan.parent / "7_spares.rpt"
+    targets = len(re.findall(r"^\s+\d+\s+u_\S+\s+\d+\s", read(beside), re.M))
+    if targets == 0:
+        fail(f"{beside}: no cluster beside a target")
+    return utilization + (area + targets * cluster) / (width * height)
 
 
 def regions(routed_report, where):

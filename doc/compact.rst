@@ -38,8 +38,9 @@ every cycle (160 MHz grade, Source). In the derivative's first placement the
 fire path from the row counts keeps 1.470 ns or more on the flow's timer
 (CF2), and every fire path 1.096 ns (Design review, row CD2).
 
-The ``ID`` register reads 0xE7E00104, as rev B and B1 do. The integration
-notes say how the derivative is told apart.
+In release 1.3 the ``ID`` register read 0xE7E00104, as rev B and B1 do. From
+release 1.4 the revision field reads 0x10 (0xE7E01004), from tie cells
+described under Revision field.
 
 Outline
 ~~~~~~~
@@ -257,3 +258,160 @@ height, cross the block's TopMetal1 straps: 258 VDD points at y = 50 to
 1,050 um and 215 VSS points at y = 150 to 950 um. The routed report writes
 the list from the database, and the configuration holds the same list. The
 fill holds decap cells from the first layout on, as in the 160 MHz grade.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.4 the derivative holds spare cells, so that a later change of
+function can be made in the metal layers alone. A cluster follows the
+netlist's own cell mix and drives and the needs of the earlier ECOs (rev B's
+180 cells, the bridge fix's 12 and 13), which were registers with their
+enables and read paths and small gates. Gate inputs are tied low through the
+cluster's own tie cells (no tie drives more than the kit's fanout limit of 8),
+and gate outputs are left open.
+
+.. list-table:: Cells of one cluster
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - register, the register file's own scan flop
+   * - ``sg13g2_mux2_1``
+     - 2
+     - register enable, select
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 3 each
+     - general logic
+   * - ``sg13g2_inv_2``
+     - 2
+     - inversion, short buffering
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - terms of enables and read multiplexers
+   * - ``sg13g2_buf_4``
+     - 1
+     - long wires
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 5 and 1
+     - the cluster's own ties
+
+A cluster holds 23 cells in 315.7 um2, packed in three rows (28.80 x
+11.34 um), or in one row (83.52 x 3.78 um) in the pin channels inside the
+table pairs. With three-row clusters in those channels, global route left a
+worst setup slack of -1.26 to +0.55 ns over five placement densities, against
++0.46 to +0.64 ns without spares, and one-row clusters there gave +0.23 to
++0.69 ns (flow's timer).
+
+The count and pitch follow from a coverage rule: every point of the
+standard-cell rows lies within 110 um of a cluster's centre. The grid keeps one
+row height (3.78 um) back for legalization, so a tile of width ``w`` and
+height ``h`` is covered from its centre when its half diagonal is 106.2 um or
+less. Each region takes the fewest tiles that meet this:
+
+.. list-table:: Grid of clusters
+   :header-rows: 1
+
+   * - Region
+     - Tiles (rows x columns)
+     - Clusters
+   * - Strip A and strip B (269 um tall each)
+     - 2 x 9 each
+     - 36
+   * - Spine, open part
+     - 9 x 2
+     - 18
+   * - Spine between the table pairs
+     - 4 x 3
+     - 12
+   * - Pin channels inside the table pairs
+     - 1 x 2 each
+     - 4
+
+The 70 grid clusters are placed FIXED at the macro stage, before global
+placement, and every row point lies within 106.9 um of a centre. One more
+cluster goes beside each head's ``u_guard`` and one beside the register file
+after global placement, at the median placed centre of the target's cells
+(the median, because head 1's guard cells lie on both sides of a macro row),
+legalized and FIXED before detailed placement (Design review, row SM4). The
+75 clusters hold 1,725 cells and 23,678 um2, which moves the starting
+utilization from 70.78% to 71.77%.
+
+Spare gates and ties carry dont_touch from their creation, so that no repair
+removes or resizes them. Spare flops take clk from the ungated clock net, so
+the tree builder puts them on ungated leaves, and the scan stitch joins them
+to the chains by location. Their D is tied low and their reset pin high. They
+get dont_touch only after the clock tree is built, because the stitch and the
+tree builder must connect their pins (Design review, row SM1). Spares are
+named by cluster, kind and index (``spare_17_nand2_1``), and
+``compact/spares.csv``, generated from the routed database by make
+compact-spare-list, lists each with its cluster, master, place and target.
+
+The spare check (make compact-check-spares on the first placement, in CI,
+and on the routed database with the own checks) holds the count and kinds
+per cluster, the masters, FIXED places, the ties and open outputs, the
+coverage rule, each guard and the register file within 50 um of its cluster,
+and every spare flop on an ungated leaf and in a chain. Its bad case asks for
+coverage within 60 um and must fail on that item alone.
+
+Revision field
+~~~~~~~~~~~~~~
+
+``ID[15:8]`` is driven by ``revision_code``, which places an
+``sg13g2_tiehi`` and an ``sg13g2_tielo`` side by side for every bit and
+takes the bit from one of them. Synthesis holds the instantiated ties with
+dont_touch, and the layout holds them through repair from global placement
+on, since the first layouts lost six of the open ties to the placement's
+repair. Each used tie drives one input of the ``ID`` read gate, so a metal
+change moves a bit by rewiring that input to the other tie. The derivative
+reads 0x10. B1's testbench and model are patched for that code alone, so
+the derivative runs B1's configured runs and second run list (Design review,
+row SM5).
+
+Guard bypass ECO
+~~~~~~~~~~~~~~~~
+
+Revision ``ete_compact_eco1`` adds the guard bypass (specification, Guard
+bypass) to the derivative's routed database as a metal-only ECO, in
+``build/ete_compact_eco1``. Its RTL, model and testbench changes are patches
+in ``eco/`` applied to copies of the derivative's sources, and the stage is
+``flow/eco_compact.tcl``. The stage changes only wiring: spares are found by
+their names nearest each target and rewired, and no cell is added, resized
+or moved.
+
+.. list-table:: Spares used (run EM1)
+   :header-rows: 1
+
+   * - Function
+     - Spares
+     - Target
+   * - ``guard_bypass`` register, already on an ungated leaf and in chain 5
+     - one ``sdfrbpq_1``
+     - register file cluster
+   * - Its write enable, ``D = write ? wdata[8] : bypass``
+     - three ``nand2_1``
+     - register file cluster
+   * - Read-back into bit 8 of the global read multiplexer in ``u_bridge``
+     - one ``nand2_1`` and one ``and2_1``
+     - grid cluster 37, 122 to 126 um away
+   * - Slot-complete term of each guard, ``slot_complete[hit_slot] | bypass``
+     - one ``or2_1`` per head
+     - 34 to 80 um from the term's driver
+   * - ``ID`` bit 8, from 0x10 to 0x11
+     - none (the bit's input moves to the tie-high beside its tie-low)
+     - ``revision_code``
+
+The write enable takes three nand2 in place of one mux2, because the router
+reaches a spare mux2's output only across the output pin of the buf_4 beside
+it in every cluster. The used flop's reset pin moves from its tie to the
+register file's reset leaf, which ``test_mode`` bypasses as for the other
+register file flops.
+
+The router moves neighbouring wires to make way, on Metal5 too, so the stage
+holds every net with wiring on Via4 and above as a special copy of that
+wiring, which the router takes as fixed, keeps every other net and the
+touched nets to Metal1 to Metal4, and splices the held nets' wiring back from
+the edited layout. The touched nets and the few neighbours that the router
+moved change on Metal1 to Metal4 and Via1 to Via3 alone.

@@ -15,7 +15,8 @@ reviewed in the same way (BF1 to BF7), and its design added BF8 and BF9.
 The analysis of the ``random`` failures of row P4 added P5 to P8, and the
 runs of the fix's seed lists P9. Release 1.2.1 mended P9, and a probe of
 that fix added P10. The plan of the compact derivative was reviewed in the
-same way (CD1 and CD2).
+same way (CD1 and CD2), and so was the plan of its spare cells and the
+metal-only ECO ``ete_compact_eco1`` (SM1 to SM5).
 Each finding is listed with its fix and the test
 or run that covers it. Tests are runs of the top-level testbench
 (``+test=NAME``), or of the rev B testbench, which is the same testbench with
@@ -717,3 +718,64 @@ the rev B patch applied. Runs are records under ``runs/``.
      - loop check at CF2's first placement (fire from the row counts
        +1.470 ns, every loop +0.977 ns or more) and on the routed layout of
        CS2
+   * - SM1
+     - Spare flops marked dont_touch could not join chains or the tree. The
+       plan set dont_touch on every spare at the floorplan stage, but the
+       scan stitch after global placement connects every scan flop's scan
+       input and output, and the tree builder its clock pin, and neither
+       can connect a pin of a dont_touch instance.
+     - serious
+     - Spare gates and ties get dont_touch when they are created, spare
+       flops only once the clock tree is built. Their FIXED places and the
+       spare check hold them before that.
+     - spare check on SP2's placed and routed databases (150 spare flops on
+       ungated clk leaves and in chains), scan shift simulation through
+       every chain of CS3 and ES1
+   * - SM2
+     - The bypass as first planned broke the release rule. ORed into the
+       whole ``complete_now``, it fired a hit whose slot still held an
+       unreleased row, and the guard's slot-based release then kept that row
+       past the specification's release (raster stream stopped after word
+       39 of row 0, hits every 64 cycles, ``SLOT_STATUS`` differs at about
+       H+300).
+     - serious
+     - The bit is ORed into the hit slot's completeness term alone, ahead
+       of the ``unreleased`` term, so such a hit is skipped and flagged as
+       in rev B.
+     - ``+test=bypass_held`` on the ECO against the patched model; make
+       compact-eco1-sm2-bad (in CI) builds the first planned guard and must
+       fail that run on the ``SLOT_STATUS`` read
+   * - SM3
+     - The assertion ``write_read_apart`` and the coverage exclusion of the
+       formatter's write bypass assumed complete rows only. With the bit set
+       and the writer stalled on row ``rel``, a resumed stream writes the
+       word that the formatter reads in the same cycle.
+     - moderate
+     - The ECO's RTL patch qualifies the assertion with the bit, and the
+       ECO's configuration drops the exclusion. A row fired under the bypass
+       can still meet the writer after the bit is cleared, which the
+       assertion then reports although the row is sent as specified, so
+       the runs clear the bit only once such rows are sent (specification,
+       Guard bypass).
+     - ``+test=bypass_meet`` (53 or 54 meetings a row, each word checked);
+       coverage of the ECO without the exclusion, 99.80% of lines and
+       99.14% of branches, both arms of the bypass covered
+   * - SM4
+     - Clusters beside the guards had no place to go at the floorplan
+       stage, because the guards' cells get places only at global placement,
+       in spine bands several hundred um wide.
+     - moderate
+     - The guard and register file clusters are placed after global
+       placement at the median placed centre of their target's cells,
+       legalized and FIXED before detailed placement.
+     - spare check with its bad case (guards 1.0 to 10.3 um and the register
+       file 1.2 um from their clusters on SP2's routed database); the ECO's
+       fire path slack in ES1
+   * - SM5
+     - New revision codes fail the locked testbench, whose reset task checks
+       ``ID[15:8]`` against the model's 0x01 for rev B.
+     - moderate
+     - The derivative and the ECO run B1's run lists on the testbench and
+       model patched for the expected code alone (0x10 and 0x11).
+     - B1's configured runs and second run list on the derivative (CS3) and
+       the ECO (ES1), on the RTL and both netlists

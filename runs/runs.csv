@@ -128,3 +128,7 @@ V10,cf7c67e+grade B1,4,hand-off views,,,,,,,handoff.rst,make compact-handoff on 
 D2,cf7c67e+grade B1,4,extra DRC rules,,,,,0,,drc_extra.rst,make compact-drc-extra: the kit's extra rules on the derivative's GDS (final.def 301a88d4); 862 rules; no marker; 24 min beside K7
 K7,cf7c67e + grade + derivative (nine builds),4,clean checkout,0.289,0.000,0.036,3,0,,clean_checkout.rst,make -j 4 signoff SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--release from one clean checkout of 126d6ae with an empty build folder and HOME in 1 h 30 min; all nine final.def byte for byte (eight released and the derivative's 301a88d4); SIGNOFF PASS with the release bars on all nine; record checks own checks bad cases and second run lists pass; mutants 30 of 30 on the eight and 29 of 30 on the derivative; peak 35.8 GB; worst setup and hold over the nine
 C3,cf7c67e + grade + derivative,4,CI alone,,,,,,,clean_checkout.rst,.ci/run alone on a clean checkout of 4616c30 with an empty HOME: pass in 511 s with the derivative's CI steps and the compare mutant proofs
+SP3,cf7c67e+grade B1+revision ties,4,derivative layout with spares,0.419,0.000,0.021,2,0,,compact_spares.rst,75 spare clusters (1725 cells 23678 um2) starting utilization 71.77%; repair with -case_ports and a fifth of slew and load limits in hand and crossings against 6.5 ns; flow's timer; final.def 1e070426
+CS4,cf7c67e+grade B1+revision ties,4,derivative sign-off,0.452,0.000,0.055,2,0,843426,compact_spares.rst,SIGNOFF PASS ete_compact 29 checks with --record on SP3; own checks bad cases and second run list pass; 99.52 mW; IR 0.088%; CS3 on SP2 had failed slack -0.026 ns and electrical
+EM4,cf7c67e+grade B1+revision ties+guard bypass,4,metal-only ECO,,,,,0,,eco_compact_eco1.rst,guard bypass on SP3 with 11 spares and no cell added resized or moved; 40 nets rerouted on Metal1 to Metal4; masks changed Metal1-4 and Via1-3; final.def fd6db3ec
+ES2,cf7c67e+grade B1+revision ties+guard bypass,4,ECO sign-off,0.465,0.000,0.055,,0,843426,eco_compact_eco1.rst,SIGNOFF PASS ete_compact_eco1 30 checks with --record on EM4 (frozen goals equiv rtl pass); own checks and second run list pass; 99.53 mW; ES1 on EM3 had failed slack -0.028 ns and a 437 fF load

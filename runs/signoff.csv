@@ -85,19 +85,36 @@ ete_160_revb1,wire_length_um,2.867e+06
 ete_compact,bench_row_interval_cycles,64
 ete_compact,bench_trigger_latency_cycles,5
 ete_compact,bench_trigger_latency_spread_cycles,0
-ete_compact,cell_area_um2,808680
+ete_compact,cell_area_um2,843426
 ete_compact,core_area_um2,2.38937e+06
 ete_compact,die_area_um2,2.464e+06
 ete_compact,excepted_endpoints,3168
 ete_compact,exceptions,21
-ete_compact,hold_slack_ns,0.039383
+ete_compact,hold_slack_ns,0.055261
 ete_compact,max_delays_ns,62.2727
 ete_compact,period_ns,7.2727
-ete_compact,power_mw,98.5291
-ete_compact,setup_slack_ns,0.566824
-ete_compact,synth_cells,35857
-ete_compact,timed_endpoints,37104
-ete_compact,wire_length_um,2.81719e+06
+ete_compact,power_mw,99.5192
+ete_compact,setup_slack_ns,0.45177
+ete_compact,synth_cells,35976
+ete_compact,timed_endpoints,37380
+ete_compact,wire_length_um,2.86998e+06
+ete_compact_eco1,bench_row_interval_cycles,64
+ete_compact_eco1,bench_trigger_latency_cycles,5
+ete_compact_eco1,bench_trigger_latency_spread_cycles,0
+ete_compact_eco1,cell_area_um2,843426
+ete_compact_eco1,core_area_um2,2.38937e+06
+ete_compact_eco1,die_area_um2,2.464e+06
+ete_compact_eco1,eco_cells,0
+ete_compact_eco1,excepted_endpoints,3172
+ete_compact_eco1,exceptions,21
+ete_compact_eco1,hold_slack_ns,0.055267
+ete_compact_eco1,max_delays_ns,62.2727
+ete_compact_eco1,period_ns,7.2727
+ete_compact_eco1,power_mw,99.5287
+ete_compact_eco1,setup_slack_ns,0.464601
+ete_compact_eco1,synth_cells,35980
+ete_compact_eco1,timed_endpoints,37383
+ete_compact_eco1,wire_length_um,2.87565e+06
 ete_reva1,bench_row_interval_cycles,64
 ete_reva1,bench_trigger_latency_cycles,5
 ete_reva1,bench_trigger_latency_spread_cycles,0
