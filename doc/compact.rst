@@ -381,7 +381,7 @@ in ``eco/`` applied to copies of the derivative's sources, and the stage is
 their names nearest each target and rewired, and no cell is added, resized
 or moved.
 
-.. list-table:: Spares used (run EM1)
+.. list-table:: Spares used (run EM4)
    :header-rows: 1
 
    * - Function
@@ -395,23 +395,36 @@ or moved.
      - register file cluster
    * - Read-back into bit 8 of the global read multiplexer in ``u_bridge``
      - one ``nand2_1`` and one ``and2_1``
-     - grid cluster 37, 122 to 126 um away
-   * - Slot-complete term of each guard, ``slot_complete[hit_slot] | bypass``
-     - one ``or2_1`` per head
-     - 34 to 80 um from the term's driver
+     - grid cluster 37, 124 to 128 um away
+   * - ``~bypass`` for the four guards
+     - one ``inv_2``
+     - grid cluster 28, near the guards' middle
+   * - Slot-complete term of each guard, an o21ai whose B1 becomes
+       ``B1 & ~bypass``
+     - one ``and2_1`` per head
+     - 34 to 80 um from the o21ai
    * - ``ID`` bit 8, from 0x10 to 0x11
      - none (the bit's input moves to the tie-high beside its tie-low)
      - ``revision_code``
 
-The write enable takes three nand2 in place of one mux2, because the router
-reaches a spare mux2's output only across the output pin of the buf_4 beside
-it in every cluster. The used flop's reset pin moves from its tie to the
-register file's reset leaf, which ``test_mode`` bypasses as for the other
-register file flops.
+The slot-complete term is ``~((A1 | A2) & B1)``, so gating B1 with
+``~bypass`` ORs the bit into it without touching the term's own net, which in
+head 1 crosses a row bank on Metal5. The write enable takes three nand2 in
+place of one mux2, because the router reaches a spare mux2's output only
+across the output pin of the buf_4 beside it in every cluster. The used
+flop's reset pin moves from its tie to the register file's nearest reset
+leaf, which ``test_mode`` bypasses as for the other register file flops.
 
 The router moves neighbouring wires to make way, on Metal5 too, so the stage
 holds every net with wiring on Via4 and above as a special copy of that
 wiring, which the router takes as fixed, keeps every other net and the
 touched nets to Metal1 to Metal4, and splices the held nets' wiring back from
-the edited layout. The touched nets and the few neighbours that the router
-moved change on Metal1 to Metal4 and Via1 to Via3 alone.
+the edited layout. A net that only gains a pin keeps its wiring. The touched
+nets and the few neighbours that the router moved change on Metal1 to Metal4
+and Via1 to Via3 alone, and the comparison of the two GDS files finds those
+seven masks changed (run record "EM1 to EM4, ES1 and ES2").
+
+The bypass register is static, but its paths are timed as every other path.
+The ECO keeps +0.465 ns of setup and +0.055 ns of hold at sign-off (ES2), and
+the fire loop stays single-cycle with no exception (worst fire path
++1.131 ns on the routed loop check). Hold needed no repair.

@@ -842,10 +842,32 @@ tracker's partial products, ``unreleased``, the revision register) change no
 port value. The scan chains differ from B1's, so test patterns made for B1
 do not apply to the derivative.
 
-``ID`` reads as rev B's and B1's (Design review, row BF1). The chip team
-therefore tells the derivative apart by its hand-off: the build folder, the
-hash of its ``final.def`` that the README lists, and the outline of its LEF,
-2,200.00 by 1,120.00 um.
+Release 1.3's derivative reads ``ID`` as rev B's and B1's (Design review,
+row BF1), so the chip team tells it apart by its hand-off: the build folder,
+the hash of its ``final.def`` that the README lists, and the outline of its
+LEF, 2,200.00 by 1,120.00 um. From release 1.4 the derivative reads
+0xE7E01004 and its ECO ``ete_compact_eco1`` 0xE7E01104, so software tells the
+two apart by ``ID[15:8]`` (interface description, Revision codes). The
+derivative's spare cells add no port and change no pin.
+
+Guard bypass revision
+~~~~~~~~~~~~~~~~~~~~~
+
+``ete_compact_eco1`` is the derivative with the guard bypass, made in the
+metal layers alone. It has the derivative's outline, pins, ports, cells and
+places, clock tree and grid, and differs in seven masks: Metal1, Metal2,
+Metal3, Metal4, Via1, Via2 and Via3 (GDS comparison, run EM4). A chip taped
+out with the derivative takes the ECO by those seven masks. Its views come
+from ``make compact-eco1-handoff`` in ``build/ete_compact_eco1/handoff``.
+
+``CTRL[8]`` (``guard_bypass``) resets to 0 on ``rst_n`` and is kept through
+``presetn``. Software sets it when the tool maker allows rows to be exposed
+before their data are complete, and then a hit fires although its row is
+still being written. It reads back at bit 8 and takes effect from the cycle
+after the access cycle. Clear it between panels: a row fired under the
+bypass may still be sent when the bit is cleared, which changes nothing at
+the ports but is reported by the formatter's assertion in simulation. With
+the bit at 0 the ECO behaves as the derivative in every cycle.
 
 .. list-table:: Pins of the derivative (CF2)
    :header-rows: 1
@@ -966,8 +988,11 @@ What was not checked
        is derived in the specification and held against sign-off's
        parasitics by ``make check-reset-spread``.
      - BX2
-   * - Compact derivative
-     - The kit's extra DRC rules ran once on its GDS, 862 rules, no marker
+   * - Compact derivative and its ECO
+     - Release 1.4's derivative (CS4) and its ECO (ES2) were not run with
+       the kit's extra DRC rules. The ECO's bypass register path was timed
+       by sign-off with every path, not reported alone. For release 1.3's
+       derivative: the kit's extra DRC rules ran once on its GDS, 862 rules, no marker
        (D2). Metal density and the stricter antenna deck were not run on
        it. Its SRAMs are black boxes in DRC and LVS as in the
        release. Its global route left three gcell edges one track over the

@@ -406,3 +406,25 @@ sends its extractor's error output (into the round's log rather than a stray
 file in the working folder). The stage ran again in the working folder: it
 found and routed again the same net, and the derivative's ``final.def``
 stayed ``301a88d4...``.
+
+Release 1.4
+-----------
+
+CI alone (C4). With nothing else running on the machine, ``.ci/run`` passed
+on a clean checkout of ``ea8d2b4`` with an empty home folder in 694 s
+(18:49:23 to 19:00:57 UTC). The new steps are the derivative's spare check
+on the first placement with its bad case, and the ECO's lock, design and
+bench, the first planned bypass failing ``bypass_held`` and the compare
+mutant's proof with its bad case. Nothing had to move to ``make signoff``
+for time.
+
+Release 1.3's derivative (D13). A worktree of the release 1.3 commit
+``1b91c74`` with an empty build folder (the home folder was the machine's)
+ran ``make compact-signoff``: ``final.def`` came out ``301a88d4...`` again,
+and sign-off passed 29 checks with CS2's figures (setup +0.567 ns, hold
++0.039 ns, 98.53 mW). The B1 build of the same worktree gave the B1 column of
+``runs/compact_figures.rst``.
+
+K8 started at 19:02:58 UTC on a clean checkout of ``ea8d2b4`` with an empty
+build folder and home, ``make -j 4 signoff SIGNOFF_JOBS=3
+SIGNOFF_FLAGS=--release``, all ten configurations.

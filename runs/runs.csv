@@ -132,3 +132,5 @@ SP3,cf7c67e+grade B1+revision ties,4,derivative layout with spares,0.419,0.000,0
 CS4,cf7c67e+grade B1+revision ties,4,derivative sign-off,0.452,0.000,0.055,2,0,843426,compact_spares.rst,SIGNOFF PASS ete_compact 29 checks with --record on SP3; own checks bad cases and second run list pass; 99.52 mW; IR 0.088%; CS3 on SP2 had failed slack -0.026 ns and electrical
 EM4,cf7c67e+grade B1+revision ties+guard bypass,4,metal-only ECO,,,,,0,,eco_compact_eco1.rst,guard bypass on SP3 with 11 spares and no cell added resized or moved; 40 nets rerouted on Metal1 to Metal4; masks changed Metal1-4 and Via1-3; final.def fd6db3ec
 ES2,cf7c67e+grade B1+revision ties+guard bypass,4,ECO sign-off,0.465,0.000,0.055,,0,843426,eco_compact_eco1.rst,SIGNOFF PASS ete_compact_eco1 30 checks with --record on EM4 (frozen goals equiv rtl pass); own checks and second run list pass; 99.53 mW; ES1 on EM3 had failed slack -0.028 ns and a 437 fF load
+C4,cf7c67e + grade + derivative + ECO,4,CI alone,,,,,,,clean_checkout.rst,.ci/run alone on a clean checkout of ea8d2b4 with an empty HOME: pass in 694 s with the derivative's spare check and bad case and the ECO's bench SM2 bad case and compare mutant proof
+D13,cf7c67e+grade B1,4,release 1.3 derivative rebuilt,0.567,0.000,0.039,3,0,808680,clean_checkout.rst,worktree of the release 1.3 commit 1b91c74 with an empty build folder: make compact-signoff gave final.def 301a88d4 again and SIGNOFF PASS ete_compact 29 checks with the same figures as CS2
