@@ -728,9 +728,9 @@ the rev B patch applied. Runs are records under ``runs/``.
      - Spare gates and ties get dont_touch when they are created, spare
        flops only once the clock tree is built. Their FIXED places and the
        spare check hold them before that.
-     - spare check on SP2's placed and routed databases (150 spare flops on
+     - spare check on SP3's placed and routed databases (150 spare flops on
        ungated clk leaves and in chains), scan shift simulation through
-       every chain of CS3 and ES1
+       every chain of CS4 and ES2
    * - SM2
      - The bypass as first planned broke the release rule. ORed into the
        whole ``complete_now``, it fired a hit whose slot still held an
@@ -768,9 +768,10 @@ the rev B patch applied. Runs are records under ``runs/``.
      - The guard and register file clusters are placed after global
        placement at the median placed centre of their target's cells,
        legalized and FIXED before detailed placement.
-     - spare check with its bad case (guards 1.0 to 10.3 um and the register
-       file 1.2 um from their clusters on SP2's routed database); the ECO's
-       fire path slack in ES1
+     - spare check with its bad case (guards 1.0 to 10.6 um and the register
+       file 1.2 um from their clusters on SP3's routed database); the ECO's
+       fire paths, +1.131 ns or more on the routed loop check of EM4, and
+       its setup at sign-off, +0.465 ns (ES2)
    * - SM5
      - New revision codes fail the locked testbench, whose reset task checks
        ``ID[15:8]`` against the model's 0x01 for rev B.

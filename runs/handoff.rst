@@ -368,3 +368,24 @@ The Liberty views agree with the netlist at 686 ports within 0.0038 ns of
 setup and 0.0099 ns of hold, just inside the 0.010 ns tolerance. The four
 bad cases failed as they must (a stale sign-off report, a port missing from
 the SDC, a budget from the port, a view of the wrong corner).
+
+V11 and V12: the derivative of release 1.4 and its ECO
+------------------------------------------------------
+
+``make compact-handoff`` (V11, SP3 with CS4's parasitics) and ``make
+compact-eco1-handoff`` (V12, EM4 with ES2's parasitics) wrote the views of
+the derivative and the ECO. Both LEFs are 2,200 by 1,120 um with the same 726
+pins as V10. The netlist views give sign-off's slack in both modes at the
+three corners. The Liberty views keep setup within 0.0051 ns of the netlist
+at 686 ports, and hold within 0.0048 ns at the typical and fast corners, but
+at the slow corner both miss the check's bound of 0.010 ns at one port::
+
+    func slow_1p08V_125C, liberty view
+      hold  largest difference from the netlist -0.0105 ns at pwdata[20], over 686 ports
+      FAULT hold slack at pwdata[20] differs from the netlist's by more than 0.010 ns
+      FAIL, 1 fault
+
+V12 reads -0.0106 ns at the same port. The miss stands in ``signoff/pending``
+under ``handoff_view`` for both builds. The hand-off report that joins every
+view's check was therefore not written for either build, and the views'
+other checks ran with ``make -k``.
