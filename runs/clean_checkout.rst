@@ -425,6 +425,66 @@ and sign-off passed 29 checks with CS2's figures (setup +0.567 ns, hold
 +0.039 ns, 98.53 mW). The B1 build of the same worktree gave the B1 column of
 ``runs/compact_figures.rst``.
 
-K8 started at 19:02:58 UTC on a clean checkout of ``ea8d2b4`` with an empty
-build folder and home, ``make -j 4 signoff SIGNOFF_JOBS=3
-SIGNOFF_FLAGS=--release``, all ten configurations.
+K8: release 1.4 from one clean checkout. ``make -j 4 signoff
+SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--release`` ran on a clean checkout of
+``ea8d2b4`` with an empty build folder and home, all ten configurations, from
+19:02:58 to 20:49:21 UTC (1 h 46 min 23 s), exit 0. Peak memory was not
+recorded in this run.
+
+.. list-table:: K8
+   :header-rows: 1
+
+   * - Build
+     - ``final.def``
+     - Verdict with the release bars
+     - Setup, hold (ns)
+   * - ``ete`` (R5)
+     - ``938f6f88``
+     - ``SIGNOFF PASS``, 29 checks
+     - +0.812, +0.039
+   * - ``ete_revb`` (E1)
+     - ``a7a27dbb``
+     - ``SIGNOFF PASS``, 30 checks
+     - +0.316, +0.036
+   * - ``ete_reva1`` (A1)
+     - ``36f78e6c``
+     - ``SIGNOFF PASS``, 30 checks
+     - +0.812, +0.039
+   * - ``ete_revb1`` (B1)
+     - ``13573356``
+     - ``SIGNOFF PASS``, 30 checks
+     - +0.316, +0.036
+   * - ``ete_160`` (H5)
+     - ``1d67b18b``
+     - ``SIGNOFF PASS``, 29 checks
+     - +0.376, +0.055
+   * - ``ete_160_revb`` (HE5)
+     - ``c30461a3``
+     - ``SIGNOFF PASS``, 30 checks
+     - +0.289, +0.055
+   * - ``ete_160_reva1`` (grade A1)
+     - ``4aca07c2``
+     - ``SIGNOFF PASS``, 30 checks
+     - +0.376, +0.055
+   * - ``ete_160_revb1`` (grade B1)
+     - ``1e8b87d9``
+     - ``SIGNOFF PASS``, 30 checks
+     - +0.289, +0.055
+   * - ``ete_compact`` (SP3)
+     - ``1e070426``
+     - ``SIGNOFF PASS``, 29 checks
+     - +0.452, +0.055
+   * - ``ete_compact_eco1`` (EM4)
+     - ``fd6db3ec``
+     - ``SIGNOFF PASS``, 30 checks
+     - +0.465, +0.055
+
+The eight released layouts came out byte for byte, and the derivative and
+the ECO reproduced CS4's and ES2's ``final.def``. Every record check passed,
+and make ran every own check with its bad case, the ECO's GDS comparison and
+every second run list on the RTL and both netlists. Mutants: 30 of 30 on
+every build but the grade's rev B, which lists the phase compare's bit-36
+mutant as survived (29 of 30) in this run; ``make
+grade-revb-check-compare-mutant`` proves it equivalent, in CI. On the ECO,
+sign-off's own proof settled that mutant this time (30 of 30, against 29 of
+30 in ES2).
