@@ -488,3 +488,7 @@ mutant as survived (29 of 30) in this run; ``make
 grade-revb-check-compare-mutant`` proves it equivalent, in CI. On the ECO,
 sign-off's own proof settled that mutant this time (30 of 30, against 29 of
 30 in ES2).
+
+CI alone on the final records (C5). ``.ci/run`` passed on a clean checkout of
+``df0e3f0`` (``ea8d2b4`` with the records, documents and the two pending
+rows) with an empty home folder in 636 s, with nothing else running.

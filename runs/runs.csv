@@ -135,3 +135,4 @@ ES2,cf7c67e+grade B1+revision ties+guard bypass,4,ECO sign-off,0.465,0.000,0.055
 C4,cf7c67e + grade + derivative + ECO,4,CI alone,,,,,,,clean_checkout.rst,.ci/run alone on a clean checkout of ea8d2b4 with an empty HOME: pass in 694 s with the derivative's spare check and bad case and the ECO's bench SM2 bad case and compare mutant proof
 D13,cf7c67e+grade B1,4,release 1.3 derivative rebuilt,0.567,0.000,0.039,3,0,808680,clean_checkout.rst,worktree of the release 1.3 commit 1b91c74 with an empty build folder: make compact-signoff gave final.def 301a88d4 again and SIGNOFF PASS ete_compact 29 checks with the same figures as CS2
 K8,cf7c67e + grade + derivative + ECO (ten builds),4,clean checkout,0.289,0.000,0.036,,0,,clean_checkout.rst,make -j 4 signoff SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--release from one clean checkout of ea8d2b4 with an empty build folder and HOME in 1 h 46 min; eight released final.def byte for byte and the derivative's 1e070426 and the ECO's fd6db3ec reproduced; SIGNOFF PASS with the release bars on all ten; record checks own checks bad cases and second run lists pass; worst setup and hold over the ten
+C5,cf7c67e + grade + derivative + ECO,4,CI alone,,,,,,,clean_checkout.rst,.ci/run alone on a clean checkout of df0e3f0 (records and documents after ea8d2b4) with an empty HOME: pass in 636 s
