@@ -1,5 +1,6 @@
---- a/rtl/ete.sv
-+++ b/rtl/ete.sv
+diff -ruN a/rtl/ete.sv b/rtl/ete.sv
+--- a/rtl/ete.sv	2026-12-23 04:09:41.129419983 +0000
++++ b/rtl/ete.sv	2026-12-23 04:09:41.133922118 +0000
 @@ -65,6 +65,7 @@
    logic [31:0]      trk_step;
  
@@ -8,7 +9,7 @@
    logic [3:0]       head_start;
    logic [3:0][15:0] cfg_rows;
    logic [3:0][47:0] cfg_start;
-@@ -167,6 +168,7 @@
+@@ -171,6 +172,7 @@
      .trk_step         (trk_step),
      .timebase         (enc_timebase),
      .head_en          (head_en),
@@ -16,7 +17,7 @@
      .head_start       (head_start),
      .cfg_rows         (cfg_rows),
      .cfg_start        (cfg_start),
-@@ -199,6 +201,7 @@
+@@ -203,6 +205,7 @@
      .trk_pos          (trk_pos),
      .trk_step         (trk_step),
      .head_en          (head_en[0]),
@@ -24,7 +25,7 @@
      .start            (head_start[0]),
      .cfg_rows         (cfg_rows[0]),
      .cfg_start        (cfg_start[0]),
-@@ -238,6 +241,7 @@
+@@ -242,6 +245,7 @@
      .trk_pos          (trk_pos),
      .trk_step         (trk_step),
      .head_en          (head_en[1]),
@@ -32,7 +33,7 @@
      .start            (head_start[1]),
      .cfg_rows         (cfg_rows[1]),
      .cfg_start        (cfg_start[1]),
-@@ -277,6 +281,7 @@
+@@ -281,6 +285,7 @@
      .trk_pos          (trk_pos),
      .trk_step         (trk_step),
      .head_en          (head_en[2]),
@@ -40,7 +41,7 @@
      .start            (head_start[2]),
      .cfg_rows         (cfg_rows[2]),
      .cfg_start        (cfg_start[2]),
-@@ -316,6 +321,7 @@
+@@ -320,6 +325,7 @@
      .trk_pos          (trk_pos),
      .trk_step         (trk_step),
      .head_en          (head_en[3]),
@@ -48,8 +49,9 @@
      .start            (head_start[3]),
      .cfg_rows         (cfg_rows[3]),
      .cfg_start        (cfg_start[3]),
---- a/rtl/frame_formatter.sv
-+++ b/rtl/frame_formatter.sv
+diff -ruN a/rtl/frame_formatter.sv b/rtl/frame_formatter.sv
+--- a/rtl/frame_formatter.sv	2026-12-23 04:09:41.129911896 +0000
++++ b/rtl/frame_formatter.sv	2026-12-23 04:09:41.133996418 +0000
 @@ -7,6 +7,7 @@
    input  logic [1:0]  fire_slot,
    input  logic [11:0] fire_shift,
@@ -58,20 +60,36 @@
    input  logic        write_enable,
    input  logic [7:0]  write_address,
    input  logic [63:0] write_data,
-@@ -218,8 +219,9 @@
+@@ -218,8 +219,24 @@
    assign word_data = word_valid ? ((newer_word & newer_mask & {64{newer_ok}}) | (older_word & ~newer_mask & {64{older_ok}}))
                                  : 64'd0;
  
 -  // rev B fires complete rows only and holds a fired row's slot until its read window ends
 +  // rev B fires complete rows only and holds a fired row's slot until its read window ends,
-+  // but with the guard bypass set a row can fire while the writer still fills it
++  // but a row fired with the guard bypass set can be read while the writer still fills it
++`ifndef SYNTHESIS
++  logic bypass_last;
++  logic read_bypassed;
++  logic row_bypassed;
++
++  // the fire in the cycle before fire_q saw the bit of that cycle
++  always_ff @(posedge clk) begin
++    bypass_last <= guard_bypass;
++    if (fire_q)
++      read_bypassed <= bypass_last;
++  end
++
++  assign row_bypassed = fire_q ? bypass_last : read_bypassed;
++
    write_read_apart: assert property (@(posedge clk) disable iff (!rst_n)
 -    !(read_enable && write_enable && write_address == read_address));
-+    !(read_enable && write_enable && write_address == read_address && !guard_bypass));
++    !(read_enable && write_enable && write_address == read_address && !row_bypassed));
++`endif
  
  endmodule
---- a/rtl/head.sv
-+++ b/rtl/head.sv
+diff -ruN a/rtl/head.sv b/rtl/head.sv
+--- a/rtl/head.sv	2026-12-23 04:09:41.129481528 +0000
++++ b/rtl/head.sv	2026-12-23 04:09:41.133724457 +0000
 @@ -8,6 +8,7 @@
    input  logic [47:0]                 trk_pos,
    input  logic [31:0]                 trk_step,
@@ -80,15 +98,15 @@
    input  logic                        start,
    input  logic [15:0]                 cfg_rows,
    input  logic [47:0]                 cfg_start,
-@@ -141,6 +142,7 @@
+@@ -150,6 +151,7 @@
      .trk_pos       (trk_pos),
      .trk_step      (trk_step),
-     .cfg_rows      (cfg_rows),
+     .cfg_rows      (panel_rows),
 +    .guard_bypass  (guard_bypass),
      .entry_valid   (entry_valid),
      .entry_target  (entry_target),
      .entry_shift   (entry_shift),
-@@ -222,6 +224,7 @@
+@@ -231,6 +233,7 @@
      .fire_slot     (fire_slot),
      .fire_shift    (fire_shift),
      .since_fire    (since_fire),
@@ -96,8 +114,9 @@
      .write_enable  (write_enable),
      .write_address (write_address),
      .write_data    (write_data),
---- a/rtl/register_file.sv
-+++ b/rtl/register_file.sv
+diff -ruN a/rtl/register_file.sv b/rtl/register_file.sv
+--- a/rtl/register_file.sv	2026-12-23 04:09:41.130071455 +0000
++++ b/rtl/register_file.sv	2026-12-23 04:09:41.133338033 +0000
 @@ -21,6 +21,7 @@
    input  logic [15:0]     timebase,
  
@@ -140,8 +159,9 @@
          6'h02: register_rdata = {19'd0, gain_v, 3'd0, gain_p};
          6'h03: register_rdata = {12'd0, status};
          6'h04: register_rdata = {12'd0, irq_en};
---- a/rtl/trigger_generator.sv
-+++ b/rtl/trigger_generator.sv
+diff -ruN a/rtl/trigger_generator.sv b/rtl/trigger_generator.sv
+--- a/rtl/trigger_generator.sv	2026-12-23 04:09:41.129364649 +0000
++++ b/rtl/trigger_generator.sv	2026-12-23 04:09:41.133869349 +0000
 @@ -7,6 +7,7 @@
    input  logic [47:0]                 trk_pos,
    input  logic [31:0]                 trk_step,
@@ -158,8 +178,9 @@
      .hit_slot      (hit_count[1:0]),
      .unreleased    (unreleased),
      .release_slot  (release_count[1:0]),
---- a/rtl/underrun_guard.sv
-+++ b/rtl/underrun_guard.sv
+diff -ruN a/rtl/underrun_guard.sv b/rtl/underrun_guard.sv
+--- a/rtl/underrun_guard.sv	2026-12-23 04:09:41.129612113 +0000
++++ b/rtl/underrun_guard.sv	2026-12-23 04:09:41.133241602 +0000
 @@ -3,6 +3,7 @@
  module underrun_guard (
    input  logic        hit,

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/frame_formatter.sv b/rtl/frame_formatter.sv
---- a/rtl/frame_formatter.sv	2026-12-21 04:18:55.617540729 +0000
-+++ b/rtl/frame_formatter.sv	2026-12-21 04:18:57.390705848 +0000
+--- a/rtl/frame_formatter.sv	2026-12-23 04:09:24.010120800 +0000
++++ b/rtl/frame_formatter.sv	2026-12-23 04:09:24.014099113 +0000
 @@ -218,4 +218,8 @@
    assign word_data = word_valid ? ((newer_word & newer_mask & {64{newer_ok}}) | (older_word & ~newer_mask & {64{older_ok}}))
                                  : 64'd0;
@@ -11,9 +11,9 @@ diff -ruN a/rtl/frame_formatter.sv b/rtl/frame_formatter.sv
 +
  endmodule
 diff -ruN a/rtl/head.sv b/rtl/head.sv
---- a/rtl/head.sv	2026-12-20 21:28:10.431830525 +0000
-+++ b/rtl/head.sv	2026-12-20 21:28:10.435721875 +0000
-@@ -132,8 +132,6 @@
+--- a/rtl/head.sv	2026-12-23 04:09:24.010183097 +0000
++++ b/rtl/head.sv	2026-12-23 04:09:24.013620095 +0000
+@@ -141,8 +141,6 @@
      end
    end
  
@@ -22,7 +22,7 @@ diff -ruN a/rtl/head.sv b/rtl/head.sv
    trigger_generator #(
      .N_PHASES (N_PHASES)
    ) u_trigger (
-@@ -148,6 +146,7 @@
+@@ -157,6 +155,7 @@
      .entry_shift   (entry_shift),
      .row_done      (row_done),
      .row_done_slot (row_done_slot),
@@ -30,7 +30,7 @@ diff -ruN a/rtl/head.sv b/rtl/head.sv
      .pop           (pop),
      .armed         (armed),
      .hit_count     (hit_count),
-@@ -159,7 +158,8 @@
+@@ -168,7 +167,8 @@
      .fire_slot     (fire_slot),
      .fire_shift    (fire_shift),
      .event_done    (event_done),
@@ -41,8 +41,8 @@ diff -ruN a/rtl/head.sv b/rtl/head.sv
  
    target_generator u_target (
 diff -ruN a/rtl/register_file.sv b/rtl/register_file.sv
---- a/rtl/register_file.sv	2026-12-20 21:28:10.431924634 +0000
-+++ b/rtl/register_file.sv	2026-12-20 21:28:10.435815345 +0000
+--- a/rtl/register_file.sv	2026-12-23 04:09:24.010323651 +0000
++++ b/rtl/register_file.sv	2026-12-23 04:09:24.014154787 +0000
 @@ -44,7 +44,7 @@
    input  logic [3:0][3:0] slot_complete
  );
@@ -53,8 +53,8 @@ diff -ruN a/rtl/register_file.sv b/rtl/register_file.sv
    logic        table_access;
    logic [1:0]  table_head;
 diff -ruN a/rtl/trigger_generator.sv b/rtl/trigger_generator.sv
---- a/rtl/trigger_generator.sv	2026-12-20 21:28:10.432229816 +0000
-+++ b/rtl/trigger_generator.sv	2026-12-20 21:28:10.436086814 +0000
+--- a/rtl/trigger_generator.sv	2026-12-23 04:09:24.010654261 +0000
++++ b/rtl/trigger_generator.sv	2026-12-23 04:09:24.013730061 +0000
 @@ -12,6 +12,7 @@
    input  logic [11:0]                 entry_shift,
    input  logic                        row_done,
@@ -106,7 +106,7 @@ diff -ruN a/rtl/trigger_generator.sv b/rtl/trigger_generator.sv
      if (!rst_n) begin
 diff -ruN a/rtl/underrun_guard.sv b/rtl/underrun_guard.sv
 --- a/rtl/underrun_guard.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/underrun_guard.sv	2026-12-20 21:28:10.436160991 +0000
++++ b/rtl/underrun_guard.sv	2026-12-23 04:09:24.014045272 +0000
 @@ -0,0 +1,29 @@
 +// kept whole, so that fire and release_row stay nets of their own in the netlist
 +(* keep_hierarchy *)

@@ -30,7 +30,8 @@ module apb_bridge (
   logic        ack_sync;
   logic        clk_running;
   logic        flag;
-  logic [1:0]  flag_last;
+  logic [2:0]  flag_last;
+  logic        refuse_waiting;
   logic [1:0]  ack_low_count;
   logic        irq_sync;
   logic        access_phase;
@@ -58,6 +59,7 @@ module apb_bridge (
   );
 
   // clk-domain reset seen from pclk, from rst_n falling to the second pclk edge after it rises
+  // flag rises with rst_n, between pclk edges, so only flag_last takes it as data.
   reset_sync u_clk_reset_flag (
     .clk       (pclk),
     .rst_n_in  (rst_n),
@@ -76,21 +78,25 @@ module apb_bridge (
       ack_low_count <= ack_sync ? 2'd0 : ack_low_count + 2'd1;
 
   assign access_phase = psel & penable & ~pready;
-  assign start = access_phase & ~req & ~flag & ~ack_sync & ack_low_count[1];
+  assign start = access_phase & ~req & ~flag_last[0] & ~ack_sync & ack_low_count[1];
   assign complete = req & ack_sync;
-  assign refuse_idle = access_phase & ~req & flag;
-  assign refuse_busy = req & ~ack_sync & flag & &flag_last;
+  assign refuse_idle = access_phase & ~req & flag_last[0];
+  assign refuse_busy = req & ~ack_sync & refuse_waiting;
 
   always_ff @(posedge pclk or negedge pclk_rst_n)
     if (!pclk_rst_n) begin
       req <= 1'b0;
       flag_last <= '0;
+      refuse_waiting <= 1'b0;
       pready <= 1'b0;
       pslverr <= 1'b0;
       prdata <= '0;
     end else begin
       req <= start | (req & ~complete & ~refuse_busy);
-      flag_last <= {flag_last[0], flag};
+      flag_last <= {flag_last[1:0], flag};
+      // The clk side can still perform an access at the second or third clk edge after rst_n
+      // falls, and ack_s shows it by the fifth pclk edge. A waiting access is refused there.
+      refuse_waiting <= req & flag_last[2] & flag_last[1];
       pready <= complete | refuse_idle | refuse_busy;
       pslverr <= refuse_idle | refuse_busy;
       prdata <= (complete & ~held_write) ? ack_rdata : '0;

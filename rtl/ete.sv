@@ -89,7 +89,11 @@ module ete #(
   assign scan_out = '0;
 
   // resets
-  reset_sync u_clk_reset (
+  // The clk domain enters reset only at clk edges, so that no register of it, and no SRAM pin,
+  // changes between edges when rst_n falls.
+  reset_sync #(
+    .SYNC_ASSERT (1'b1)
+  ) u_clk_reset (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),

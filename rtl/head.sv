@@ -41,6 +41,7 @@ module head #(
 
   logic abort;
   logic held_in_reset;
+  logic [15:0] panel_rows;
 
   logic        raster_valid;
   logic        raster_row_end;
@@ -86,6 +87,14 @@ module head #(
       held_in_reset <= 1'b1;
     else
       held_in_reset <= abort & ~start;
+  end
+
+  // ROWS is taken at the panel start, as START is
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      panel_rows <= '0;
+    else if (abort)
+      panel_rows <= cfg_rows;
   end
 
   // west port
@@ -142,7 +151,7 @@ module head #(
     .abort         (abort),
     .trk_pos       (trk_pos),
     .trk_step      (trk_step),
-    .cfg_rows      (cfg_rows),
+    .cfg_rows      (panel_rows),
     .entry_valid   (entry_valid),
     .entry_target  (entry_target),
     .entry_shift   (entry_shift),
@@ -170,7 +179,7 @@ module head #(
     .held_in_reset      (held_in_reset),
     .start              (start),
     .head_en            (head_en),
-    .cfg_rows           (cfg_rows),
+    .cfg_rows           (panel_rows),
     .cfg_start          (cfg_start),
     .cfg_pitch          (cfg_pitch),
     .cfg_zone_shift     (cfg_zone_shift),
@@ -198,7 +207,7 @@ module head #(
     .scan_en          (scan_en),
     .abort            (abort),
     .active           (active),
-    .cfg_rows         (cfg_rows),
+    .cfg_rows         (panel_rows),
     .release_count    (release_count),
     .word_valid       (raster_valid),
     .word_row_end     (raster_row_end),

@@ -23,7 +23,7 @@ module raster_writer (
   logic [1:0]       buffered;
   logic [1:0]       buffer_end;
   logic [1:0][63:0] buffer_data;
-  logic [15:0]      row;
+  logic [16:0]      row;
   logic [6:0]       word;
 
   logic        holding;
@@ -44,8 +44,9 @@ module raster_writer (
   assign write_data = (buffered != 2'd0) ? buffer_data[0] : word_data;
 
   // write or discard
-  assign in_panel = row < cfg_rows;
-  assign slot_free = {1'b0, row} < {1'b0, release_count} + 17'd4;
+  // the row counts on past ROWS, up to two held row ends, so it takes 17 bits
+  assign in_panel = row < {1'b0, cfg_rows};
+  assign slot_free = row < {1'b0, release_count} + 17'd4;
   assign discard = holding & (~in_panel | word[6]);
   assign write_enable = holding & ~discard & slot_free;
   assign handled = discard | write_enable;
@@ -72,7 +73,7 @@ module raster_writer (
     end else begin
       buffered <= held - {1'b0, handled};
       if (handled && oldest_end) begin
-        row <= row + 16'd1;
+        row <= row + 17'd1;
         word <= '0;
       end else if (write_enable) begin
         word <= word + 7'd1;
@@ -117,6 +118,6 @@ module raster_writer (
 
   buffer_bound: assert property (@(posedge clk) disable iff (!rst_n) !(buffered == 2'd2 && word_valid));
   // a long row is released once complete while the writer still drops its tail
-  row_order: assert property (@(posedge clk) disable iff (!rst_n) {1'b0, release_count} <= {1'b0, row} + 17'd1);
+  row_order: assert property (@(posedge clk) disable iff (!rst_n) {2'b0, release_count} <= {1'b0, row} + 18'd1);
 
 endmodule
