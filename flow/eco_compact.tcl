@@ -130,14 +130,15 @@ proc new_net {name} {
 }
 
 # targets in the derivative's netlist, which its synthesis gives the same names at every build:
-# the CTRL write enable, its complement and write data bit 8, the CTRL read select, the input of bit 8's read
-# gate that takes the new term, and ID bit 8's AND input; the read select is taken at a CTRL
-# read gate, on the first of repair's buffered copies that has no wiring above Metal4
-set write_enable [net_named u_regfile._0891_]
-set write_enable_n [net_named u_regfile._0892_]
+# the CTRL write enable and its complement (the latter from repair's inverter), write data bit 8,
+# the CTRL read select, the input of bit 8's read gate that takes the term of ID bit 8, and that
+# term's tie-low input; the read select is taken at a CTRL read gate, on the first of repair's
+# buffered copies that has no wiring above Metal4
+set write_enable [net_named u_regfile._0877_]
+set write_enable_n [net_named net4704]
 set write_data [[[inst_named {u_bridge.held_wdata\[8\]$_DFFE_PP_}] findITerm Q] getNet]
 set read_select ""
-foreach pin {{u_bridge._1401_ A1} {u_bridge._1351_ A2} {u_bridge._1226_ B2}} {
+foreach pin {{u_bridge._1369_ A1} {u_bridge._1397_ A1} {u_bridge._1427_ B2}} {
     set net [[pin_of {*}$pin] getNet]
     if {![upper $net]} {
         set read_select $net
@@ -145,15 +146,17 @@ foreach pin {{u_bridge._1401_ A1} {u_bridge._1351_ A2} {u_bridge._1226_ B2}} {
     }
 }
 if {$read_select eq ""} { error "every copy of the CTRL read select has wiring above Metal4" }
-set read_gate_pin [pin_of u_bridge._1497_ A]
-set revision_pin [pin_of u_bridge._1496_ A2]
+set read_gate_pin [pin_of u_bridge._1485_ A]
+set revision_pin [pin_of u_bridge._1484_ B2]
 set revision_high [[output_of [inst_named {u_regfile.u_revision.gen_bit\[0\].u_high}]] getNet]
-# the slot-complete term of each guard, slot_complete[hit_slot]
-set slot_complete {
-    0 u_head0.u_trigger.u_guard._24_
-    1 u_head1.u_trigger.u_guard._10_
-    2 u_head2.u_trigger.u_guard._24_
-    3 u_head3.u_trigger.u_guard._24_
+# the input of each guard's hit path that the bypass is ORed into: the select-by-hit-count
+# multiplexer of slot_complete is an a21o in heads 0, 1 and 3, whose B1 takes it, and is merged
+# with the unreleased-row test into an o21ai in head 2, whose A1 takes it
+set guard_inputs {
+    0 u_head0.u_trigger.u_guard._35_ B1 sg13g2_a21o_*
+    1 u_head1.u_trigger.u_guard._35_ B1 sg13g2_a21o_*
+    2 u_head2.u_trigger.u_guard._53_ A1 sg13g2_o21ai_*
+    3 u_head3.u_trigger.u_guard._042_ B1 sg13g2_a21o_*
 }
 
 # bypass register: a spare flop beside the register file, already on an ungated leaf and in a chain
@@ -217,35 +220,33 @@ attach [$and findITerm B] $read_term
 attach [$and findITerm X] $read_in
 attach $read_gate_pin $read_in
 
-# Guards: the slot-complete term is an o21ai, ~((A1 | A2) & B1), so the bypass enters as
-# B1 & ~bypass, which leaves the term's own net, whose wiring crosses a row bank on Metal5 in
-# head 1, as it is. One spare inv_2 near the guards' middle gives ~bypass to an and2 beside each.
+# Guards: the bypass is ORed into each hit path's slot-complete input by a spare or2, which leaves
+# the term's own output net as it is. One spare buf_4 near the guards' middle drives the four.
 set xs {}
 set ys {}
-foreach {head name} $slot_complete {
-    set driver [[net_named $name] getFirstOutput]
-    if {$driver eq "NULL" || ![string match u_head$head.u_trigger.u_guard.* [[$driver getInst] getName]]
-        || ![string match sg13g2_o21ai_* [[[$driver getInst] getMaster] getName]]} {
-        error "$name is not driven by an o21ai inside head $head's guard"
+foreach {head name pin master} $guard_inputs {
+    set gate [inst_named $name]
+    if {![string match $master [[$gate getMaster] getName]]} {
+        error "$name is not the $master of head $head's guard"
     }
-    lassign [centre [$driver getInst]] x y
+    lassign [centre $gate] x y
     lappend xs $x
     lappend ys $y
 }
-set inverter [nearest_spare inv guards [expr {([tcl::mathop::+ {*}$xs]) / 4}] [expr {([tcl::mathop::+ {*}$ys]) / 4}]]
-set bypass_n [new_net u_regfile.guard_bypass_n]
-attach [$inverter findITerm A] $bypass
-attach [$inverter findITerm Y] $bypass_n
+set driver [nearest_spare buf guards [expr {([tcl::mathop::+ {*}$xs]) / 4}] [expr {([tcl::mathop::+ {*}$ys]) / 4}]]
+set bypass_guards [new_net u_regfile.guard_bypass_guards]
+attach [$driver findITerm A] $bypass
+attach [$driver findITerm X] $bypass_guards
 
-foreach {head name} $slot_complete {
-    set term_gate [[[net_named $name] getFirstOutput] getInst]
-    lassign [centre $term_gate] x y
-    set and [nearest_spare and2 u_head$head.u_trigger.u_guard $x $y]
-    set gated [new_net u_head$head.u_trigger.u_guard.select_or_bypass_n]
-    attach [$and findITerm A] [[$term_gate findITerm B1] getNet]
-    attach [$and findITerm B] $bypass_n
-    attach [$and findITerm X] $gated
-    attach [$term_gate findITerm B1] $gated
+foreach {head name pin master} $guard_inputs {
+    set gate [inst_named $name]
+    lassign [centre $gate] x y
+    set or [nearest_spare or2 u_head$head.u_trigger.u_guard $x $y]
+    set term [new_net u_head$head.u_trigger.u_guard.complete_or_bypass]
+    attach [$or findITerm A] [[$gate findITerm $pin] getNet]
+    attach [$or findITerm B] $bypass_guards
+    attach [$or findITerm X] $term
+    attach [$gate findITerm $pin] $term
 }
 
 # ID bit 8 from its tie-low to the tie-high beside it
