@@ -51,7 +51,7 @@ $(BUILD)/5_pdn.odb: $(call hashes,flow/pdn.tcl $(FLOW_COMMON) $(BUILD)/4_pins.od
 	$(PNR) flow/pdn.tcl > $(BUILD)/logs/5_pdn.log 2>&1
 $(BUILD)/6_scan_swap.odb: $(call hashes,flow/scan_swap.tcl $(FLOW_COMMON) $(BUILD)/5_pdn.odb)
 	$(PNR) flow/scan_swap.tcl > $(BUILD)/logs/6_scan_swap.log 2>&1
-$(BUILD)/7_place_gp.odb: $(call hashes,flow/place_global.tcl $(FLOW_COMMON) $(FUNC_SDC) $(BUILD)/6_scan_swap.odb)
+$(BUILD)/7_place_gp.odb: $(call hashes,flow/place_global.tcl flow/row_complete_place.tcl $(FLOW_COMMON) $(FUNC_SDC) $(BUILD)/6_scan_swap.odb)
 	$(PNR) flow/place_global.tcl > $(BUILD)/logs/7_place_gp.log 2>&1
 $(BUILD)/8_scan_stitch.odb: $(call hashes,flow/scan_stitch.tcl $(FLOW_COMMON) $(BUILD)/7_place_gp.odb)
 	$(PNR) flow/scan_stitch.tcl > $(BUILD)/logs/8_scan_stitch.log 2>&1
@@ -116,9 +116,9 @@ $(BUILD)/reports/routed_shift.rpt: $(call hashes,flow/report_routed.tcl $(FLOW_C
 
 include handoff.mk
 
-# the whole sign-off, both modes and every corner, of the base, rev B, A1 and B1, each part as soon as
-# its layout stands, then the 160 MHz grade's and the compact derivative's with its ECO; make -j 3 runs the three
-# side by side, and make -j 8 every part, best with SIGNOFF_JOBS=4
+# the whole sign-off, both modes and every corner, of the base and rev B, each part as soon as its
+# layout stands, then the 160 MHz grade's and the compact derivative's with its ECO; make -j 3 runs the
+# three side by side, and make -j 8 every part, best with SIGNOFF_JOBS=4
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_FLAGS =
@@ -127,11 +127,11 @@ signoff: signoff-release signoff-grade signoff-compact
 
 signoff-release:
 	$(MAKE) signoff-parts
-	$(MAKE) seeds revb-seeds fix-seeds
+	$(MAKE) seeds revb-seeds
 
 signoff-grade: grade-sources
-	$(grade_make) REVB1_BUDGET=$(GRADE_REVB1_BUDGET) signoff-parts
-	$(grade_make) REVB1_BUDGET=$(GRADE_REVB1_BUDGET) seeds revb-seeds fix-seeds
+	$(grade_make) signoff-parts
+	$(grade_make) seeds revb-seeds
 
 # the derivative, then its metal-only ECO on the derivative's routed database
 signoff-compact: compact-signoff
@@ -146,7 +146,7 @@ seeds: $(BUILD)/final.v
 	    > $(BUILD)/logs/seeds.log 2>&1
 
 .PHONY: signoff-parts signoff-base-checks
-signoff-parts: signoff-base-checks revb-signoff fix-signoff
+signoff-parts: signoff-base-checks revb-signoff
 
 signoff-base-checks: signoff-base
 	$(MAKE) own-checks
@@ -229,16 +229,17 @@ ci: check-function ci-flow
 	$(MAKE) check-compare-mutant
 	! $(MAKE) check-compare-mutant-bad > $(BUILD)/logs/check_compare_mutant_bad.log 2>&1
 	$(MAKE) check-zones-bad > $(BUILD)/logs/check_zones_bad.log 2>&1
+	$(MAKE) check-pulse-bad > $(BUILD)/logs/check_pulse_bad.log 2>&1
 	$(MAKE) revb-ci
 	$(MAKE) grade-ci
-	$(MAKE) fix-ci
 	$(MAKE) compact-ci
 	$(MAKE) compact-eco1-ci
 
 ci-flow: $(BUILD)/8_scan_stitch.odb
 	SDC=$(FUNC_SDC) CHECK_DB=$(BUILD)/8_scan_stitch.odb $(PNR) flow/ci_checks.tcl > $(BUILD)/logs/ci_func.log 2>&1
 	SDC=$(SHIFT_SDC) CHECK_DB=$(BUILD)/8_scan_stitch.odb $(PNR) flow/ci_checks.tcl > $(BUILD)/logs/ci_shift.log 2>&1
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/8_scan_stitch.def -D build=$(BUILD) > $(BUILD)/logs/early.log 2>&1
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/8_scan_stitch.def -D build=$(BUILD) --out $(BUILD)/signoff.early \
+	    > $(BUILD)/logs/early.log 2>&1
 	$(MAKE) equiv
 	$(MAKE) check-floorplan > $(BUILD)/logs/check_floorplan.log 2>&1
 	! $(MAKE) check-floorplan-bad > $(BUILD)/logs/check_floorplan_bad.log 2>&1
@@ -261,7 +262,6 @@ clean:
 include revb.mk
 include sweep.mk
 include grade.mk
-include fix.mk
 include compact.mk
 include compact_eco.mk
 include compact_eco1_bad.mk

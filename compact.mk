@@ -1,8 +1,7 @@
-# compact derivative: revision B1's function at 137.5 MHz in a 2,200 x 1,120 um slot, a new layout
-# from the 160 MHz grade's B1 RTL, synthesized whole with the release's clock and scripts
+# compact derivative: rev B's function at 137.5 MHz in a 2,200 x 1,120 um slot, a new layout from
+# the 160 MHz grade's rev B RTL, synthesized whole with the release's clock and scripts
 COMPACT = build/ete_compact
-COMPACT_PATCHES = grade/rtl.patch grade/revb_rtl.patch eco/tb.patch \
-    eco/bridge_rtl.patch eco/bridge_model.patch eco/bridge_tb_revb.patch compact/rtl.patch compact/model.patch compact/tb.patch
+COMPACT_PATCHES = grade/rtl.patch grade/revb_rtl.patch eco/tb.patch compact/rtl.patch compact/model.patch compact/tb.patch
 COMPACT_SETTINGS_FILE = flow/compact.tcl
 SPARE_FLOW = flow/spares.tcl flow/spare_grid.tcl flow/spare_targets.tcl
 COMPACT_RTL = $(sort $(addprefix $(COMPACT)/rtl/,$(notdir $(FROZEN_RTL)) underrun_guard.sv revision_code.sv))
@@ -127,16 +126,16 @@ compact-sram-window: compact-sources
 	    REPORT=$(COMPACT)/checks/sram_window.rpt $(RESET_SPREAD_TIMER) checks/sram_window.tcl \
 	    > $(COMPACT)/checks/sram_window.log 2>&1
 
-# the derivative's figures beside B1's and release 1.3's, from sign-off reports and routed checks;
+# the derivative's figures beside rev B's and release 1.3's, from sign-off reports and routed checks;
 # COMPACT_13 is a build folder of the derivative made from the release 1.3 commit
 COMPACT_13 = build/ete_compact_1.3
 compact-figures:
-	python3 checks/figures_beside.py --column "B1 (build/ete_revb1)=$(BUILD)_revb1,$(BUILD)/2_floorplan.rpt" \
-	    --column "Derivative, release 1.4 (build/ete_compact)=$(COMPACT),$(COMPACT)/2_floorplan.rpt" \
+	python3 checks/figures_beside.py --column "Rev B (build/ete_revb)=$(REVB),$(BUILD)/2_floorplan.rpt" \
+	    --column "Derivative, release 1.5 (build/ete_compact)=$(COMPACT),$(COMPACT)/2_floorplan.rpt" \
 	    --column "Derivative, release 1.3=$(COMPACT_13),$(COMPACT_13)/2_floorplan.rpt" \
-	    --title "Compact derivative beside B1" --out runs/compact_figures.rst
+	    --title "Compact derivative beside rev B" --out runs/compact_figures.rst
 
-# B1's second run list, on the RTL and both netlists
+# the derivative's second run list, on the RTL and both netlists
 compact-seeds: compact-sources
 	$(compact_make) seeds
 

@@ -12,7 +12,7 @@ GRADE_PERIOD = +period_ns=6.25
 
 .PHONY: grade-sources grade-synth grade-place grade-cts grade-route grade-layout grade-reports grade-routed-reports \
     grade-check-function grade-ci grade-equiv grade-signoff grade-own-checks grade-revb-sources grade-revb-layout \
-    grade-revb-check-function grade-revb-signoff grade-revb-own-checks grade-handoff grade-layout-picture grade-groups grade-revb-handoff grade-check-compare-mutant grade-revb-check-compare-mutant grade-revb-phase-runs grade-bench-sweep grade-revb-bench-sweep
+    grade-revb-check-function grade-revb-signoff grade-revb-own-checks grade-revb-frozen-except grade-handoff grade-layout-picture grade-groups grade-revb-handoff grade-check-compare-mutant grade-revb-check-compare-mutant grade-revb-phase-runs grade-bench-sweep grade-revb-bench-sweep
 
 # patched copy, rewritten only where its content changes
 # its stamps lie in the grade's own folder, so that the release's stages never see them rewritten
@@ -76,7 +76,7 @@ grade-check-compare-mutant: grade-sources
 	$(grade_make) check-compare-mutant COMPARE_RTL=$(GRADE)/rtl/trigger_generator.sv
 	! $(grade_make) check-compare-mutant-bad COMPARE_RTL=$(GRADE)/rtl/trigger_generator.sv \
 	    > $(GRADE)/logs/check_compare_mutant_bad.log 2>&1
-# the same proof on the grade's rev B trigger generator, which counts the unreleased rows (A1 and B1 keep it)
+# the same proof on the grade's rev B trigger generator, which counts the unreleased rows
 GRADE_REVB_COMPARE = BUILD=$(GRADE_REVB) COMPARE_RTL=$(GRADE_REVB)/rtl/trigger_generator.sv \
     COMPARE_MODULES=$(GRADE_REVB)/rtl/underrun_guard.sv
 grade-revb-check-compare-mutant: grade-revb-sources
@@ -95,6 +95,8 @@ grade-revb-signoff: grade-sources
 	$(grade_make) revb-signoff
 grade-revb-own-checks: grade-sources
 	$(grade_make) revb-own-checks
+grade-revb-frozen-except: grade-sources
+	$(grade_make) revb-frozen-except FROZEN_EXCEPT_TARGET=grade-revb-frozen-except
 grade-groups: grade-sources
 	$(grade_make) groups
 grade-revb-phase-runs: grade-sources

@@ -73,6 +73,14 @@ revb-own-checks: $(REVB)/final.odb $(REVB)/final.v $(REVB_SOURCES)
 	$(MAKE) check-eco-budget
 	! $(MAKE) check-eco-budget-bad > $(REVB)/logs/check_eco_budget_bad.log 2>&1
 
+# the except list of the configuration's [frozen] table, from the ECO's DEF against the base's and
+# the patch summary, written again after every new base layout
+FROZEN_EXCEPT_TARGET = revb-frozen-except
+.PHONY: revb-frozen-except
+revb-frozen-except: $(REVB)/final.def $(BUILD)/final.def
+	python3 flow/eco_except.py --start $(BUILD)/final.def --final $(REVB)/final.def --summary $(REVB)/reports/eco_patch.rpt \
+	    --config $(REVB_SIGNOFF_CONFIG) --target $(FROZEN_EXCEPT_TARGET)
+
 # cells added, resized or moved by the patch, against the rev B budget
 ECO_BUDGET = 200
 check-eco-budget:
@@ -95,7 +103,8 @@ revb-check-function: $(REVB_SOURCES)
 
 REVB_COMPARE = BUILD=$(REVB) COMPARE_RTL=$(REVB)/rtl/trigger_generator.sv COMPARE_MODULES=$(REVB)/rtl/underrun_guard.sv
 revb-ci: revb-check-function $(REVB)/synth.v
-	signoff run $(REVB_SIGNOFF_CONFIG) --early $(REVB)/synth.v -D build=$(REVB) -D base=$(BUILD) > $(REVB)/logs/early.log 2>&1
+	signoff run $(REVB_SIGNOFF_CONFIG) --early $(REVB)/synth.v -D build=$(REVB) -D base=$(BUILD) --out $(REVB)/signoff.early \
+	    > $(REVB)/logs/early.log 2>&1
 	$(MAKE) check-revb-bypass-bad > $(REVB)/logs/check_revb_bypass_bad.log 2>&1
 	$(MAKE) check-compare-mutant $(REVB_COMPARE)
 	! $(MAKE) check-compare-mutant-bad $(REVB_COMPARE) > $(REVB)/logs/check_compare_mutant_bad.log 2>&1

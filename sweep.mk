@@ -1,12 +1,13 @@
 # seed sweeps of the testbenches on the RTL: every configured test with seeds 1 to 30 at four clk
 # periods, each run with the pclk that its test and seed draw; the table lists the runs that fail
-# without stopping on them, since the bridge's hang on short rst_n pulses (review row P2) fails some
+# without stopping on them
 SWEEP_PERIODS = 6.25 6.6667 7.0 7.2727
 SWEEP_SEEDS = 30
 SWEEP_JOBS = 8
-SWEEP_TESTS = workload reset_clk+reset_pclk disable early_hit timebase overrun shifts row_length table table_race random
+SWEEP_TESTS = workload reset_clk+reset_pclk disable early_hit timebase overrun shifts row_length table table_race random \
+    reset_pulse
 REVB_SWEEP_TESTS = workload reset_clk+reset_pclk disable early_hit+underrun timebase overrun+shifts row_length table \
-    table_race random underrun_reset
+    table_race random underrun_reset reset_pulse
 
 .PHONY: bench-sweep revb-bench-sweep
 bench-sweep:
@@ -33,18 +34,32 @@ check-zones-bad:
 	! timeout 120 $(ZONES_BAD)/obj/bench +test=reset_pclk +period_ns=7.2727 > $(ZONES_BAD)/run.log 2>&1
 	grep -m1 'panel start on head 0 reaches offset-table zone 1 (row 256, zone shift 8), which no access wrote' $(ZONES_BAD)/run.log
 
-# The configured runs of all eight configurations on the testbench of an earlier commit and on this
+# A waiting access across a clk reset must be refused (review rows P2 and BF4). With the refusal
+# taken out of the bridge, reset_pulse must stop on the APB bound; it runs without the comparison
+# against the model, which would stop it first.
+PULSE_BAD = $(BUILD)/pulse_bad
+.PHONY: check-pulse-bad
+check-pulse-bad:
+	rm -rf $(PULSE_BAD) && mkdir -p $(PULSE_BAD)/rtl
+	cp $(RTL) $(PULSE_BAD)/rtl/
+	sed -f tests/cases/bridge_refuse_waiting_never.sed rtl/apb_bridge.sv > $(PULSE_BAD)/rtl/apb_bridge.sv
+	! cmp -s rtl/apb_bridge.sv $(PULSE_BAD)/rtl/apb_bridge.sv
+	$(call sim_bench,ete_tb,$(PULSE_BAD),$(REVB_BENCH_MODELS) $(addprefix $(PULSE_BAD)/rtl/,$(notdir $(RTL))) model/ete_model.sv \
+	    tb/ete_tb.sv) > $(PULSE_BAD)/build.log 2>&1
+	! timeout 120 $(PULSE_BAD)/obj/bench +test=reset_pulse +model_compare=0 +period_ns=7.2727 > $(PULSE_BAD)/run.log 2>&1
+	grep -m1 'no pready within 8 pclk cycles of rst_n rising' $(PULSE_BAD)/run.log
+
+# The configured runs of the four configurations on the testbench of an earlier commit and on this
 # one, on the RTL from zero initial values as sign-off's bench check runs them, in a table of clk
 # cycles and rows checked, unchecked and skipped before and after (runs/testbench_zones.rst). OLD
 # is a checkout of the earlier commit, whose patched sources this target writes in its own build.
 BEFORE_AFTER = $(BUILD)/before_after
-BEFORE_AFTER_CONFIGS = design.json eco/design.json eco/reva1_design.json eco/revb1_design.json grade/design.json \
-    grade/revb_design.json grade/reva1_design.json grade/revb1_design.json
+BEFORE_AFTER_CONFIGS = design.json eco/design.json grade/design.json grade/revb_design.json
 .PHONY: bench-before-after
-bench-before-after: revb-sources fix-sources grade-sources
+bench-before-after: revb-sources grade-sources
 	test -f "$(OLD)/tb/ete_tb.sv"
-	$(MAKE) revb-sources fix-sources grade-revb-sources grade-fix-sources
-	$(MAKE) -C $(OLD) revb-sources fix-sources grade-sources grade-revb-sources grade-fix-sources > $(BUILD)/logs/before_after_old.log 2>&1
+	$(MAKE) revb-sources grade-revb-sources
+	$(MAKE) -C $(OLD) revb-sources grade-sources grade-revb-sources > $(BUILD)/logs/before_after_old.log 2>&1
 	rm -rf $(BEFORE_AFTER) && mkdir -p $(BEFORE_AFTER)
 	for config in $(BEFORE_AFTER_CONFIGS); do \
 	    name=$$(echo $${config%.json} | tr / _); \

@@ -32,6 +32,10 @@ set revb_flops_per_head 4
 set revb_flops_status 4
 
 # bridge refusal edge
-# the constraints' bound on clk to pclk paths, and the shortest pclk period that the bridge allows
-set reset_ack_bound 7.2727
+# the constraints' bound on rst_n, the last clk edge that can perform an access in clk periods after
+# rst_n falls, the pclk edge that must capture its ack in pclk periods after it, and the shortest pclk
+# period that the bridge allows
+set reset_port_bound 5.0
+set reset_perform_periods 3
+set reset_capture_pclk_periods 2
 set reset_pclk_period 20.0

@@ -12,8 +12,3 @@ set sram_offset_plan 0.6
 # at the slow corner with drive-1 cells
 set guard_registers {\.unreleased\[}
 set guard_delay 0.8
-
-# bridge refusal edge
-# the constraints' bound on clk to pclk paths, and the shortest pclk period that the bridge allows
-set reset_ack_bound 7.2727
-set reset_pclk_period 20.0

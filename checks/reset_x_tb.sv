@@ -6,6 +6,10 @@ module reset_x_tb;
   localparam realtime PCLK_HALF = 10.0;
   localparam realtime PCLK_OFFSET = 3.317;
   localparam int RESET_PCLK_CYCLES = 4;
+  // the clk domain enters reset at the second or third clk edge after rst_n falls, and clears ack
+  // at the fourth after rst_n rises
+  localparam int RESET_CLK_EDGES = 4;
+  localparam int RELEASE_CLK_EDGES = 4;
   localparam int SETTLE_PCLK_CYCLES = 6;
   localparam int QUIET_PCLK_CYCLES = 20;
   localparam int APB_BOUND = 40;
@@ -154,9 +158,20 @@ module reset_x_tb;
     logic id_error;
     int failed;
 
-    repeat (RESET_PCLK_CYCLES) @(posedge pclk);
+    // The design's assertions are disabled in reset, but the clk domain's reset stays unknown until
+    // clk edges have carried rst_n through its synchronizer.
+    $assertoff(0, u_ete);
+    fork
+      repeat (RESET_PCLK_CYCLES) @(posedge pclk);
+      repeat (RESET_CLK_EDGES) @(posedge clk);
+    join
+    $asserton(0, u_ete);
     #1.5;
     rst_n = 1'b1;
+
+    // ack has no reset, so in four states the pclk side's count of its synchronized value stays
+    // unknown unless the clk side has left reset and cleared ack before presetn rises
+    repeat (RELEASE_CLK_EDGES) @(posedge clk);
     #4.1;
     presetn = 1'b1;
     released = $realtime;

@@ -65,9 +65,12 @@ set_max_delay -ignore_clock_latency 10.0 -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]
 
 # asynchronous resets
-# rst_n and presetn assert asynchronously and release through reset_sync, so only their delay is bounded
+# rst_n and presetn clear their reset_sync flops asynchronously and are released through two stages,
+# so only their delay is bounded. Through the clear of the clk domain's capture flop, rst_n also
+# reaches the data input of the stage after it, which samples it as any synchronizer samples an
+# asynchronous input.
 set_max_delay -ignore_clock_latency 5.0 -from [get_ports {rst_n presetn}]
-# the reset pins have no clock, so there is no hold relation to them
+# rst_n and presetn have no clock, so there is no hold relation from them
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # clk and pclk crossings

@@ -230,7 +230,7 @@ for {set index 0} {$index < 16} {incr index} {
     }
     set want [expr {$index == 15 ? "pclk" : "clk"}]
     check {$count > 0 && "scan_out\[$index\]" in $ports && [dict keys $domains] eq $want} "chain $index: $count flops on [dict keys $domains], ends at scan_out\[$index\]"
-    check {$last eq "" || ![regexp {(stage\\\[0\\\]|stage\[0\]|sync_stage1)} [$last getName]]} "chain $index does not end on a synchronizer's first stage"
+    check {$last eq "" || ![regexp {(stage\\\[0\\\]|stage\[0\]|sync_stage1|gen_\w+\.capture)} [$last getName]]} "chain $index does not end on a synchronizer stage that feeds the next"
     if {$index < 15} { lappend lengths $count }
 }
 set scan_flops 0

@@ -15,6 +15,8 @@ set table_channel 25.0
 # spare cells
 # the netlist's own cell mix and drives, with the register file's scan flop
 set spare_clusters 1
+# the derivative's guard is synthesized with it and placed by timing
+set row_complete_beside_fire 0
 set spare_cells {sg13g2_sdfrbpq_1 2 sg13g2_mux2_1 2 sg13g2_nand2_1 3 sg13g2_nor2_1 3 sg13g2_inv_2 2
     sg13g2_and2_1 1 sg13g2_or2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_buf_4 1}
 set spare_tie_cells {low sg13g2_tielo high sg13g2_tiehi}

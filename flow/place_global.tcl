@@ -20,4 +20,8 @@ if {$spare_clusters} {
     source flow/spare_targets.tcl
 }
 
+if {$row_complete_beside_fire} {
+    source flow/row_complete_place.tcl
+}
+
 write_db $::env(BUILD)/7_place_gp.odb

@@ -18,13 +18,18 @@ foreach inst [$block getInsts] {
     dict set by_name [string map {\\ {}} [$inst getName]] $inst
 }
 
-# a synchronizer's first stage is always followed by its own second stage
+# every stage of a synchronizer but the last is always followed by the next one; the clk reset's
+# capture flop sits in a generate block, one level below its stages
 set follower {}
 dict for {name inst} $by_name {
-    if {[regexp {^(.*[./])(stage\[0\]|sync_stage1)(\$.*)?$} $name -> prefix stage]} {
-        set second [expr {$stage eq "sync_stage1" ? "sync_stage2" : "stage\\\[1\\\]"}]
-        set partner [lsearch -inline -regexp [dict keys $by_name] "^[string map {. \\. [ \\[ ] \\] $ \\$} $prefix]$second\(\\$.*\)?$"]
-        if {$partner eq ""} { error "no second stage for $name" }
+    if {[regexp {^(.*[./])(stage\[0\]|sync_stage1|gen_\w+\.capture)(\$.*)?$} $name -> prefix stage]} {
+        switch -glob $stage {
+            sync_stage1 { set next "sync_stage2" }
+            gen_* { set next "stage\\\[0\\\]" }
+            default { set next "stage\\\[1\\\]" }
+        }
+        set partner [lsearch -inline -regexp [dict keys $by_name] "^[string map {. \\. [ \\[ ] \\] $ \\$} $prefix]$next\(\\$.*\)?$"]
+        if {$partner eq ""} { error "no next stage for $name" }
         dict set follower $inst [dict get $by_name $partner]
     }
 }
@@ -48,12 +53,15 @@ proc chain_order {insts} {
     foreach inst [serpentine $insts [expr {60 * $dbu}]] {
         if {$inst in $followers} continue
         lappend order $inst
-        if {[dict exists $follower $inst]} { lappend order [dict get $follower $inst] }
+        while {[dict exists $follower $inst]} {
+            set inst [dict get $follower $inst]
+            lappend order $inst
+        }
     }
     return $order
 }
 
-# balanced cuts that never separate a synchronizer pair
+# balanced cuts that never separate a synchronizer's stages
 proc split_chains {order count} {
     global follower
     set chains {}
@@ -109,11 +117,11 @@ proc stitch {chain index} {
 set chains [split_chains [chain_order [dict get $flops clk]] $scan_chains_clk]
 lappend chains [chain_order [dict get $flops pclk]]
 set report [open $::env(BUILD)/8_scan_stitch.rpt w]
-puts $report "synchronizer pairs kept together: [dict size $follower]"
+puts $report "synchronizer stages kept before their next stage: [dict size $follower]"
 puts $report [format "%5s %6s %7s %10s  %s" chain clock flops length_um last]
 set index 0
 foreach chain $chains {
-    if {[dict exists $follower [lindex $chain end]]} { error "chain $index ends on a synchronizer's first stage" }
+    if {[dict exists $follower [lindex $chain end]]} { error "chain $index ends on a synchronizer stage that feeds the next" }
     stitch $chain $index
     set length 0
     set previous ""

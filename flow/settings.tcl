@@ -39,6 +39,9 @@ set clock_layers Metal1-Metal5
 
 # placement
 set place_density 0.60
+# rev B's guard reads each head's row-complete registers on the fire path, so in the builds that
+# rev B's ECO starts from they go beside the fire registers after global placement
+set row_complete_beside_fire 1
 
 # scan
 set scan_chains 16

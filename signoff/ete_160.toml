@@ -48,8 +48,8 @@ reason = "presetn asserts asynchronously and is released through reset_sync in t
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_bridge.u_clk_reset_flag.stage", "u_clk_reset.stage"]
-reason = "rst_n asserts asynchronously and is released through reset_sync, in the clk domain and as the clk reset flag seen by the bridge"
+to = ["u_bridge.u_clk_reset_flag.stage", "u_clk_reset.gen_sync_assert.capture"]
+reason = "rst_n clears the clk reset flag seen by the bridge and the capture flop of the clk domain's reset_sync asynchronously; the flag is released through two pclk stages, and the capture flop feeds two clk stages without reset, so the clk domain's reset asserts and releases at clk edges"
 
 [[crossing]]
 scheme = "qualified"

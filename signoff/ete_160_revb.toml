@@ -18,62 +18,10 @@ gds = "$build/final.gds"
 [frozen]
 start = "$base/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = [
-    "u_head0.u_trigger.u_release._33_",
-    "u_head1.u_trigger.u_release._33_",
-    "u_head2.u_trigger.u_release._35_",
-    "u_head3.u_trigger._1806_",
-    "u_head3.u_trigger.u_release._35_",
-    "u_regfile._2312_",
-    "u_regfile._2314_",
-    "u_regfile._2316_",
-    "u_regfile._2318_",
-    "u_head0.u_trigger.u_release._21_",
-    "u_head0.u_trigger.u_release._32_",
-    "u_head1.u_trigger.u_release._21_",
-    "u_head1.u_trigger.u_release._32_",
-    "u_head2.u_trigger.u_release._29_",
-    "u_head2.u_trigger.u_release._34_",
-    "u_head3.u_trigger._1805_",
-    "u_head3.u_trigger.u_release._27_",
-    "u_head3.u_trigger.u_release._34_",
-    "u_regfile._2311_",
-    "u_regfile._2313_",
-    "u_regfile._2315_",
-    "u_regfile._2317_",
-    "u_head0.u_trigger.u_release._18_",
-    "u_head0.u_trigger.u_release._20_",
-    "u_head0.u_trigger.u_release._22_",
-    "u_head0.u_trigger.u_release._29_",
-    "u_head0.u_trigger.u_release._30_",
-    "u_head0.u_trigger.u_release._31_",
-    "u_head1.u_trigger.u_release._18_",
-    "u_head1.u_trigger.u_release._20_",
-    "u_head1.u_trigger.u_release._22_",
-    "u_head1.u_trigger.u_release._23_",
-    "u_head1.u_trigger.u_release._24_",
-    "u_head1.u_trigger.u_release._31_",
-    "u_head2.u_trigger.u_release._22_",
-    "u_head2.u_trigger.u_release._27_",
-    "u_head2.u_trigger.u_release._32_",
-    "u_head2.u_trigger.u_release._33_",
-    "u_head3.u_trigger.u_release._19_",
-    "u_head3.u_trigger.u_release._26_",
-    "u_head3.u_trigger.u_release._31_",
-    "u_head3.u_trigger.u_release._33_",
-    "rebuffer10911",
-    "u_head0.u_trigger.u_release._24_",
-    "u_head0.u_trigger.u_release._27_",
-    "u_head0.u_trigger.u_release._28_",
-    "u_head1.u_trigger.u_release._26_",
-    "u_head1.u_trigger.u_release._29_",
-    "u_head1.u_trigger.u_release._30_",
-    "u_head2.u_trigger.u_release._26_",
-    "u_head3.u_trigger.u_release._18_",
-    "u_head0.u_trigger.u_release._23_",
-    "u_head1.u_trigger.u_release._25_",
-]
-reason = "base gates that the rev B patch leaves without a load are removed; runs/grade_revb.rst lists them"
+# written by make grade-revb-frozen-except: the base cells that the ECO stage removed, from its DEF against the
+# base's; each is a gate that the patch left without a load
+except = []
+reason = "base gates that the rev B patch leaves without a load are removed by the ECO stage, which keeps every other base cell in place"
 
 # cells added, resized or moved by the ECO
 [[goal]]
@@ -115,8 +63,8 @@ reason = "presetn asserts asynchronously and is released through reset_sync in t
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_bridge.u_clk_reset_flag.stage", "u_clk_reset.stage"]
-reason = "rst_n asserts asynchronously and is released through reset_sync, in the clk domain and as the clk reset flag seen by the bridge"
+to = ["u_bridge.u_clk_reset_flag.stage", "u_clk_reset.gen_sync_assert.capture"]
+reason = "rst_n clears the clk reset flag seen by the bridge and the capture flop of the clk domain's reset_sync asynchronously; the flag is released through two pclk stages, and the capture flop feeds two clk stages without reset, so the clk domain's reset asserts and releases at clk edges"
 
 [[crossing]]
 scheme = "qualified"

@@ -18,86 +18,10 @@ gds = "$build/final.gds"
 [frozen]
 start = "$base/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = [
-    "_07775_",
-    "rebuffer10642",
-    "rebuffer4431",
-    "rebuffer7049",
-    "remap12278",
-    "u_bridge._1504_",
-    "u_head0.u_trigger._1715_",
-    "u_head0.u_trigger._1716_",
-    "u_head0.u_trigger._3194_",
-    "u_head1.u_trigger._3144_",
-    "u_head1.u_trigger._3149_",
-    "u_head1.u_trigger._3150_",
-    "u_head2.u_trigger._1704_",
-    "u_head2.u_trigger._1710_",
-    "u_head3.u_trigger._2770_",
-    "u_head3.u_trigger._2771_",
-    "u_head3.u_trigger._3092_",
-    "u_regfile._2360_",
-    "u_regfile._2362_",
-    "u_regfile._2366_",
-    "remap12277",
-    "u_bridge._1503_",
-    "u_head0.u_trigger._1699_",
-    "u_head0.u_trigger._1714_",
-    "u_head1.u_trigger._3073_",
-    "u_head1.u_trigger._3101_",
-    "u_head1.u_trigger._3142_",
-    "u_head2.u_trigger._1689_",
-    "u_head3.u_trigger._2756_",
-    "u_regfile._2359_",
-    "u_regfile._2361_",
-    "u_regfile._2365_",
-    "u_bridge._1494_",
-    "u_bridge._1502_",
-    "u_head0.u_trigger._1697_",
-    "u_head1.u_trigger._3069_",
-    "u_head1.u_trigger._3072_",
-    "u_head1.u_trigger._3080_",
-    "u_head1.u_trigger._3095_",
-    "u_head1.u_trigger._3100_",
-    "u_head1.u_trigger._3139_",
-    "u_head2.u_trigger._1688_",
-    "u_head3.u_trigger._2755_",
-    "u_bridge._1499_",
-    "u_bridge._1501_",
-    "u_head0.u_trigger._1693_",
-    "u_head1.u_trigger._3135_",
-    "u_head2.u_trigger._1686_",
-    "u_head3.u_trigger._2754_",
-    "u_bridge._1168_",
-    "u_bridge._1495_",
-    "u_bridge._1496_",
-    "u_bridge._1497_",
-    "u_bridge._1498_",
-    "u_bridge._1500_",
-    "u_head0.u_trigger._1690_",
-    "u_head1.u_trigger._3134_",
-    "u_head2.u_trigger._1681_",
-    "u_head3.u_trigger._2752_",
-    "u_head0.u_trigger._1686_",
-    "u_head1.u_trigger._3131_",
-    "u_head2.u_trigger._1675_",
-    "u_head3.u_trigger._2736_",
-    "u_head3.u_trigger._2748_",
-    "u_head3.u_trigger._2751_",
-    "u_head0.u_trigger._1682_",
-    "u_head1.u_trigger._3130_",
-    "u_head2.u_trigger._1672_",
-    "u_head3.u_trigger._2747_",
-    "u_head3.u_trigger._2750_",
-    "u_head0.u_trigger._1681_",
-    "u_head2.u_trigger._1617_",
-    "u_head3.u_trigger._2743_",
-    "u_head0.u_trigger._1680_",
-    "u_head2.u_trigger._1616_",
-    "u_head3.u_trigger._2742_",
-    "u_head3.u_trigger._2741_",
-]
-reason = "base gates that the rev B patch leaves without a load are removed; runs/eco_revb.rst lists them"
+# written by make revb-frozen-except: the base cells that the ECO stage removed, from its DEF against the
+# base's; each is a gate that the patch left without a load
+except = []
+reason = "base gates that the rev B patch leaves without a load are removed by the ECO stage, which keeps every other base cell in place"
 
 # cells added, resized or moved by the ECO
 [[goal]]
@@ -139,8 +63,8 @@ reason = "presetn asserts asynchronously and is released through reset_sync in t
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_bridge.u_clk_reset_flag.stage", "u_clk_reset.stage"]
-reason = "rst_n asserts asynchronously and is released through reset_sync, in the clk domain and as the clk reset flag seen by the bridge"
+to = ["u_bridge.u_clk_reset_flag.stage", "u_clk_reset.gen_sync_assert.capture"]
+reason = "rst_n clears the clk reset flag seen by the bridge and the capture flop of the clk domain's reset_sync asynchronously; the flag is released through two pclk stages, and the capture flop feeds two clk stages without reset, so the clk domain's reset asserts and releases at clk edges"
 
 [[crossing]]
 scheme = "qualified"
