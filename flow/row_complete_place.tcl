@@ -1,5 +1,5 @@
-# each head's row-complete registers to the centre of its fire registers, where detailed placement
-# legalizes them
+# each head's row-complete registers to the centre of fire_q and since_fire, where detailed
+# placement legalizes them; phase_q is left out, since it sits by the east edge's trigger ports
 set block [ord::get_db_block]
 foreach head {0 1 2 3} {
     set unit u_head$head.u_trigger
@@ -8,8 +8,7 @@ foreach head {0 1 2 3} {
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![string match $unit.* $name] || ![[$inst getMaster] isSequential]} continue
-        if {[string match $unit.fire_q* $name] || [string match $unit.phase_q* $name]
-            || [string match $unit.since_fire* $name]} {
+        if {[string match $unit.fire_q* $name] || [string match $unit.since_fire* $name]} {
             lappend fire $inst
         } elseif {[string match $unit.slot_complete* $name]} {
             lappend row_complete $inst
