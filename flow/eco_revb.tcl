@@ -313,7 +313,9 @@ if {[info exists ::env(ECO_REPAIR_HOOK)]} {
 }
 # the new cells drive wires across the spine, so their slews are held under the limit
 repair_design -slew_margin $eco_slew_margin -cap_margin 20
-repair_timing -setup -setup_margin $eco_setup_margin
+# the budget of 200 cells binds, so setup is repaired by sizing the new cells alone: on the
+# release's rev B the buffering pass spent 58 buffers on the last 0.03 ns of margin of one endpoint
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering
 repair_timing -hold -hold_margin $hold_margin
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]

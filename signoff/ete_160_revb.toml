@@ -20,7 +20,60 @@ start = "$base/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # written by make grade-revb-frozen-except: the base cells that the ECO stage removed, from its DEF against the
 # base's; each is a gate that the patch left without a load
-except = []
+except = [
+    "u_head0.u_trigger.u_release._22_",
+    "u_head0.u_trigger.u_release._23_",
+    "u_head0.u_trigger.u_release._24_",
+    "u_head0.u_trigger.u_release._25_",
+    "u_head0.u_trigger.u_release._26_",
+    "u_head0.u_trigger.u_release._27_",
+    "u_head0.u_trigger.u_release._28_",
+    "u_head0.u_trigger.u_release._29_",
+    "u_head0.u_trigger.u_release._30_",
+    "u_head0.u_trigger.u_release._31_",
+    "u_head0.u_trigger.u_release._32_",
+    "u_head0.u_trigger.u_release._33_",
+    "u_head1.u_trigger._1679_",
+    "u_head1.u_trigger.u_release._22_",
+    "u_head1.u_trigger.u_release._23_",
+    "u_head1.u_trigger.u_release._24_",
+    "u_head1.u_trigger.u_release._25_",
+    "u_head1.u_trigger.u_release._26_",
+    "u_head1.u_trigger.u_release._27_",
+    "u_head1.u_trigger.u_release._28_",
+    "u_head1.u_trigger.u_release._29_",
+    "u_head1.u_trigger.u_release._30_",
+    "u_head1.u_trigger.u_release._31_",
+    "u_head1.u_trigger.u_release._32_",
+    "u_head1.u_trigger.u_release._33_",
+    "u_head2.u_trigger._3167_",
+    "u_head2.u_trigger._3168_",
+    "u_head2.u_trigger._3171_",
+    "u_head2.u_trigger._3176_",
+    "u_head2.u_trigger._3177_",
+    "u_head2.u_trigger._3182_",
+    "u_head2.u_trigger._3183_",
+    "u_head3.u_trigger.u_release._22_",
+    "u_head3.u_trigger.u_release._23_",
+    "u_head3.u_trigger.u_release._24_",
+    "u_head3.u_trigger.u_release._25_",
+    "u_head3.u_trigger.u_release._26_",
+    "u_head3.u_trigger.u_release._27_",
+    "u_head3.u_trigger.u_release._28_",
+    "u_head3.u_trigger.u_release._29_",
+    "u_head3.u_trigger.u_release._30_",
+    "u_head3.u_trigger.u_release._31_",
+    "u_head3.u_trigger.u_release._32_",
+    "u_head3.u_trigger.u_release._33_",
+    "u_regfile._2328_",
+    "u_regfile._2329_",
+    "u_regfile._2330_",
+    "u_regfile._2331_",
+    "u_regfile._2332_",
+    "u_regfile._2333_",
+    "u_regfile._2334_",
+    "u_regfile._2335_",
+]
 reason = "base gates that the rev B patch leaves without a load are removed by the ECO stage, which keeps every other base cell in place"
 
 # cells added, resized or moved by the ECO

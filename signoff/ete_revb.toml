@@ -20,7 +20,80 @@ start = "$base/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # written by make revb-frozen-except: the base cells that the ECO stage removed, from its DEF against the
 # base's; each is a gate that the patch left without a load
-except = []
+except = [
+    "_08465_",
+    "rebuffer12026",
+    "rebuffer4425",
+    "rebuffer4477",
+    "rebuffer4524",
+    "remap12307",
+    "remap12308",
+    "u_bridge._1479_",
+    "u_bridge._1480_",
+    "u_bridge._1481_",
+    "u_bridge._1482_",
+    "u_bridge._1483_",
+    "u_bridge._1484_",
+    "u_bridge._1485_",
+    "u_bridge._1486_",
+    "u_bridge._1487_",
+    "u_bridge._1488_",
+    "u_bridge._1490_",
+    "u_bridge._1491_",
+    "u_head0.u_trigger._3102_",
+    "u_head0.u_trigger._3106_",
+    "u_head0.u_trigger._3109_",
+    "u_head0.u_trigger._3110_",
+    "u_head0.u_trigger._3132_",
+    "u_head0.u_trigger._3135_",
+    "u_head0.u_trigger._3138_",
+    "u_head0.u_trigger._3140_",
+    "u_head0.u_trigger._3142_",
+    "u_head0.u_trigger._3144_",
+    "u_head0.u_trigger._3145_",
+    "u_head0.u_trigger._3146_",
+    "u_head0.u_trigger._3147_",
+    "u_head0.u_trigger._3151_",
+    "u_head0.u_trigger._3154_",
+    "u_head0.u_trigger._3163_",
+    "u_head1.u_trigger._1654_",
+    "u_head1.u_trigger._1655_",
+    "u_head1.u_trigger._1658_",
+    "u_head1.u_trigger._1662_",
+    "u_head1.u_trigger._1666_",
+    "u_head1.u_trigger._1667_",
+    "u_head1.u_trigger._1669_",
+    "u_head1.u_trigger._1683_",
+    "u_head1.u_trigger._1684_",
+    "u_head1.u_trigger._3124_",
+    "u_head2.u_trigger._1702_",
+    "u_head2.u_trigger._1704_",
+    "u_head2.u_trigger._1707_",
+    "u_head2.u_trigger._1711_",
+    "u_head2.u_trigger._1713_",
+    "u_head2.u_trigger._1715_",
+    "u_head2.u_trigger._1716_",
+    "u_head2.u_trigger._1730_",
+    "u_head2.u_trigger._1731_",
+    "u_head2.u_trigger._2943_",
+    "u_head2.u_trigger._3138_",
+    "u_head3.u_trigger._3040_",
+    "u_head3.u_trigger._3042_",
+    "u_head3.u_trigger._3045_",
+    "u_head3.u_trigger._3049_",
+    "u_head3.u_trigger._3051_",
+    "u_head3.u_trigger._3053_",
+    "u_head3.u_trigger._3056_",
+    "u_head3.u_trigger._3118_",
+    "u_regfile._1275_",
+    "u_regfile._2335_",
+    "u_regfile._2336_",
+    "u_regfile._2337_",
+    "u_regfile._2338_",
+    "u_regfile._2339_",
+    "u_regfile._2340_",
+    "u_regfile._2341_",
+]
 reason = "base gates that the rev B patch leaves without a load are removed by the ECO stage, which keeps every other base cell in place"
 
 # cells added, resized or moved by the ECO
