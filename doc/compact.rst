@@ -1,7 +1,7 @@
 Compact derivative
 ------------------
 
-The compact derivative ``ete_compact`` is revision B1's function at 137.5 MHz
+The compact derivative ``ete_compact`` is rev B's function at 137.5 MHz
 in a die of 2,200.00 x 1,120.00 um (2,464,000 um2), long axis west to east,
 which is 71.8% of the release's 3,432,119 um2. It is laid out from its own
 synthesis in ``build/ete_compact``, not as an ECO. Clocks, uncertainties, OCV
@@ -18,15 +18,15 @@ sign-off's.
 Source
 ~~~~~~
 
-The source is the 160 MHz grade's B1 source: the frozen RTL with the grade
-patch, the grade's rev B patch and the bridge fix applied in a copy, in that
-order, synthesized whole at 7.2727 ns with ``N_PHASES`` = 4. The guard and the
-bridge fix are therefore ordinary logic, and rev B's flops get no leaves of
-their own in the clock tree. The model and the testbench are B1's, the locked
-files with the rev B and bridge patches, so the derivative runs B1's
-configured runs and second run list unchanged.
+The source is the 160 MHz grade's rev B source (the RTL with the grade patch
+and the grade's rev B patch, in that order) with the derivative's own patch,
+``compact/rtl.patch``, applied in a copy and synthesized whole at 7.2727 ns
+with ``N_PHASES`` = 4. The guard is therefore ordinary logic, and
+rev B's flops get no leaves of their own in the clock tree. The model and the
+testbench are rev B's, patched for the derivative's revision code alone, so
+the derivative runs rev B's configured runs and second run list.
 
-The release's B1 source is not used because of rev B's fire path. B1's guard
+The release's rev B source is not used because of its fire path. The guard
 reads bits 2 to 15 of ``hit_count - release_count``, a ripple difference of
 about 3.9 ns, which E1 closed at +0.231 ns at sign-off and +0.057 ns on the
 flow's timer. Synthesized whole at 7.27 ns, the path already meets on ideal
@@ -38,9 +38,8 @@ every cycle (160 MHz grade, Source). In the derivative's first placement the
 fire path from the row counts keeps 1.470 ns or more on the flow's timer
 (CF2), and every fire path 1.096 ns (Design review, row CD2).
 
-In release 1.3 the ``ID`` register read 0xE7E00104, as rev B and B1 do. From
-release 1.4 the revision field reads 0x10 (0xE7E01004), from tie cells
-described under Revision field.
+The revision field reads 0x10 (0xE7E01004), from tie cells described under
+Revision field. Release 1.3's derivative read 0xE7E00104, as rev B does.
 
 Outline
 ~~~~~~~
@@ -78,7 +77,7 @@ and north edges.
 The starting utilization is counted as for the release, the cell area of the
 scan-inserted netlist plus the macro area over the core area. The cell area
 is 2.1% above R5's 708,746 um2, since the derivative carries the grade's
-registers, the guard and the fix.
+registers, the guard and ``refuse_waiting``.
 
 The derivative gives up the 3:2 outline. The four macro rows fix the block's
 width: each row holds a head's two row banks, which end at x = 1,426.19 um,
@@ -264,11 +263,11 @@ Spare cells
 
 From release 1.4 the derivative holds spare cells, so that a later change of
 function can be made in the metal layers alone. A cluster follows the
-netlist's own cell mix and drives and the needs of the earlier ECOs (rev B's
-180 cells, the bridge fix's 12 and 13), which were registers with their
-enables and read paths and small gates. Gate inputs are tied low through the
-cluster's own tie cells (no tie drives more than the kit's fanout limit of 8),
-and gate outputs are left open.
+netlist's own cell mix and drives and the needs of the ECOs made on the
+released layouts (rev B's 180 cells, and 12 and 13 for one bridge register),
+which were registers with their enables and read paths and small gates. Gate
+inputs are tied low through the cluster's own tie cells (no tie drives more
+than the kit's fanout limit of 8), and gate outputs are left open.
 
 .. list-table:: Cells of one cluster
    :header-rows: 1
@@ -366,9 +365,9 @@ dont_touch, and the layout holds them through repair from global placement
 on, since the first layouts lost six of the open ties to the placement's
 repair. Each used tie drives one input of the ``ID`` read gate, so a metal
 change moves a bit by rewiring that input to the other tie. The derivative
-reads 0x10. B1's testbench and model are patched for that code alone, so
-the derivative runs B1's configured runs and second run list (Design review,
-row SM5).
+reads 0x10. Rev B's testbench and model are patched for that code alone,
+so the derivative runs rev B's configured runs and second run list (Design
+review, row SM5).
 
 Guard bypass ECO
 ~~~~~~~~~~~~~~~~

@@ -83,8 +83,7 @@ A third change was tried and not kept. The writer held ``release_count + 4``
 in a register (``row_limit``) so that the row-bank enables would need no
 adder. Synthesis at 6.25 ns built the slot check and the ROWS check as chains
 of about 12 cells each, and the enables stayed at 18 to 20 levels with no
-gain, because the ROWS check, which must read ROWS in the same cycle since
-ROWS can be written at any time, sets their depth. The routed enables keep
+gain, because the ROWS check sets their depth. The routed enables keep
 0.58 ns or more on the frozen RTL (H0c), so the change had no reason from a
 report.
 

@@ -5,7 +5,9 @@ Newtown-ETE is one flat hard block in IHP SG13G2 that holds the exposure timing
 engine of the head controller with its 12 SRAM macros. Encoder samples enter
 on the north edge, raster rows on the west edge, and SLM rows and trigger
 strobes leave on the east edge. APB, the interrupt, both clocks, both resets
-and scan sit on the south edge. Every port is registered at the block edge.
+and scan sit on the south edge. Every port is registered at the block edge,
+and the APB inputs enter the bridge's registers directly, with no port
+registers of their own.
 
 Each figure below names the run that gave it. R5 is the signed-off routed
 layout of the base revision, V2 the hand-off views written from it, D1 the
@@ -74,49 +76,17 @@ The low byte of ``ID`` is ``N_PHASES``, which is 4 in both revisions. The
 reset check read 0xE7E00004 from the routed base netlist (R5) and 0xE7E00104
 from the rev B netlist (E1).
 
-Revisions A1 and B1
-~~~~~~~~~~~~~~~~~~~
+Telling builds apart
+~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 adds the bridge fix to every released layout as a second ECO: A1
-on the base (R5), B1 on rev B (E1), and the same on the 160 MHz grade's base
-(H5) and rev B (HE5). A waiting APB access is then refused at the fourth pclk
-edge after ``rst_n`` falls for every pulse, so a short ``rst_n`` pulse no
-longer hangs the bus (specification, APB bridge). The fix adds one pclk
-register, ``u_bridge.refuse_waiting``, on an existing pclk leaf and in scan
-chain 15, which grows from 92 to 93 registers, and at most 20 cells against
-its start (18 for the grade's B1). Ports, pins, outline, macros, clock tree
-and constraints are those of the start.
-
-.. list-table:: Hand-offs that carry the fix
-   :header-rows: 1
-
-   * - Build folder
-     - Start
-     - ``ID``
-     - Bridge
-   * - ``build/ete`` (R5), ``build/ete_160`` (H5)
-     - none
-     - 0xE7E00004
-     - released rule
-   * - ``build/ete_revb`` (E1), ``build/ete_160_revb`` (HE5)
-     - R5, H5
-     - 0xE7E00104
-     - released rule
-   * - ``build/ete_reva1``, ``build/ete_160_reva1``
-     - R5, H5
-     - 0xE7E00004
-     - fix
-   * - ``build/ete_revb1``, ``build/ete_160_revb1``
-     - E1, HE5
-     - 0xE7E00104
-     - fix
-
-``ID`` does not tell A1 from the base or B1 from rev B. Synthesis folds
-``ID`` into constants, and one changed bit made the ECO copy its read cone
-(28 cells in the grade's rev B trial HE3b), more than the fix's budget
-(Design review, row BF1). The chip team must therefore record which hand-off
-it integrates, by its build folder and the hash of its ``final.def``, which
-the README lists.
+Every build carries the same APB bridge and reset synchronizers, so the reset
+conditions below hold for all of them. Software tells the functions apart by
+``ID[15:8]``: 0x00 for the base and 0x01 for rev B in both speed grades, 0x10
+for the compact derivative and 0x11 for its guard bypass ECO (interface
+description, Revision codes). ``ID`` does not tell the 160 MHz grade from the
+137.5 MHz release, nor a release from an earlier one of the same function,
+so the chip team records which hand-off it integrates by its build folder and
+the hash of its ``final.def``, which the README lists.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -202,11 +172,14 @@ Timing applies 5% early and late derates to every cell and net delay.
 ``clk`` and ``pclk`` are asynchronous. They meet only at the APB bridge, the
 clk reset flag and the interrupt, each through a two-stage synchronizer. The
 bridge handshake relies on the pclk period being at least twice the clk
-period (specification, APB bridge). With ``clk`` at 137.5 MHz, ``pclk`` must
-therefore not exceed 68.75 MHz, and a chip that slows ``clk`` must slow
-``pclk`` with it. No other relation of phase or frequency is needed. The rule
-applies in the func mode. In the shift mode both clocks run at 40 ns, and every
-functional input, ``psel`` included, is held still.
+period, and the refusal of a waiting access across a clk reset on two pclk
+periods exceeding three clk periods plus 12.3 ns (specification, Refusal of a
+waiting access). With ``clk`` at 137.5 MHz, ``pclk`` must therefore not exceed
+58.6 MHz, and with ``pclk`` at 50 MHz the ``clk`` period must stay below
+9.2 ns. A chip that slows ``clk`` must slow ``pclk`` with it. No other
+relation of phase or frequency is needed. These rules apply in the func mode.
+In the shift mode both clocks run at 40 ns, and every functional input,
+``psel`` included, is held still.
 
 Each clock has its own tree inside the block, from its pin on the south edge.
 The chip's clock tree must allow for the insertion delay of these trees,
@@ -558,28 +531,54 @@ heads send one row every 64 cycles, with ``clk`` at 7.272 ns and ``pclk`` at
 25 C) and the static drop from it, with ideal supplies at the feed points.
 The simulation had no cell delays, so glitch power is left out.
 
+Panel set-up
+------------
+
+Software writes a head's ``ROWS``, ``START``, ``PITCH`` and ``ZONE_SHIFT``, and
+every offset-table zone that the panel's rows reach, before it writes
+``HEAD_CMD.start``. The zones are ``(r >> ZONE_SHIFT) mod 256`` for the rows
+``r`` from 0 to ``ROWS - 1``. A row that reads an unwritten zone fires at an
+undefined position with an undefined shift, and the testbench stops a run
+that breaks the rule (Design review, row P9).
+
+The start takes ``ROWS`` and ``START`` for the whole panel, so a ``ROWS``
+written while a panel is active applies only from the next start, and a
+finished panel stays finished. ``PITCH`` and ``ZONE_SHIFT`` are read as each
+row is issued, so a change during a panel applies to the rows still to be
+issued, and their zones must be written too (Newtown-ETE specification,
+Target generator, Offset tables, and Panel start, panel end and head
+disable).
+
 Resets
 ------
 
 ``rst_n`` resets the clk domain and ``presetn`` the pclk domain. Both are
-active low. Each is asserted asynchronously and released through a two-stage
-``reset_sync`` clocked by its own domain. When the pin rises before clock edge
-``e1``, the domain leaves reset at edge ``e2``, the next one, and its cycle 0
-starts there. The clk reset state also reaches the pclk side of the APB
-bridge as ``flag_p``, which is 1 from the fall of ``rst_n`` until the second
-pclk edge after its rise, so that a pulse of any length is seen.
+active low. The chip can assert either reset at any time, asynchronously to
+both clocks, and need not align either edge to a clock, because the block
+synchronizes both edges of ``rst_n`` and the release of ``presetn``.
 
-The chip can assert either reset at any time, asynchronously to both clocks,
-and need not align a release to either clock, because the block synchronizes
-each release. It must meet two conditions:
+The clk domain's synchronizer asserts and releases its reset at clk edges. The
+domain's registers are cleared just after the second clk edge after ``rst_n``
+falls, or the third if the fall comes just before a clk edge, and its cycle 0
+starts at the third clk edge after ``rst_n`` rises. A pulse of any length is
+caught and gives at least one cycle in reset. ``presetn`` is asserted
+asynchronously and released through a two-stage ``reset_sync``, so the pclk
+domain's cycle 0 starts at the second pclk edge after ``presetn`` rises. The
+clk reset state also reaches the pclk side of the APB bridge as ``flag_p``,
+which is 1 from the fall of ``rst_n`` until the second pclk edge after its
+rise.
 
-* The clock of a domain must run for its release to take effect, ``clk`` for
-  ``rst_n`` and ``pclk`` for ``presetn`` and for ``flag_p``.
+The chip must meet three conditions:
+
+* ``clk`` must run while ``rst_n`` is low, since the clk domain enters reset
+  only at clk edges. With ``clk`` stopped, its registers and outputs keep
+  their values until ``clk`` runs again.
+* ``pclk`` must run for the release of ``presetn`` and for ``flag_p``.
 * ``test_mode`` and ``scan_en`` must be low in function. With ``test_mode``
   high the synchronizers are bypassed and the pins drive the resets directly.
 
 The specification sets no order between the two releases, and either reset
-can be applied alone at any time.
+can be applied alone at any time, for any length.
 
 .. list-table:: One reset alone
    :header-rows: 1
@@ -602,21 +601,27 @@ Because the block and the encoder front end read one cycle count on
 ``enc_timebase``, a reset of either side cannot put the two time bases a cycle
 apart.
 
+Pclk edges around a clk reset are counted from the first after ``rst_n``
+falls, edge 1.
+
 .. list-table:: APB accesses around a reset
    :header-rows: 1
 
    * - Case
      - Outcome
-   * - An access that starts while ``rst_n`` is low, or before the second pclk
-       edge after its rise
+   * - An access that starts at edge 1
+     - It is an access in flight, as below.
+   * - An access that starts from edge 2 up to the third pclk edge after
+       ``rst_n`` rises
      - It completes with ``pslverr`` and has no effect, then or later.
    * - An access in flight when ``rst_n`` falls, already performed by the clk
        side
-     - It completes normally.
+     - It completes normally. An offset-table write performed before the clk
+       domain enters reset is written whole.
    * - An access in flight when ``rst_n`` falls, not yet performed
-     - It completes with ``pslverr`` and is never performed later, if a pclk
-       edge falls while ``rst_n`` is low. After a shorter pulse it never
-       completes (see below).
+     - It completes with ``pslverr`` at edge 5 for a pulse of any length, and
+       is never performed later. ``pready`` rises at most five pclk cycles
+       after ``rst_n`` rises.
    * - An access while ``presetn`` is low
      - No transfer is accepted, and ``pready`` stays low.
    * - An access in flight when ``presetn`` falls
@@ -627,35 +632,26 @@ apart.
    * - The first access after ``presetn`` rises
      - The pclk side raises no request until the synchronized acknowledge has
        read 0 in three pclk cycles in a row. The access waits with ``pready``
-       low for those cycles and then completes normally.
-
-In the base and rev B, an access in flight, not yet performed, hangs across
-a ``rst_n`` pulse that holds no pclk edge. ``flag_p`` is then seen in two pclk
-cycles only, the refuse rule needs three, and the clk side waits to see the
-request low after its reset, so ``pready`` never rises (Design review, row
-P2). With those hand-offs the chip must hold ``rst_n`` low for at least one
-pclk period whenever an APB access can be in flight, which puts a pclk edge
-within the pulse. They can also refuse an access that the clk side performed
-inside the reset tree's delay after ``rst_n`` falls (row BF4), so software
-must read back a write that completed with ``pslverr`` around a clk reset.
-A1 and B1 need neither rule.
+       low for those cycles and then completes normally, or with ``pslverr``
+       while a clk reset is seen (``flag_p`` at 1).
 
 In the testbench runs ``reset_clk`` and ``reset_pclk`` each reset is applied
-alone in mid traffic, with an access in the first cycle after the release.
-Both runs passed on the RTL, the synthesized netlist and the routed netlist
-(R5), and with the drawn pclk of release 1.1.1 on all four builds (F3, HS3). The four-state reset check started with every register unknown and
-released both resets, ``rst_n`` 4.1 ns ahead of ``presetn``. It found no
-control or data output unknown afterwards, on the RTL and on the routed
-netlist (R5).
+alone in mid traffic, with an access in the first cycle after the release,
+and ``reset_pulse`` steps ``rst_n`` pulses from below one clk period to three
+pclk periods across the pclk phase, each with an access waiting or just
+performed. ``reset_clk`` and ``reset_pclk`` passed on the RTL, the
+synthesized netlist and the routed netlist (R5), and with the drawn pclk of
+release 1.1.1 on all four builds (F3, HS3). The four-state reset check started
+with every register unknown and released both resets, ``rst_n`` 4.1 ns ahead
+of ``presetn``. It found no control or data output unknown afterwards, on the
+RTL and on the routed netlist (R5).
 
 Neither reset clears the four offset tables: they are SRAM macros without a
 reset value, which hold unknown data after power-up and keep what was written
-through ``rst_n`` and ``presetn``. Software writes every zone that a panel can
-reach before its start, the zones ``(r >> ZONE_SHIFT) mod 256`` of its rows
-``r`` from 0 to ``ROWS - 1``, and after power-up before the first panel of each
-head (Newtown-ETE specification, Offset tables). A row that reads an unwritten
-zone fires at an undefined position with an undefined shift. The testbench
-stops a run that breaks the rule (Design review, row P9).
+through ``rst_n`` and ``presetn``. A clk reset never corrupts an entry, since
+a write is either performed whole before the clk domain enters reset or not
+at all. After power-up software writes the zones of each head before its
+first panel (Panel set-up).
 
 Scan and test mode
 ------------------
@@ -782,8 +778,9 @@ The 160 MHz grade has the same outline, pins, macros, power grid, ports and
 SDC as the block above, with ``clk`` at 6.25 ns in the func mode. Its port
 budgets are the same in ns, so each core port keeps 1.02 ns less inside the
 block than at 137.5 MHz. The crossing bounds between clk and pclk stay at
-7.2727 ns. The grade's base is H5, signed off in HS1, and its rev B is HE5,
-an ECO on H5, signed off in HS3.
+7.2727 ns, so ``pclk`` must not exceed 64.4 MHz (Clocks). The grade's base
+is H5, signed off in HS1, and its rev B is HE5, an ECO on H5, signed off in
+HS3.
 
 ``make grade-handoff`` writes the grade's base views into
 ``build/ete_160/handoff``, and ``make grade-revb-handoff`` rev B's into
@@ -792,16 +789,10 @@ the release's views. Both were built and read back with no warning. Each
 netlist gives sign-off's slack in every mode and corner, and the Liberty
 views agree with the netlists within 0.010 ns at 686 ports (V4, V5).
 
-``make fix-handoff`` and ``make grade-fix-handoff`` write the views of A1 and
-B1 of both grades into their build folders, from their layouts and sign-off
-output, with the same files, checks and bad cases (V6 to V9). Their ports,
-pins and outline are those of the start, so a top built on the start's LEF
-takes them unchanged.
-
 Compact derivative
 ------------------
 
-``build/ete_compact`` holds the compact derivative: revision B1's function,
+``build/ete_compact`` holds the compact derivative: rev B's function,
 ports, pin names, pin sides, constraints and clocks in a die of
 2,200.00 x 1,120.00 um. It is a layout of its own (CF2), signed off in CS2,
 and not an ECO on any released layout.
@@ -810,7 +801,7 @@ and not an ECO on any released layout.
    :header-rows: 1
 
    * - Item
-     - B1 (``build/ete_revb1``)
+     - Rev B (``build/ete_revb``)
      - Derivative (``build/ete_compact``)
    * - Die
      - 2,269.92 x 1,512.00 um (3,432,119 um2)
@@ -821,28 +812,29 @@ and not an ECO on any released layout.
      - 2,179.68 x 1,096.20 um, 10.08 um from the west and 11.34 um from the
        south edge, 10.24 um from the east and 12.46 um from the north edge
    * - Layout
-     - ECO on E1, itself an ECO on R5
-     - own layout from synthesis of the 160 MHz grade's B1 source at
+     - ECO on R5
+     - own layout from synthesis of the 160 MHz grade's rev B source at
        7.2727 ns
    * - Registers
-     - 7,092
-     - 7,248, every one a scan flop
+     - 7,091 (E1)
+     - 7,248, every one a scan flop (CF2)
    * - Scan chains
-     - 15 clk chains and chain 15 of 93 pclk registers, R5's order
+     - 15 clk chains and chain 15 of 92 pclk registers, R5's order
      - 15 clk chains of 477 registers and chain 15 of 93 pclk registers, in
-       the derivative's own order
+       the derivative's own order (CF2)
    * - ``ID``
      - 0xE7E00104
-     - 0xE7E00104
+     - 0xE7E01004
 
-The derivative matches B1 at every port in every cycle: it runs B1's
-testbench and model, its configured runs and its second run list, on the RTL
-and on both netlists. The extra registers of the grade's source (the
-tracker's partial products, ``unreleased``, the revision register) change no
-port value. The scan chains differ from B1's, so test patterns made for B1
-do not apply to the derivative.
+The derivative matches rev B at every port in every cycle, ``ID[15:8]``
+aside: it runs rev B's testbench and model, patched for its revision code,
+with its configured runs and its second run list, on the RTL and on both
+netlists. The extra registers of the grade's source (the tracker's partial
+products, ``unreleased``, the revision register) change no port value. The
+scan chains differ from rev B's, so test patterns made for rev B do not apply
+to the derivative.
 
-Release 1.3's derivative reads ``ID`` as rev B's and B1's (Design review,
+Release 1.3's derivative reads ``ID`` as rev B's (Design review,
 row BF1), so the chip team tells it apart by its hand-off: the build folder,
 the hash of its ``final.def`` that the README lists, and the outline of its
 LEF, 2,200.00 by 1,120.00 um. From release 1.4 the derivative reads
@@ -864,10 +856,9 @@ from ``make compact-eco1-handoff`` in ``build/ete_compact_eco1/handoff``.
 ``presetn``. Software sets it when the tool maker allows rows to be exposed
 before their data are complete, and then a hit fires although its row is
 still being written. It reads back at bit 8 and takes effect from the cycle
-after the access cycle. Clear it between panels: a row fired under the
-bypass may still be sent when the bit is cleared, which changes nothing at
-the ports but is reported by the formatter's assertion in simulation. With
-the bit at 0 the ECO behaves as the derivative in every cycle.
+after the access cycle, and it can be set or cleared at any time, in
+mid-row too. A row fired under the bypass is sent on as fired when the bit is
+cleared. With the bit at 0 the ECO behaves as the derivative in every cycle.
 
 .. list-table:: Pins of the derivative (CF2)
    :header-rows: 1
@@ -890,7 +881,7 @@ the bit at 0 the ECO behaves as the derivative in every cycle.
 
 Pins lie on Metal3 on the west and east edges and on Metal4 on the north and
 south edges, as in the release. A top must take the derivative's own LEF,
-since every coordinate differs from B1's.
+since every coordinate differs from rev B's.
 
 The grid has the release's layers, widths and pitches. The sign-off
 configuration (``signoff/ete_compact.toml``) feeds it where TopMetal2 straps
@@ -983,11 +974,13 @@ What was not checked
      - Its hand-off views are built and checked as the base's, from its own
        sign-off output.
      - V3
-   * - Bridge refusal inside the reset tree's delay
+   * - Bridge refusal of an access performed at the last clk edge before a
+       clk reset
      - Not simulated, since the simulations have no delays. The refusal edge
-       is derived in the specification and held against sign-off's
-       parasitics by ``make check-reset-spread``.
-     - BX2
+       is derived in the specification from the clock periods and the
+       constraints' bounds on ``rst_n`` and on the clk to pclk crossing,
+       which sign-off checks.
+     - every build's sign-off
    * - Compact derivative and its ECO
      - Release 1.4's derivative (CS4) and its ECO (ES2) were not run with
        the kit's extra DRC rules. The ECO's bypass register path was timed

@@ -9,8 +9,10 @@ at 5 to 8 and 4 bits at 9 to 16. The trigger resolution is the clock period over
 ``N_PHASES``, 1.82 ns (7.2727 ns / 4) in the delivered block. The requirements'
 3-bit phase and 0.9 ns resolution belong to the planned 8 phases.
 
-Every port is registered at the block edge. Cycle behaviour is given in the
-specification, and this page lists what is seen at the ports and registers.
+Every port is registered at the block edge. The APB inputs have no port
+registers of their own and enter the bridge's registers directly. Cycle
+behaviour is given in the specification, and this page lists what is seen at
+the ports and registers.
 
 Ports
 -----
@@ -153,7 +155,8 @@ second. An address with no register reads 0 and ignores writes.
    * - 0x010
      - ``IRQ_EN``
      - RW
-     - The same bits as ``STATUS``, [19:0]
+     - [19:0], bit ``i`` enables ``STATUS[i]``. Bits 1 to 3 are stored and
+       read back and have no effect.
    * - 0x014
      - ``SLOT_STATUS``
      - RO
@@ -181,7 +184,8 @@ second. An address with no register reads 0 and ignores writes.
    * - 0x104 + 0x40h
      - ``ROWS``
      - RW
-     - [15:0] rows in the panel
+     - [15:0] rows of a panel, taken at ``HEAD_CMD.start``. Reads back as
+       written.
    * - 0x108 + 0x40h
      - ``START``
      - RW
@@ -231,23 +235,14 @@ field is driven by tie cells, so a metal-only revision gets a code of its own.
    * - ``ete``, ``ete_160``
      - base
      - 0x00
-   * - ``ete_reva1``, ``ete_160_reva1``
-     - base with the bridge fix (A1)
-     - 0x00
    * - ``ete_revb``, ``ete_160_revb``
      - rev B
      - 0x01
-   * - ``ete_revb1``, ``ete_160_revb1``
-     - rev B with the bridge fix (B1)
-     - 0x01
-   * - ``ete_compact`` of release 1.3
-     - B1
-     - 0x01
-   * - ``ete_compact`` from release 1.4
-     - B1, with spare cells
+   * - ``ete_compact``
+     - rev B, with spare cells
      - 0x10
    * - ``ete_compact_eco1``
-     - B1 with the guard bypass, a metal-only ECO of ``ete_compact``
+     - rev B with the guard bypass, a metal-only ECO of ``ete_compact``
      - 0x11
 
 Guard bypass
@@ -275,6 +270,8 @@ In the other builds the bit reads 0 and ignores writes.
    * - A row fired before it is complete
      - It is released once its row-complete bit reads 1 and its read window
        is over, as any fired row.
+   * - ``CTRL[8]`` is written 0 while a row fired under the bypass is sent
+     - The row is sent on as fired. Later hits fire only complete rows.
 
 Rev B underrun flags
 --------------------
@@ -412,19 +409,33 @@ Where requests meet
      - The head disarms and sets ``STATUS.done[h]``.
    * - An APB access while the clk domain is in reset
      - It completes with ``pslverr`` and has no effect, then or later.
-   * - ``rst_n`` falls while an APB access waits for the clk side
-     - In A1 and B1 the access completes at the fourth pclk edge after
-       ``rst_n`` falls, for any pulse: normally if the clk side performed
-       it, else with ``pslverr`` and no effect. ``pready`` rises within 8
-       pclk cycles of ``rst_n`` rising. In the base and rev B it is refused
-       when ``flag_p`` is seen at three pclk edges in a row, so after a pulse
-       that holds no pclk edge it never completes (specification, APB
-       bridge).
-   * - A panel start on an active head, with a smaller ``ROWS`` written after
-       it
-     - Rows that the new panel issued under the old ``ROWS`` before the write
-       lands are still hit. A smaller ``ROWS`` must be written before the
-       start.
+   * - An APB access phase at the first pclk edge after ``rst_n`` falls
+     - It can start at that edge as without the reset, and then completes as
+       an access that waits for the clk side (next row).
+   * - ``rst_n`` falls while an APB access waits for the clk side, for a
+       pulse of any length
+     - The access completes by the fifth pclk edge after ``rst_n`` falls:
+       normally if the clk side performed it, else at that edge with
+       ``pslverr`` and no effect. ``pready`` rises at most five pclk cycles
+       after ``rst_n`` rises (specification, Refusal of a waiting access).
+   * - An APB access phase from the second pclk edge after ``rst_n`` falls to
+       the third after it rises
+     - It completes in the next pclk cycle with ``pslverr`` and has no
+       effect, then or later.
+   * - ``rst_n`` falls while an APB write to an offset table is in flight
+     - A write performed at or before the last clk edge before the clk
+       domain enters reset writes its entry whole and completes normally. A
+       later one is not performed and completes with ``pslverr``. No entry is
+       corrupted.
+   * - An APB access phase in the first pclk cycle after ``presetn`` rises,
+       with ``flag_p`` at 1
+     - It is neither started nor refused in that cycle, and is refused with
+       ``pslverr`` in the next.
+   * - ``ROWS`` is written while a panel is active
+     - The panel keeps the ``ROWS`` taken at its start, and the write applies
+       from the next start. A finished panel stays finished.
+   * - ``ROWS`` is written, then ``HEAD_CMD.start``
+     - The panel takes the new ``ROWS``, however close the two accesses are.
    * - A status flag is set and cleared in one cycle
      - It stays set.
    * - A panel start while a panel is active

@@ -59,12 +59,35 @@ position is exact in fixed point for any ``N``. Both are tracker state.
 Clock-domain resets
 -------------------
 
-``rst_n`` resets the clk domain and ``presetn`` the pclk domain. Each is
-asserted asynchronously and released by a two-stage ``reset_sync`` in its own
-domain. If the pin rises before clock edge ``e1``, the synchronizer output rises
-after edge ``e2``, and the domain's cycle 0 is the cycle that ``e2`` starts. In
-cycle 0 every register still holds its reset value. With ``test_mode`` high the
-synchronizers are bypassed and the pins drive the resets directly.
+``rst_n`` resets the clk domain and ``presetn`` the pclk domain. The clk
+domain's reset synchronizer ``u_clk_reset`` holds three flip-flops. The first is
+cleared asynchronously by ``rst_n`` and loads 1 at every clk edge, so it
+catches a pulse of any length. The second and third have no reset and take the
+previous stage at each clk edge, and the third drives the domain's reset, which
+is therefore asserted and released at clk edges:
+
+* If ``rst_n`` falls before clk edge ``e1``, the domain's registers are cleared
+  just after edge ``e2``, and the values that they loaded at ``e2`` are lost.
+  Edge ``e2`` is the last edge at which the clk domain performs anything. If
+  ``rst_n`` falls so close to ``e1`` that the second flip-flop misses it, the
+  sequence comes one edge later.
+* If ``rst_n`` rises before clk edge ``e1``, the first flip-flop loads 1 at
+  ``e1``, the reset is released after ``e3``, and the domain's cycle 0 is the
+  cycle that ``e3`` starts. A pulse between two clk edges gives at least one
+  cycle in reset.
+
+Every register of the clk domain therefore changes only at clk edges, and so
+do the pins of the offset-table and row-bank macros. clk must run while
+``rst_n`` is low, since the domain enters reset only at clk edges.
+
+``presetn`` is asserted asynchronously and released by a two-stage
+``reset_sync`` clocked by pclk. If it rises before pclk edge ``e1``, the
+synchronizer output rises after edge ``e2``, and the pclk domain's cycle 0 is
+the cycle that ``e2`` starts.
+
+In cycle 0 every register of a domain still holds its reset value. With
+``test_mode`` high the synchronizers are bypassed and the pins drive the
+resets directly.
 
 Every control register of a domain is reset. The bridge's held data are not,
 as described with the bridge.
@@ -95,9 +118,10 @@ cycle 0. In every cycle ``n``::
 encoder error leaves the error pipeline.
 
 Samples are registered at the north edge. A sample is taken in every cycle in
-which ``enc_valid`` is high, the domain is out of reset, and ``CTRL.track_en``
-is set. Let sample ``S`` sit in the north port registers in cycle ``s``, with
-count ``c`` and time ``t``. Its age is ``a = (now(s) - t) mod 2^16``.
+which ``enc_valid`` is high at the pin, the domain is out of reset, and
+``CTRL.track_en`` is set in that cycle. Let sample ``S`` sit in the north port
+registers in cycle ``s``, with count ``c`` and time ``t``. Its age is
+``a = (now(s) - t) mod 2^16``.
 
 * If ``a >= 2^15`` the sample is discarded and ``STATUS.stale`` is set in cycle
   ``s``.
@@ -193,13 +217,18 @@ registers::
 
 It keeps the next row ``g`` and ``nominal(g)``, and a count ``C`` of queue
 entries plus reads in flight. The queue holds two entries. In cycle ``i``, if the
-panel is active, ``g < ROWS`` and ``C(i) < 2``, the generator issues row ``g``:
-it reads ``table[zone(g)]`` at the end of cycle ``i`` and advances ``g`` and
-``nominal``. The entry reaches the queue in cycle ``i + 2`` and can arm the head
-from that cycle on. ``C(n+1) = C(n) + issue(n) - pop(n)``, where ``pop(n)`` is 1
-when an entry leaves the queue for ``T_arm`` in cycle ``n``. ``START`` is taken at
-the panel start, and ``PITCH``, ``ROWS`` and ``ZONE_SHIFT`` as they are when each
-row is issued.
+panel is active, ``g < panel_rows`` and ``C(i) < 2``, the generator issues row
+``g``: it reads ``table[zone(g)]`` at the end of cycle ``i`` and advances ``g``
+and ``nominal``. The entry reaches the queue in cycle ``i + 2`` and can arm the
+head from that cycle on. ``C(n+1) = C(n) + issue(n) - pop(n)``, where ``pop(n)``
+is 1 when an entry leaves the queue for ``T_arm`` in cycle ``n``.
+
+``START`` and ``ROWS`` are taken at the panel start, ``ROWS`` into the head's
+own register ``panel_rows`` (Panel start, panel end and head disable).
+``ZONE_SHIFT`` is read as it is when each row is issued. At the issue of row
+``g``, ``nominal`` advances by ``sext(PITCH)`` as it is in that cycle, so a new
+``PITCH`` applies from the row after the next one issued. The formula for
+``nominal(r)`` above holds while ``PITCH`` is constant.
 
 Offset tables
 -------------
@@ -210,15 +239,19 @@ Each head has an offset table of 256 entries of 32 bits in a
 The tables have no reset value: neither ``rst_n`` nor ``presetn`` nor a panel
 start or abort changes them, and after power-up every entry holds whatever
 the macro came up with. A row that reads an entry that no access wrote gets an
-undefined target and shift.
+undefined target and shift. A clk reset never corrupts an entry, because the
+macro's enable, write enable and address change only at clk edges
+(Clock-domain resets). A table write is either performed at or before the
+last clk edge before the domain enters reset, and then completes normally on
+APB, or it is not performed at all.
 
 Software therefore writes, before a panel's start, every zone that its rows
 can reach: ``zone(r) = (r >> ZONE_SHIFT) mod 256`` for ``r`` from 0 to
-``ROWS - 1``, with the ``ROWS`` and ``ZONE_SHIFT`` under which the rows are
-issued. Since ``ZONE_SHIFT`` is read when each row is issued, a zone shift
-written while a panel is still issuing rows applies to its remaining rows as
-well, so those rows' zones under the new shift are written too. Once written, an
-entry keeps its value through both resets.
+``ROWS - 1``, with the ``ROWS`` of the panel and the ``ZONE_SHIFT`` under
+which the rows are issued. Since ``ZONE_SHIFT`` is read when each row is
+issued, a zone shift written while a panel is still issuing rows applies to
+its remaining rows as well, so those rows' zones under the new shift are
+written too. Once written, an entry keeps its value through both resets.
 
 The testbench holds itself to the same rule: it records which zones of each
 table were written in the run, and a panel start whose rows, or the rows that
@@ -238,20 +271,29 @@ affected. So ``trig_strobe``, ``trig_phase``, ``slm_valid``, ``slm_data`` and
 ``rs_ready`` of the head are 0 from cycle ``n + 1`` on, together, and no output
 is left frozen. Raster words held inside the head are dropped.
 
-A start on an enabled head makes its panel active in cycle ``n + 1`` with
-``g = 0``, ``nominal = START``, row counts at 0 and every slot empty. The
-generator issues row 0 in cycle ``n + 1``, the head can be armed in cycle
+In every abort cycle the head takes ``ROWS`` into its own register
+``panel_rows``, as it takes ``START``. A start on an enabled head makes its
+panel active in cycle ``n + 1`` with ``g = 0``, ``nominal = START``,
+``panel_rows`` equal to ``ROWS`` of cycle ``n``, row counts at 0 and every slot
+empty. For a write to ``HEAD_CMD.start`` in access cycle ``a``, the abort is in
+cycle ``a + 1`` and the panel takes every write of an access cycle up to ``a``.
+The generator issues row 0 in cycle ``n + 1``, the head can be armed in cycle
 ``n + 4``, and ``rs_ready`` can rise in cycle ``n + 2``. A start on a disabled
 head does nothing.
 
-A panel ends when its last row has been hit (``ROWS`` hits). The head is then
-unarmed, since its queue is empty, and ``STATUS.done[h]`` is set in the cycle of
-the last hit. A lower ``ROWS`` limits only rows not yet issued. A panel started
-before a lower ``ROWS`` is written issues rows under the old value until the
-write lands, and those rows are still hit. Software therefore writes a
-smaller ``ROWS`` before the start and a larger one after it. The panel stays active, and its last row is sent unless rev B
-skipped it, until the next abort. A panel with ``ROWS`` of 0 never arms. The
-done flag is not cleared by a start.
+The target generator, the writer and the done flag read ``panel_rows``, so a
+``ROWS`` written while a panel is active has no effect on that panel and
+applies from the next start. Software writes ``ROWS`` before
+``HEAD_CMD.start``, as it writes ``START``, ``PITCH`` and ``ZONE_SHIFT``.
+``ROWS`` reads back as written.
+
+A panel ends when its last row has been hit (``panel_rows`` hits). The head is
+then unarmed, since its queue is empty. ``STATUS.done[h]`` is set by the hit
+that makes the hit count equal ``panel_rows``, and the count never passes it.
+The panel stays active, and its last row is sent unless rev B skipped it, until
+the next abort. A finished panel stays finished whatever is written to
+``ROWS``. A panel with ``panel_rows`` of 0 never arms. The done flag is not
+cleared by a start.
 
 Row bank and slots
 ------------------
@@ -295,9 +337,10 @@ in which it writes the row's last word, as given under the raster writer, so
 the bit reads 1 from the next cycle.
 
 The writer may write row ``r`` in cycle ``n`` only while ``r < rel(n) + 4``.
-The sum is taken without wrap at 2^16, as a 17-bit compare. Because the
-writer reads the registered ``rel``, it cannot write row ``rel + 4``, the next
-row of the released slot, in the cycle of the release. A set and a clear of
+The sum is taken without wrap at 2^16, as a 17-bit compare with the writer's
+17-bit row. Because the writer reads the registered ``rel``, it cannot write
+row ``rel + 4``, the next row of the released slot, in the cycle of the
+release. A set and a clear of
 one slot therefore never fall in the same cycle. Were they to, the set would
 win, in the RTL and in the model alike.
 
@@ -309,24 +352,28 @@ registered ``rs_ready``. A word is transferred at each edge at which
 ``rs_valid`` and ``rs_ready`` are both high. The writer holds up to two
 transferred words that are not yet written. With ``H(n)`` the number it holds,
 ``W(n)`` the number that it writes or discards in cycle ``n``, and the writer
-enabled (head enabled, panel active, and ``r < ROWS``)::
+enabled (head enabled, panel active, and ``r < panel_rows``)::
 
     rs_ready(n+1) = enabled(n) and (H(n) - W(n) + rs_ready(n) <= 1)
 
 Words are handled in order, one a cycle. The oldest held word belongs to the
 writer's row ``r`` at word index ``k``. In cycle ``n``:
 
-* If ``r >= ROWS`` or ``k >= 64``, the word is discarded.
+* If ``r >= panel_rows`` or ``k >= 64``, the word is discarded. A word
+  discarded because ``r >= panel_rows`` takes no word index.
 * If ``k <= 63`` and ``r < rel(n) + 4``, the word is written at address
   ``64 * (r mod 4) + k``.
 * Otherwise it waits.
 
 ``W(n)`` is 1 when a word is written or discarded. The row ``r`` advances when
-the word with ``rs_row_end`` is written or discarded.
+the word with ``rs_row_end`` is written or discarded, also past
+``panel_rows``. ``r`` is 17 bits wide, and the held words take it to at most
+``panel_rows + 2``, so neither compare wraps.
 
-A word with ``rs_row_end`` high ends row ``r``. A row is complete when word 63 is written or an earlier word with
-``rs_row_end`` is written. The slot's row-complete bit is set in the cycle of
-that write and reads 1 from the next cycle. Then:
+A word with ``rs_row_end`` high ends row ``r``. A row is complete when word 63
+is written or an earlier word with ``rs_row_end`` is written. The slot's
+row-complete bit is set in the cycle of that write and reads 1 from the next
+cycle. Then:
 
 * A row end before word 63 completes the row short. The rest of the slot keeps
   its old contents and ``STATUS.row_length[h]`` is set.
@@ -335,8 +382,8 @@ that write and reads 1 from the next cycle. Then:
   discarded word sets ``STATUS.row_length[h]``.
 * The word after a row end starts row ``r + 1`` at word 0.
 
-After ``ROWS`` rows ``rs_ready`` stays 0 until the next panel start, and words
-that were already transferred are discarded.
+After ``panel_rows`` rows ``rs_ready`` stays 0 until the next panel start, and
+words that were already transferred are discarded.
 
 Frame formatter
 ---------------
@@ -416,9 +463,9 @@ any of these cycles skips the row, so row 0's words are never sent under row
 
 A hit without a fire skips its row. The hit does all that a hit does in the
 base. It reloads ``T_arm`` from the queue, advances the hit count and counts
-toward ``ROWS``. The next row is therefore compared against its own target in
-the next cycle, and the last row of a panel sets ``STATUS.done[h]`` whether it
-fires or not. The skip itself has these effects:
+toward ``panel_rows``. The next row is therefore compared against its own
+target in the next cycle, and the last row of a panel sets ``STATUS.done[h]``
+whether it fires or not. The skip itself has these effects:
 
 * ``trig_strobe[h]`` and the head's ``trig_phase`` are 0 in cycle ``n + 2``.
 * The formatter is not started and reads nothing for the row, so the row sends
@@ -466,10 +513,7 @@ head that stays disabled therefore sets no further flag.
 In the base revision there is no guard. The four underrun bits read 0 and are
 never set, and a hit on an incomplete row fires and sends the slot as the bank
 holds it at each read. ``IRQ_EN[19:16]`` can be written and read back in both
-revisions. ``ID[15:8]`` reads 0 in the base and 1 in rev B. Revisions A1 and
-B1, which carry the bridge fix below, read as the base and rev B, since a
-changed ``ID`` bit would copy its read cone into the ECO (Design review, row
-BF1).
+revisions. ``ID[15:8]`` reads 0 in the base and 1 in rev B.
 
 APB bridge
 ----------
@@ -484,9 +528,14 @@ the APB transfer and drops ``req``, and the clk side drops ``ack`` when it sees
 ``req`` and ``ack`` cross through two-stage ``sync_bit`` instances without a
 reset, so that each side sees the other's true level two cycles late, also
 during and right after its own reset. The clk-domain reset state reaches pclk
-through a ``reset_sync`` clocked by pclk with ``rst_n`` as its input. Its
-output ``flag_p`` is 1 from the moment ``rst_n`` falls until the second pclk
-edge after ``rst_n`` rises, so that a pulse of any length is seen.
+through a two-stage ``reset_sync`` (``u_clk_reset_flag``) clocked by pclk and
+cleared asynchronously by ``rst_n``. Its output ``flag_p`` is 1 from the moment
+``rst_n`` falls until the second pclk edge after ``rst_n`` rises, so that a
+pulse of any length is seen. ``flag_p`` feeds only the pclk register
+``flag_last[0]``, which is reset to 0 by the pclk reset, and every pclk rule
+reads the registered history: ``flag_last[0]`` is ``flag_p`` at the previous
+pclk edge, and ``flag_last[1]`` and ``flag_last[2]`` are its values at the two
+edges before.
 
 The pclk side's held address, write flag and write data, and the clk side's held
 read data and ``ack``, have no reset and are loaded only while their own domain
@@ -495,17 +544,28 @@ is still reading.
 
 pclk side, in every pclk cycle, with ``ack_s`` the synchronized ``ack``:
 
-* An access phase (``psel`` and ``penable``) while the side is idle and not
-  completing: if ``flag_p`` is 1 the access completes in the next cycle with
-  ``pslverr``. Otherwise ``req`` rises with the held access once ``ack_s`` is 0
-  and, since the last pclk reset, ``ack_s`` has been 0 in three cycles in a row.
+* An access phase (``psel`` and ``penable`` high at a pclk edge) while the side
+  is idle and not completing: if ``flag_last[0]`` is 1 the access completes in
+  the next cycle with ``pslverr``. Otherwise, if ``ack_s`` is 0 and, since the
+  last pclk reset, has been 0 in three cycles in a row, the current cycle
+  included, ``req`` rises at that edge with the held access. Else the access
+  waits.
 * While ``req`` is high: if ``ack_s`` is 1 the access completes in the next
-  cycle with the held read data, and ``req`` falls. If ``ack_s`` is 0 at the
-  refusal edge of a clk reset (below), the access completes in the next cycle
-  with ``pslverr`` and ``req`` falls.
+  cycle with the held read data, and ``req`` falls. If ``ack_s`` is 0 and
+  ``refuse_waiting`` is 1, the access completes in the next cycle with
+  ``pslverr`` and ``req`` falls.
+* ``refuse_waiting`` is a register loaded at every pclk edge with
+  ``req & flag_last[2] & flag_last[1]``. It is reset with ``req`` by the pclk
+  reset, not by ``rst_n``, because it must count the edges inside a long
+  pulse.
 * ``pready`` is high for exactly the one cycle of completion. ``prdata`` is 0
   except in that cycle of a successful read, and ``pslverr`` is high only in
   the completion cycle of a refused access.
+
+The APB inputs enter these registers directly, with no port register of their
+own. After a pclk reset ``flag_last`` is 0, so an access in the first cycle
+after ``presetn`` is neither started, since ``ack_s`` has not yet read 0 in
+three cycles, nor refused. It is refused one cycle later if ``flag_p`` is 1.
 
 clk side, in every clk cycle, with ``req_s`` the synchronized ``req``:
 
@@ -516,48 +576,45 @@ clk side, in every clk cycle, with ``req_s`` the synchronized ``req``:
   cycle, its data are captured beside the table, and ``ack`` is set two cycles
   later with the data. A table access waits in every cycle in which the target
   generator reads the table.
-* ``ack`` is cleared in every cycle in which ``req_s`` is 0.
+* ``ack`` is cleared in every cycle in which ``req_s`` is 0. The clear wins over
+  a table read's ``ack`` that falls due in such a cycle.
 
 Refusal of a waiting access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A waiting access is one whose ``req`` is high when ``rst_n`` falls. The pclk
-edges that see the clk reset are counted from the first pclk edge after
-``rst_n`` falls, which is edge 1. ``flag_p`` is 1 at edges 1 and 2 for a pulse
-of any length, and at every edge that the pulse holds.
+The pclk edges that see a clk reset are counted from the first pclk edge after
+``rst_n`` falls at the flag's synchronizer, which is edge 1. ``flag_p`` is 1 at
+edges 1 and 2 for a pulse of any length, and at every edge that the pulse
+holds, and ``flag_last[0]`` shows it from edge 2.
 
-In revisions A1 and B1 a waiting access is refused at edge 4, for every pulse
-length and phase. The register ``refuse_waiting`` is loaded at every pclk edge
-with ``req`` and ``flag_p`` of the two edges before, so it is 1 at edge 4 for
-an access that still waits there, and never for an access set up after
-``flag_p`` falls. ``pready`` then rises at most four pclk cycles after
-``rst_n`` rises, within the bound of 8 pclk cycles that the testbench
-checks. The register is reset with ``req`` by the pclk reset, not by
-``rst_n``, because it must count the edges inside a long pulse.
+An access phase at edge 1 still starts under the rules above, and ``req``
+rises at edge 1. From edge 2, new accesses are refused while ``flag_last[0]``
+is 1, up to and including the edge after the first one at which ``flag_p`` is
+seen 0. For a pulse that holds no pclk edge these are edges 2 and 3.
 
-Edge 4 follows from the reset tree. The flag's ``reset_sync`` sits by the
-``rst_n`` pin, while the clk side's request and read logic is reset through
-the clear of its own ``reset_sync`` and the reset tree. The constraints bound
-the port to the stages at 5 ns and the tree by its recovery check against
-clk, and the routed layouts clear the last register 5.15 to 5.43 ns after the
-port at the slow corner (``make check-reset-spread``). A clk edge inside that
-delay can still perform an access and set ``ack`` after ``flag_p`` has
-risen. That ``ack`` reaches the first stage of its synchronizer within the
-constraints' 7.2727 ns bound on clk to pclk paths, less than 13 ns after
-``rst_n`` falls. Since the pclk period is at least 20 ns, edge 2 comes at
-least 20 ns after edge 1 and captures it at the latest, and ``ack_s`` shows
-it at edge 4. A refusal at edge 4 therefore never refuses a performed access,
-and one at edge 3 can. Simulation without delays cannot show the case, so
-the check reads sign-off's parasitics.
+A waiting access is one whose ``req`` is high at edge 4, which includes an
+access started at edge 1. ``refuse_waiting`` reads 1 after edge 4 for such an
+access, so it is refused at edge 5 if ``ack_s`` is still 0 there, for every
+pulse length and phase. The register is never 1 for an access that starts
+after ``flag_p`` falls. ``pready`` rises at most five pclk cycles after
+``rst_n`` rises, within the bound of 8 pclk cycles that the testbench checks.
 
-The base and rev B (releases 1.0 to 1.1.1) refuse a
-waiting access when ``flag_p`` is 1 at three edges in a row, and have two
-faults. After a pulse that holds no pclk edge ``flag_p`` is seen at two edges
-only, so an access that waits unperformed is neither refused nor, since the
-clk side waits to see ``req`` low after its reset, ever performed, and
-``pready`` never rises (Design review, row P2). After a pulse that holds a
-pclk edge they refuse at edge 3, which can refuse an access that the clk side
-performed inside the reset tree's delay (row BF4).
+Edge 5 follows from the clk domain's reset (Clock-domain resets). Times are
+counted from the fall of ``rst_n`` at the flag's synchronizer. The clk
+synchronizer sees the fall at most 5 ns later, the constraints' bound on
+``rst_n`` from the pin to each synchronizer. The last clk edge that can
+perform an access is ``e2`` after that, or ``e3`` if the synchronizer misses
+``e1``, so at most three clk periods later: 21.8 ns at 7.2727 ns and 18.75 ns
+at 6.25 ns, or 26.8 ns and 23.75 ns after the fall. The ``ack`` of that access
+reaches the first stage of its synchronizer within the constraints' bound of
+7.2727 ns on clk to pclk paths, at most 34.1 ns (31.0 ns in the 160 MHz grade)
+after the fall. Edge 2 can come just over one pclk period, 20 ns, after the
+fall, but edge 3 comes more than two, 40 ns, after it. Edge 3 therefore
+captures that ``ack``, and ``ack_s`` shows it at edge 5. A refusal at edge 5
+never refuses a performed access, and one at edge 4 could. The derivation
+holds while two pclk periods exceed three clk periods plus 12.3 ns, which
+leaves 5.9 ns at 20 ns against 7.2727 ns. Simulation without delays cannot
+show the case.
 
 The rules rely on the pclk period being at least twice the clk period, which
 holds at 20 ns against 7.27 ns. Once ``req`` falls, the clk side can take it for
@@ -571,20 +628,15 @@ What one reset alone does:
 
    * - Reset
      - Outcome
-   * - ``rst_n`` alone
-     - The clk domain, heads included, returns to its reset state, and ``ack``
-       and the held read data keep their values. An access that the clk side
-       has performed completes normally on APB. An access that it has not
-       performed completes with ``pslverr`` and, since the clk side first waits
-       to see ``req`` low, it is never performed later. New accesses complete
-       with ``pslverr`` until ``flag_p`` falls.
-   * - ``rst_n`` pulse that holds no pclk edge
-     - The clk domain is reset as above. In revisions A1 and B1 a waiting
-       access completes as after a long pulse: normally if performed, else
-       with ``pslverr`` at edge 4, within 8 pclk cycles of ``rst_n``
-       rising. In the base and rev B a waiting access that was not performed
-       never completes, so the chip must hold ``rst_n`` low for at least one
-       pclk period while an access can be in flight.
+   * - ``rst_n`` alone, a pulse of any length
+     - The clk domain, heads included, returns to its reset state just after
+       the second clk edge after ``rst_n`` falls, and ``ack`` and the held
+       read data keep their values. An access that the clk side has performed
+       completes normally on APB. An access that it has not performed
+       completes with ``pslverr`` at edge 5 and, since the clk side first waits
+       to see ``req`` low, it is never performed later. New accesses from edge
+       2 until the edge after ``flag_p`` is first seen 0 complete with
+       ``pslverr``.
    * - ``presetn`` alone
      - The pclk side returns to idle and drops ``req``. An access that the clk
        side takes before it sees ``req`` low is performed with the held address
@@ -656,24 +708,23 @@ port in any cycle. Its design is described under 160 MHz grade.
 Compact derivative
 ------------------
 
-Revision B1's function is also built as the compact derivative
-``ete_compact``, at 137.5 MHz in a die of 2,200.00 x 1,120.00 um, a new
-layout from the RTL. Its source is the 160 MHz grade's B1 source synthesized
-at 7.2727 ns, because rev B's fire path through the ripple difference of the
-row counts closed at only +0.231 ns in E1, too thin for a layout 40% denser,
-and the grade's ``unreleased`` register brings the arrival at the fire
-registers to about 3 ns. The grade's source matches B1 at every port in every
-cycle, so every cycle of this document holds as for B1, and ``ID`` reads as
-rev B's. Every requirement other than the outline holds as for the release.
-Its design is described under Compact derivative.
+Rev B's function is also built as the compact derivative ``ete_compact``, at
+137.5 MHz in a die of 2,200.00 x 1,120.00 um, a new layout from the RTL. Its
+source is the 160 MHz grade's rev B source synthesized at 7.2727 ns, because
+rev B's fire path through the ripple difference of the row counts closed at
+only +0.231 ns in E1, too thin for a layout 40% denser, and the grade's
+``unreleased`` register brings the arrival at the fire registers to about
+3 ns. The grade's source matches rev B at every port in every cycle. Every
+requirement other than the outline holds as for the release. Its design is
+described under Compact derivative.
 
-From release 1.4 the derivative carries spare cells and reads its own
-revision, 0x10, in ``ID[15:8]``. The field is driven by constant cells, one
-tie-high and one tie-low for each bit, so that a change of the metal wiring
-alone can give a later revision its own code. This is the derivative's only
-change to B1's RTL, and it closes review row BF1 for the derivative. The
-testbench and the model of B1 are patched for the expected code alone, and
-every other cycle of this document holds as for B1.
+The derivative carries spare cells and reads its own revision, 0x10, in
+``ID[15:8]``. The field is driven by constant cells, one tie-high and one
+tie-low for each bit, so that a change of the metal wiring alone can give a
+later revision its own code. This is the derivative's only change to rev B's
+RTL, and it closes review row BF1 for the derivative. The testbench and the
+model of rev B are patched for the expected code alone, and every other cycle
+of this document holds as for rev B.
 
 Guard bypass
 ------------
@@ -703,11 +754,12 @@ as in the base revision. A word that the writer has written before its read
 is sent, a word not yet written is sent as the slot holds it from an earlier
 row (or unknown after power-up), and a word written in the cycle of its read
 is returned by the formatter's write bypass as the word being written. The
-assertion ``write_read_apart`` is therefore checked only while the bit is 0.
-A row fired under the bypass can still meet the writer after a write that
-clears the bit, and the assertion then reports the meeting although the row
-is sent as specified, so simulation runs clear the bit only once such rows
-are sent.
+assertion ``write_read_apart`` is therefore qualified with whether the row
+being read was fired under the bypass. A register of the simulation alone,
+which synthesis does not build, takes ``CTRL[8]`` at each fire, and the
+assertion is checked only for rows fired with the bit at 0. The bit can be
+cleared at any time, in mid-row too, and a row fired under the bypass is then
+sent on as fired.
 
 Hits, skips and flags behave as in rev B in every other respect, and
 ``SLOT_STATUS`` shows the row-complete bits whatever the bit's value.
