@@ -9,7 +9,7 @@
  
    function automatic logic [47:0] extend_velocity(logic [35:0] value);
      return {{12{value[35]}}, value};
-@@ -94,6 +94,7 @@
+@@ -99,6 +99,7 @@
    // register file
    logic        track_en;
    logic [3:0]  head_en;
@@ -17,7 +17,7 @@
    logic [4:0]  gain_p;
    logic [4:0]  gain_v;
    logic [19:0] status;
-@@ -244,7 +245,7 @@
+@@ -252,7 +253,7 @@
      if (address[11:8] == 4'h0) begin
        case (address[7:2])
          6'h00: data = {16'hE7E0, REVISION, 8'(N_PHASES)};
@@ -26,7 +26,7 @@
          6'h02: data = {19'b0, gain_v, 3'b0, gain_p};
          6'h03: data = {12'b0, status};
          6'h04: data = {12'b0, irq_en};
-@@ -277,6 +278,7 @@
+@@ -285,6 +286,7 @@
  
        track_en <= 1'b0;
        head_en <= '0;
@@ -34,7 +34,7 @@
        gain_p <= '0;
        gain_v <= '0;
        status <= '0;
-@@ -388,6 +390,7 @@
+@@ -397,6 +399,7 @@
                  6'h01: begin
                    track_en <= held_wdata[0];
                    head_en <= held_wdata[7:4];
@@ -42,7 +42,7 @@
                  end
                  6'h02: begin
                    gain_p <= held_wdata[4:0];
-@@ -460,7 +463,7 @@
+@@ -469,7 +472,7 @@
          automatic logic [PW-1:0] phase = '0;
          automatic logic pop;
          automatic logic fire;

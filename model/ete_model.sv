@@ -49,16 +49,21 @@ module ete_model #(
   assign unused_inputs = scan_en ^ (^scan_in) ^ (^paddr[1:0]);
 
   // reset synchronizers
+  logic       clk_reset_capture;
   logic [1:0] clk_reset_stage;
   logic [1:0] pclk_reset_stage;
   logic       clk_rst_n;
   logic       pclk_rst_n;
 
+  // the two later stages have no reset, so the clk domain also enters reset at a clk edge
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
-      clk_reset_stage <= '0;
+      clk_reset_capture <= 1'b0;
     else
-      clk_reset_stage <= {clk_reset_stage[0], 1'b1};
+      clk_reset_capture <= 1'b1;
+
+  always_ff @(posedge clk)
+    clk_reset_stage <= {clk_reset_stage[0], clk_reset_capture};
 
   always_ff @(posedge pclk or negedge presetn)
     if (!presetn)
@@ -77,7 +82,8 @@ module ete_model #(
   logic [1:0]  ack_stage;
   logic [1:0]  flag_stage;
   logic        flag_p;
-  logic [1:0]  flag_p_last;
+  logic [2:0]  flag_last;
+  logic        refuse_waiting;
   logic [1:0]  ack_low_run;
   logic [1:0]  irq_stage;
 
@@ -122,6 +128,7 @@ module ete_model #(
 
   // target generator and trigger
   logic        active [4];
+  logic [15:0] panel_rows [4];
   logic [15:0] next_row [4];
   logic [47:0] nominal [4];
   logic [1:0]  credit [4];
@@ -157,7 +164,8 @@ module ete_model #(
   logic [1:0]  held_count [4];
   logic [63:0] held_data [4][2];
   logic        held_end [4][2];
-  logic [15:0] writer_row [4];
+  // the row runs past panel_rows by the two held words, so it takes a 17th bit
+  logic [16:0] writer_row [4];
   logic [6:0]  writer_word [4];
 
   // memories
@@ -184,7 +192,8 @@ module ete_model #(
   always_ff @(posedge pclk or negedge pclk_rst_n)
     if (!pclk_rst_n) begin
       req <= 1'b0;
-      flag_p_last <= '0;
+      flag_last <= '0;
+      refuse_waiting <= 1'b0;
       ack_low_run <= '0;
       pready <= 1'b0;
       pslverr <= 1'b0;
@@ -195,9 +204,14 @@ module ete_model #(
       automatic logic ack_s = ack_stage[1];
 
       // the run of three includes the current cycle and saturates
-      flag_p_last <= {flag_p_last[0], flag_p};
+      flag_last <= {flag_last[1:0], flag_p};
       if (ack_low_run != 2'd3)
         ack_low_run <= ack_s ? 2'd0 : ack_low_run + 2'd1;
+
+      // A waiting access is refused at the fifth pclk edge after rst_n falls, for any pulse,
+      // because an access performed at the clk domain's last edge before its reset shows in
+      // ack_s only there.
+      refuse_waiting <= req && flag_last[2] && flag_last[1];
 
       pready <= 1'b0;
       pslverr <= 1'b0;
@@ -208,13 +222,13 @@ module ete_model #(
           pready <= 1'b1;
           if (!held_write)
             prdata <= ack_rdata;
-        end else if (flag_p && &flag_p_last) begin
+        end else if (refuse_waiting) begin
           req <= 1'b0;
           pready <= 1'b1;
           pslverr <= 1'b1;
         end
       end else if (psel && penable && !pready) begin
-        if (flag_p) begin
+        if (flag_last[0]) begin
           pready <= 1'b1;
           pslverr <= 1'b1;
         end else if (!ack_s && ack_low_run >= 2'd2) begin
@@ -306,6 +320,7 @@ module ete_model #(
         cfg_pitch[h] <= '0;
         cfg_zone_shift[h] <= '0;
         active[h] <= 1'b0;
+        panel_rows[h] <= '0;
         next_row[h] <= '0;
         nominal[h] <= '0;
         credit[h] <= '0;
@@ -348,7 +363,7 @@ module ete_model #(
 
       // generator reads win the offset table
       for (int h = 0; h < 4; h++)
-        issue[h] = active[h] && next_row[h] < cfg_rows[h] && credit[h] < 2'd2;
+        issue[h] = active[h] && next_row[h] < panel_rows[h] && credit[h] < 2'd2;
 
       // bridge handshake
       perform = req_low_seen && req_s && !ack && table_read_stage == 2'b00 &&
@@ -465,7 +480,7 @@ module ete_model #(
         automatic logic bank_write = 1'b0;
         automatic logic [7:0] write_address = '0;
         automatic logic writer_done = 1'b0;
-        automatic logic [15:0] row = writer_row[h];
+        automatic logic [16:0] row = writer_row[h];
         automatic logic [6:0] word = writer_word[h];
         automatic logic [63:0] read_data = '0;
         automatic logic [63:0] out_word;
@@ -489,7 +504,7 @@ module ete_model #(
         fire = hit && (REV_B == 0 || complete_now);
         if (REV_B != 0 && hit && !complete_now)
           status_set[16 + h] = 1'b1;
-        if (hit && {1'b0, hit_count[h]} + 17'd1 == {1'b0, cfg_rows[h]})
+        if (hit && {1'b0, hit_count[h]} + 17'd1 == {1'b0, panel_rows[h]})
           status_set[4 + h] = 1'b1;
         if (fire && fired[h] && since_fire[h] < 7'd64)
           status_set[8 + h] = 1'b1;
@@ -502,16 +517,16 @@ module ete_model #(
 
         // raster writer
         if (held_count[h] != 2'd0) begin
-          if (row >= cfg_rows[h] || word >= 7'd64) begin
+          if (row >= {1'b0, panel_rows[h]} || word >= 7'd64) begin
             writer_done = 1'b1;
-            if (row < cfg_rows[h] && word == 7'd64)
+            if (row < {1'b0, panel_rows[h]} && word == 7'd64)
               status_set[12 + h] = 1'b1;
             if (held_end[h][0]) begin
-              row = row + 16'd1;
+              row = row + 17'd1;
               word = '0;
             end else if (word == 7'd64)
               word = 7'd65;
-          end else if ({1'b0, row} < {1'b0, release_count[h]} + 17'd4) begin
+          end else if (row < {1'b0, release_count[h]} + 17'd4) begin
             writer_done = 1'b1;
             bank_write = 1'b1;
             write_address = {row[1:0], word[5:0]};
@@ -520,7 +535,7 @@ module ete_model #(
             if (held_end[h][0] && word != 7'd63)
               status_set[12 + h] = 1'b1;
             if (held_end[h][0]) begin
-              row = row + 16'd1;
+              row = row + 17'd1;
               word = '0;
             end else
               word = word + 7'd1;
@@ -642,12 +657,13 @@ module ete_model #(
           count = count + 2'd1;
         end
         held_count[h] <= count;
-        rs_ready[h] <= head_en[h] && active[h] && writer_row[h] < cfg_rows[h] &&
+        rs_ready[h] <= head_en[h] && active[h] && writer_row[h] < {1'b0, panel_rows[h]} &&
                        {1'b0, held_count[h]} - {2'b0, writer_done} + {2'b0, rs_ready[h]} <= 3'd1;
 
         // abort and panel start
         if (abort) begin
           active[h] <= head_en[h] && start_pulse[h];
+          panel_rows[h] <= cfg_rows[h];
           next_row[h] <= '0;
           nominal[h] <= {cfg_start_high[h], cfg_start_low[h]};
           credit[h] <= '0;
