@@ -16,7 +16,9 @@ import sys
 
 import numpy as np
 
-WORDS = 64
+# 16,384 vectors a salt: at 4,096 a reused base net of head 3's guard that differs in about one
+# vector in 5,000 passed the check after the patch, and the proof found it
+WORDS = 256
 MIN_MINORITY = 16
 
 

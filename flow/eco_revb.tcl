@@ -313,9 +313,16 @@ if {[info exists ::env(ECO_REPAIR_HOOK)]} {
 }
 # the new cells drive wires across the spine, so their slews are held under the limit
 repair_design -slew_margin $eco_slew_margin -cap_margin 20
+# The register read crossing runs through the base's high-slew decode nets, which sign-off's
+# parasitics read about 0.3 ns slower than these, so the new cells on it are repaired against a
+# tighter bound.
+set_max_delay -ignore_clock_latency $eco_crossing_repair_bound -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $eco_crossing_repair_bound -from [get_clocks pclk] -to [get_clocks clk]
 # the budget of 200 cells binds, so setup is repaired by sizing the new cells alone: on the
 # release's rev B the buffering pass spent 58 buffers on the last 0.03 ns of margin of one endpoint
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering
+# buffers only where sizing left a path failing (the kit has one size of nand3 and o21ai)
+repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]

@@ -15,6 +15,7 @@ set setup_margin 0.2
 # sign-off failed the path from held_address to ack_rdata by 0.33 ns, which the ECO cannot mend
 # within its budget. The bound is the repair's alone.
 set crossing_repair_bound 6.2
+set eco_crossing_repair_bound $crossing_repair_bound
 
 # rev B ECO repair
 # The ECO keeps the release's setup margin, since the grade's base already carries its own 0.2 ns

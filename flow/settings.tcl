@@ -68,6 +68,11 @@ set sram_clock_offset 0.31
 # the delay cells are freed for hold repair, the latches stay barred
 set dont_use_after_tree {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*}
 set setup_margin 0.05
+# The clk and pclk crossings are repaired against 6.5 ns rather than the SDC's 7.2727 ns. Rev B's
+# patch takes the register read of bit 8 from the base's decode, whose drive-1 gates on wires of
+# up to 90 fF sign-off reads about 0.3 ns slower than the flow, and its ECO failed that path by
+# 0.18 ns. The bound is the repair's alone.
+set crossing_repair_bound 6.5
 # extra words for repair_design, where a build's settings give them
 set repair_design_options {}
 set hold_margin 0.05
@@ -77,6 +82,7 @@ set sram_hold_uncertainty 0.15
 # rev B ECO repair, on the new cells and nets alone
 set eco_slew_margin 60
 set eco_setup_margin $setup_margin
+set eco_crossing_repair_bound 7.0
 
 # global route, capacity kept back on each layer
 set layer_adjustments {Metal2 0.45 Metal3 0.4 Metal4 0.1 Metal5 0.1}

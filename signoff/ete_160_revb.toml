@@ -33,7 +33,6 @@ except = [
     "u_head0.u_trigger.u_release._31_",
     "u_head0.u_trigger.u_release._32_",
     "u_head0.u_trigger.u_release._33_",
-    "u_head1.u_trigger._1679_",
     "u_head1.u_trigger.u_release._22_",
     "u_head1.u_trigger.u_release._23_",
     "u_head1.u_trigger.u_release._24_",
@@ -46,13 +45,13 @@ except = [
     "u_head1.u_trigger.u_release._31_",
     "u_head1.u_trigger.u_release._32_",
     "u_head1.u_trigger.u_release._33_",
-    "u_head2.u_trigger._3167_",
-    "u_head2.u_trigger._3168_",
-    "u_head2.u_trigger._3171_",
-    "u_head2.u_trigger._3176_",
-    "u_head2.u_trigger._3177_",
-    "u_head2.u_trigger._3182_",
-    "u_head2.u_trigger._3183_",
+    "u_head2.u_trigger.u_release._18_",
+    "u_head2.u_trigger.u_release._19_",
+    "u_head2.u_trigger.u_release._24_",
+    "u_head2.u_trigger.u_release._25_",
+    "u_head2.u_trigger.u_release._26_",
+    "u_head2.u_trigger.u_release._27_",
+    "u_head2.u_trigger.u_release._35_",
     "u_head3.u_trigger.u_release._22_",
     "u_head3.u_trigger.u_release._23_",
     "u_head3.u_trigger.u_release._24_",

@@ -22,12 +22,13 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # base's; each is a gate that the patch left without a load
 except = [
     "_08465_",
-    "rebuffer12026",
+    "rebuffer12081",
     "rebuffer4425",
     "rebuffer4477",
     "rebuffer4524",
-    "remap12307",
-    "remap12308",
+    "remap12354",
+    "remap12372",
+    "remap12373",
     "u_bridge._1479_",
     "u_bridge._1480_",
     "u_bridge._1481_",
@@ -50,7 +51,6 @@ except = [
     "u_head0.u_trigger._3140_",
     "u_head0.u_trigger._3142_",
     "u_head0.u_trigger._3144_",
-    "u_head0.u_trigger._3145_",
     "u_head0.u_trigger._3146_",
     "u_head0.u_trigger._3147_",
     "u_head0.u_trigger._3151_",
