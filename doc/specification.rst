@@ -589,8 +589,8 @@ holds, and ``flag_last[0]`` shows it from edge 2.
 
 An access phase at edge 1 still starts under the rules above, and ``req``
 rises at edge 1. From edge 2, new accesses are refused while ``flag_last[0]``
-is 1, up to and including the edge after the first one at which ``flag_p`` is
-seen 0. For a pulse that holds no pclk edge these are edges 2 and 3.
+is 1, up to and including the first edge at which ``flag_p`` is seen 0. For a
+pulse that holds no pclk edge these are edges 2 and 3.
 
 A waiting access is one whose ``req`` is high at edge 4, which includes an
 access started at edge 1. ``refuse_waiting`` reads 1 after edge 4 for such an
@@ -635,8 +635,8 @@ What one reset alone does:
        completes normally on APB. An access that it has not performed
        completes with ``pslverr`` at edge 5 and, since the clk side first waits
        to see ``req`` low, it is never performed later. New accesses from edge
-       2 until the edge after ``flag_p`` is first seen 0 complete with
-       ``pslverr``.
+       2 up to the first edge at which ``flag_p`` is seen 0, that edge
+       included, complete with ``pslverr``.
    * - ``presetn`` alone
      - The pclk side returns to idle and drops ``req``. An access that the clk
        side takes before it sees ``req`` low is performed with the held address

@@ -130,12 +130,19 @@ proc new_net {name} {
 }
 
 # targets in the derivative's netlist, which its synthesis gives the same names at every build:
-# the CTRL write enable and its complement (the latter from repair's inverter), write data bit 8,
+# the CTRL write enable and its complement (from the inverter that repair puts on it), write data bit 8,
 # the CTRL read select, the input of bit 8's read gate that takes the term of ID bit 8, and that
 # term's tie-low input; the read select is taken at a CTRL read gate, on the first of repair's
 # buffered copies that has no wiring above Metal4
 set write_enable [net_named u_regfile._0877_]
-set write_enable_n [net_named net4704]
+set write_enable_n ""
+foreach iterm [$write_enable getITerms] {
+    if {![$iterm isOutputSignal] && [string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} {
+        set write_enable_n [[output_of [$iterm getInst]] getNet]
+        break
+    }
+}
+if {$write_enable_n eq ""} { error "no inverter of the CTRL write enable" }
 set write_data [[[inst_named {u_bridge.held_wdata\[8\]$_DFFE_PP_}] findITerm Q] getNet]
 set read_select ""
 foreach pin {{u_bridge._1369_ A1} {u_bridge._1397_ A1} {u_bridge._1427_ B2}} {
