@@ -16,7 +16,9 @@ The analysis of the ``random`` failures of row P4 added P5 to P8, and the
 runs of the fix's seed lists P9. Release 1.2.1 mended P9, and a probe of
 that fix added P10. The plan of the compact derivative was reviewed in the
 same way (CD1 and CD2), and so was the plan of its spare cells and the
-metal-only ECO ``ete_compact_eco1`` (SM1 to SM5).
+metal-only ECO ``ete_compact_eco1`` (SM1 to SM5). Six function defects of
+release 1.4, found on legal input against the specification, are FD1 to FD6,
+and their mends changed the clk reset and the bridge in every build.
 Each finding is listed with its fix and the test
 or run that covers it. Tests are runs of the top-level testbench
 (``+test=NAME``), or of the rev B testbench, which is the same testbench with
@@ -430,15 +432,13 @@ the rev B patch applied. Runs are records under ``runs/``.
        25 ns pulses fit between pclk edges, and a probe of that sweep with
        15 ns pulses stops at every offset tried at 20 ns.
      - serious
-     - Mended in revisions A1 and B1 of release 1.2, which refuse a waiting
-       access at the fourth pclk edge after ``rst_n`` falls (row BF4). The
-       base and rev B keep the fault, listed in ``signoff/pending`` for their
-       four builds.
+     - ``refuse_waiting`` refuses a waiting access at a fixed pclk edge after
+       ``rst_n`` falls, now edge 5 in every build (rows BF4, FD4 and FD6).
      - sweep W1 (6 of 30 seeds of ``reset_clk+reset_pclk`` on each build, at
        every clk period swept) and W5 (from random initial values, with the
-       leads of row P10: seed 26 too at 6.25 ns, so 7 of 30 there). On A1
-       and B1: ``reset_pulse`` and
-       ``reset_clk+reset_pclk`` at those six seeds, in every configuration
+       leads of row P10: seed 26 too at 6.25 ns, so 7 of 30 there);
+       ``reset_pulse``, ``pulse_wait`` and ``reset_clk+reset_pclk`` at those
+       seeds, in every configuration
    * - P3
      - Stimulus written for a 20 ns pclk failed at slower ones. Panel leads
        did not cover the longer APB writes (``shifts`` checked too few rows
@@ -509,13 +509,13 @@ the rev B patch applied. Runs are records under ``runs/``.
        ``ack_s`` reads 1 at the fourth, so the third edge refuses the access
        while the write lands. The base and rev B have the fault too.
      - moderate
-     - A waiting access is refused at the fourth pclk edge after ``rst_n``
-       falls (specification, APB bridge). The base and rev B keep the fault,
-       listed in ``signoff/pending`` for their four builds with sign-off's
-       spread of the ``rst_n`` paths, since simulation without delays cannot
-       show it.
-     - the derivation in the specification with sign-off's ``rst_n`` path
-       figures (run BX2), and ``reset_pulse`` on A1 and B1
+     - A waiting access is refused at a pclk edge late enough for any
+       access that the clk side can still perform, now edge 5 in every build
+       since the clk reset asserts at clk edges (row FD3; specification,
+       Refusal of a waiting access).
+     - the derivation in the specification with the refusal-edge check on
+       sign-off's parasitics (``make check-reset-spread``), and
+       ``reset_pulse`` in every configuration
    * - BF5
      - One patch for every source would not apply. The sources differ in
        context (rev B's and the grade's patches change lines near ``ID`` and
@@ -751,15 +751,11 @@ the rev B patch applied. Runs are records under ``runs/``.
        and the writer stalled on row ``rel``, a resumed stream writes the
        word that the formatter reads in the same cycle.
      - moderate
-     - The ECO's RTL patch qualifies the assertion with the bit, and the
-       ECO's configuration drops the exclusion. A row fired under the bypass
-       can still meet the writer after the bit is cleared, which the
-       assertion then reports although the row is sent as specified, so
-       the runs clear the bit only once such rows are sent (specification,
-       Guard bypass).
-     - ``+test=bypass_meet`` (53 or 54 meetings a row, each word checked);
-       coverage of the ECO without the exclusion, 99.80% of lines and
-       99.14% of branches, both arms of the bypass covered
+     - The ECO's RTL patch qualifies the assertion with whether the row
+       being read fired under the bypass (row FD5), and the ECO's
+       configuration drops the exclusion.
+     - ``+test=bypass_meet`` (each word checked) and ``+test=bypass_clear``;
+       coverage of the ECO without the exclusion
    * - SM4
      - Clusters beside the guards had no place to go at the floorplan
        stage, because the guards' cells get places only at global placement,
@@ -780,3 +776,64 @@ the rev B patch applied. Runs are records under ``runs/``.
        model patched for the expected code alone (0x10 and 0x11).
      - B1's configured runs and second run list on the derivative (CS3) and
        the ECO (ES1), on the RTL and both netlists
+   * - FD1
+     - With ``ROWS`` = 65,535 and one-word rows offered at full rate, the
+       writer's 16-bit row wraps from 65,535 to 0 on the held word's row end,
+       so the finished panel takes raster words again and writes slot 0 while
+       the formatter reads it.
+     - serious
+     - The writer's row is 17 bits and counts on past ``ROWS``, up to two
+       held row ends, and every compare on it is made without wrap.
+     - ``+test=long_panel`` (``ROWS`` of 65,535 and 65,534 with one-word rows at full rate), in every configuration
+   * - FD2
+     - Software wrote a larger ``ROWS`` after the start as specified, and a
+       finished panel on that head took the next panel's raster words before
+       the new value landed: row 1 of the next panel lost its first words.
+     - serious
+     - Each head takes ``ROWS`` at the panel start, as ``START`` is taken,
+       and software writes it before ``HEAD_CMD.start``. A ``ROWS`` written
+       during a panel has no effect on it.
+     - ``+test=rows_start`` (the next panel's raster words offered from before the start, ``ROWS`` written before it), in every configuration
+   * - FD3
+     - ``rst_n`` falling inside the setup or hold window of a clk edge at
+       which an offset table is written changed the macro's enable, write
+       enable and address between edges, because they are decoded from
+       registers that the reset clears at once, so an entry could be left
+       holding neither value.
+     - serious
+     - The clk domain's reset synchronizer asserts at clk edges (a capture
+       flop and two stages), so every clk register and every SRAM pin
+       changes only at clk edges, and a reset either lets an access complete
+       at the second edge or performs none of it. The refusal edge follows
+       from it (FD4).
+     - ``+test=table_reset`` (a monitor of the table macros' pins across ``rst_n`` falling 1.5 ns into a table write and into a generator read with an APB write waiting), on the RTL; the refusal-edge check on sign-off's parasitics
+       (``make check-reset-spread``)
+   * - FD4
+     - ``flag_p`` rises with ``rst_n`` between pclk edges and fed the start
+       and refusal terms of several pclk registers, which could each take
+       the old or new value: a transfer could complete with ``pready`` and no
+       ``pslverr`` without being performed, or get a second ``pready``.
+     - serious
+     - ``flag_p`` feeds only ``flag_last``, and every pclk rule reads the
+       registered history. A new access seen at edge 1 starts and a waiting
+       access is refused at edge 5.
+     - ``+test=bridge_reset`` (``rst_n`` falling 1 ps before the pclk edge that ends an access phase's first cycle, and at other phases, with a monitor of the start and refusal terms)
+   * - FD5
+     - In ``ete_compact_eco1`` the assertion ``write_read_apart`` read the
+       bypass bit's present value, so clearing the bit while a row fired
+       under the bypass was still read stopped the simulation.
+     - moderate
+     - The assertion reads whether the row being read fired under the
+       bypass, from a register that only simulation builds, so the netlist
+       is unchanged. The runs clear the bit in mid-row.
+     - ``+test=bypass_clear`` on the ECO (``CTRL[8]`` cleared in mid-row)
+   * - FD6
+     - The base and rev B kept the bridge's hang on an ``rst_n`` pulse that
+       holds no pclk edge (row P2) and its refusal at the third edge (row
+       BF4).
+     - serious
+     - ``refuse_waiting`` is in every build, with the refusal at edge 5
+       (FD4). Revisions A1 and B1, which carried it as an ECO, are no
+       longer built.
+     - ``+test=pulse_wait`` (an offset-table write waiting across a pulse of a few ns between pclk edges) and ``+test=reset_pulse`` in every configuration; ``make check-pulse-bad`` (in CI) must stop with no ``pready``
+       when ``refuse_waiting`` is held at 0
