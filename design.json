@@ -53,17 +53,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=reset_clk+reset_pclk",
+      "+test=reset_clk+reset_pclk+reset_pulse",
       "+test=disable",
       "+test=early_hit",
       "+test=timebase",
-      "+test=overrun",
-      "+test=shifts",
-      "+test=row_length",
+      "+test=overrun+shifts",
+      "+test=row_length+rows_start+long_panel",
       "+test=table",
       "+test=table_race",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=table_reset+bridge_reset+pulse_wait"
     ]
   },
   "spec": "doc/specification.rst",

@@ -56,16 +56,16 @@
     "plusargs": [
       "+test=workload",
       "+test=reset_clk+reset_pclk+reset_pulse",
-      "+test=disable+timebase",
+      "+test=disable+timebase+table_reset+bridge_reset+pulse_wait",
       "+test=early_hit+underrun",
-      "+test=overrun+shifts+row_length",
+      "+test=overrun+shifts+row_length+rows_start+long_panel",
       "+test=table",
       "+test=table_race",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=underrun_reset",
       "+test=bypass_panel+bypass_aim+bypass_reset",
-      "+test=bypass_held+bypass_meet"
+      "+test=bypass_held+bypass_meet+bypass_clear"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,16 +1,30 @@
 --- a/tb/ete_tb.sv
 +++ b/tb/ete_tb.sv
-@@ -16,6 +16,9 @@
- // clock is +pclk_ns=20 +pclk_offset_ns=3.317)
+@@ -1,17 +1,17 @@
+-// runs of rev B, one plusargs entry per line, where a plus sign joins tests that run one after
+-// the other from power-up
++// runs of the guard bypass ECO, one plusargs entry per line, where a plus sign joins tests that
++// run one after the other from power-up
+ //   +test=workload
+ //   +test=reset_clk+reset_pclk+reset_pulse
+-//   +test=disable+timebase
++//   +test=disable+timebase+table_reset+bridge_reset+pulse_wait
+ //   +test=early_hit+underrun
+-//   +test=overrun+shifts
+-//   +test=row_length+rows_start+long_panel
++//   +test=overrun+shifts+row_length+rows_start+long_panel
+ //   +test=table
+ //   +test=table_race
+ //   +test=random +seed=1
+ //   +test=random +seed=2
  //   +test=underrun_reset
- //   +test=reset_pulse
-+// and with the guard bypass
+-//   +test=table_reset+bridge_reset+pulse_wait
 +//   +test=bypass_panel+bypass_aim+bypass_reset
-+//   +test=bypass_held+bypass_meet
- 
- module ete_tb;
-   timeunit 1ns;
-@@ -29,7 +32,7 @@
++//   +test=bypass_held+bypass_meet+bypass_clear
+ // Each run draws pclk's period and offset from its test name and seed, so that the runs do not
+ // share one clk-to-pclk phase; +pclk_ns=P and +pclk_offset_ns=O hold either (the earlier fixed
+ // clock is +pclk_ns=20 +pclk_offset_ns=3.317)
+@@ -30,7 +30,7 @@
    localparam int STROBE_TO_WORD = 5;
    localparam int RING = 8;
    localparam int APB_BOUND = 40;
@@ -19,7 +33,7 @@
  
    // register map
    localparam logic [12:0] A_ID = 13'h000;
-@@ -322,6 +325,14 @@
+@@ -323,6 +323,14 @@
      pclk_drawn = 1'b1;
    endfunction
  
@@ -34,7 +48,7 @@
    always @(posedge clk) clk_cycle <= clk_cycle + 1;
    always @(posedge pclk) pclk_cycle <= pclk_cycle + 1;
  
-@@ -421,7 +432,7 @@
+@@ -542,7 +550,7 @@
    bit table_known [HEADS][256];
  
    function automatic logic [31:0] register_mask(logic [12:0] address);
@@ -43,23 +57,7 @@
      if (address == A_TRK_GAIN) return 32'h0000_1F1F;
      if (address == A_IRQ_EN) return 32'h000F_FFFF;
      if (address >= 13'h100 && address < 13'h200)
-@@ -646,6 +657,7 @@
-   int panel_id [HEADS];
-   int head_rows [HEADS];
-   int head_zone_shift [HEADS];
-+  int long_rows [HEADS];
- 
-   logic [63:0] record_word [HEADS][RING][ROW_WORDS];
-   logic [63:0] record_mask [HEADS][RING];
-@@ -666,6 +678,7 @@
-   endfunction
- 
-   function automatic int length_of(int h, int row);
-+    if (long_rows[h] != 0) return long_rows[h];
-     return row < 64 ? row_length[h][row] : ROW_WORDS;
-   endfunction
- 
-@@ -791,6 +804,14 @@
+@@ -914,6 +922,14 @@
    longint head_words [HEADS];
    longint skips_total = 0;
  
@@ -74,7 +72,7 @@
    // register accesses made by the model's clk side, each in the cycle before its ack rises
    longint perform_log [$];
    logic model_ack_seen = 1'b0;
-@@ -800,11 +821,15 @@
+@@ -923,11 +939,15 @@
      latency_pending[h] = -1;
    endfunction
  
@@ -93,7 +91,7 @@
    endfunction
  
    function automatic logic [PW-1:0] phase_of(int h);
-@@ -902,6 +927,7 @@
+@@ -1025,6 +1045,7 @@
  
        if (model.ack === 1'b1 && model_ack_seen !== 1'b1) perform_log.push_back(clk_cycle - 1);
        model_ack_seen = model.ack;
@@ -101,7 +99,7 @@
  
        for (int h = 0; h < head_count; h++) begin
          data_out = slm_data[64*h +: 64];
-@@ -945,6 +971,7 @@
+@@ -1068,6 +1089,7 @@
              head_skips[h]++;
            end
          end
@@ -109,18 +107,17 @@
          hits_seen[h] = model.hit_count[h];
  
          for (int i = 0; i < ring_size; i++) begin
-@@ -1052,6 +1079,10 @@
+@@ -1182,6 +1204,9 @@
        skip_cycle[h].delete();
        strobe_row[h].delete();
        strobe_time[h].delete();
 +      early_row[h].delete();
 +      hit_log[h].delete();
-+      long_rows[h] = 0;
 +      bank_meets[h] = 0;
        expect_next[h] = 0;
        latency_pending[h] = -1;
        start_count[h] = 0;
-@@ -1135,7 +1166,7 @@
+@@ -1267,7 +1292,7 @@
        end
      for (int h = 0; h < head_count; h++)
        if (turning_on[h]) head_off[h] = 1'b0;
@@ -129,7 +126,7 @@
      for (int h = 0; h < head_count; h++)
        if (turning_off[h]) begin
          head_off[h] = 1'b1;
-@@ -1222,6 +1253,8 @@
+@@ -1334,6 +1359,8 @@
      skip_cycle[h].delete();
      strobe_row[h].delete();
      strobe_time[h].delete();
@@ -138,7 +135,7 @@
      head_words[h] = 0;
      head_rows_checked[h] = 0;
      source_row[h] = 0;
-@@ -1336,6 +1369,8 @@
+@@ -1479,6 +1506,8 @@
      $display("clk resets %0d, pclk resets %0d, %0d clk cycles", clk_resets, pclk_resets, clk_cycle);
      for (int h = 0; h < head_count; h++)
        if (skip_row[h].size() != 0) $display("head %0d skipped rows %p of its last panel", h, skip_row[h]);
@@ -147,7 +144,7 @@
    endtask
  
    function automatic longint total_strobes();
-@@ -2555,8 +2590,9 @@
+@@ -3208,8 +3237,9 @@
      end
      if (head_words[h] != words)
        fail($sformatf("head %0d sent %0d words for %0d fired rows, expected %0d", h, head_words[h], fired.size(), words));
@@ -159,7 +156,7 @@
    endfunction
  
    task automatic check_underrun_flags(logic [3:0] expected, string what);
-@@ -3011,13 +3047,557 @@
+@@ -3664,13 +3694,619 @@
      require(rows_checked > 10, "checked rows");
    endtask
  
@@ -276,8 +273,9 @@
 +    check_underrun_flags(4'b0000, "with the bypass set before the panel");
 +
 +    // Within a panel, the streams stop at rows 2, 7 and 11. The bit is 0 at row 2, set after
-+    // every head has taken row 4 and cleared after every head has taken row 9, so rows 2 and 3
-+    // and rows 11 and 12 are skipped, and rows 7 and 8 fire before they are complete.
++    // every head has taken row 4 and cleared after every head has taken row 8, while row 8, fired
++    // before it was complete, is still sent, so rows 2 and 3 and rows 11 and 12 are skipped, and
++    // rows 7 and 8 fire before they are complete.
 +    set_bypass(1'b0);
 +    apb_read_check(A_CTRL);
 +    clear_status();
@@ -293,7 +291,7 @@
 +        for (int h = 0; h < head_count; h++) wait_taken(h, 4);
 +        set_bypass(1'b1);
 +        apb_read_check(A_CTRL);
-+        for (int h = 0; h < head_count; h++) wait_taken(h, 9);
++        for (int h = 0; h < head_count; h++) wait_taken(h, 8);
 +        set_bypass(1'b0);
 +        apb_read_check(A_CTRL);
 +      end
@@ -444,7 +442,7 @@
 +    clear_tries = hits + 1;
 +    $display("writes aimed at hits %0d cycles apart, %0d tries at most", pitch, clear_tries);
 +
-+    long_rows[0] = pitch;
++    row_words[0] = pitch;
 +    call_cycle = clk_cycle;
 +    start_panel(0, 250, start_ahead(300, 2), stage_vel * pitch, 8, 1'b0);
 +    wait_cycle(call_cycle + apb_lead(300) - 44);
@@ -532,25 +530,25 @@
 +  // resumes so that word 10 is written in the cycle of its read, and from there writer and formatter
 +  // meet on one word in every cycle, so only the write bypass gives a row shifted by whole words its
 +  // own words.
-+  task automatic check_meet_row(int h, int shift);
++  task automatic check_meet_row(int h, int shift, int row = 2);
 +    int words = shift >>> 6;
 +    int late = words < 0 ? 1 : 0;
 +    longint fire;
 +    longint cycle;
 +    logic [63:0] expected;
 +
-+    wait_taken(h, 2);
++    wait_taken(h, row);
 +    if (skip_row[h].size() != 0) fail($sformatf("head %0d skipped rows %p with the bypass set", h, skip_row[h]));
-+    fire = strobe_time[h][2] - 2;
++    fire = strobe_time[h][row] - 2;
 +    fork
 +      resume_for_write(h, fire + 11 + words + late);
 +      if (shift % 64 == 0)
 +        for (int k = 0; k < ROW_WORDS; k++) begin
 +          cycle = fire + 7 + k;
 +          wait_cycle(cycle);
-+          expected = k - words >= 0 && k - words < ROW_WORDS ? pattern(h, panel_id[h], 2, k - words) : '0;
++          expected = k - words >= 0 && k - words < ROW_WORDS ? pattern(h, panel_id[h], row, k - words) : '0;
 +          if (slm_data[64 * h +: 64] !== expected)
-+            fail($sformatf("head %0d word %0d of row 2 in cycle %0d is %h, expected %h", h, k, cycle,
++            fail($sformatf("head %0d word %0d of row %0d in cycle %0d is %h, expected %h", h, k, row, cycle,
 +                           slm_data[64 * h +: 64], expected));
 +        end
 +    join
@@ -589,8 +587,68 @@
 +    check_underrun_flags(4'b0000, "with the bypass set");
 +  endtask
 +
++  // A panel of one row whose stream stops after word 9 fires with the bit set, and the writer then
++  // meets the formatter on one word in every cycle up to word 63. The bit is cleared while the row
++  // is sent, from 12 cycles after the last head's fire to 52 after the first head's, and the row
++  // goes on as fired, its words written in the cycle of their reads sent through the write bypass.
++  task automatic run_bypass_clear();
++    int shifts [4] = '{0, -9, 64, 70};
++    int early [$] = '{0};
++    int none [$];
++    longint first_fire;
++    longint last_fire;
++    longint perform;
++    logic [31:0] data;
++    bit error;
++    bit dropped;
++
++    bring_up(4'hF);
++    prefill(4'hF);
++    for (int h = 0; h < head_count; h++) write_table(h, 0, 0, shifts[h]);
++    clear_status();
++    set_bypass(1'b1);
++    for (int h = 0; h < head_count; h++) begin
++      bank_meets[h] = 0;
++      stall_at(h, 0, 10);
++    end
++    start_aligned(1, 160, 4);
++    fork
++      check_meet_row(0, shifts[0], 0);
++      check_meet_row(1, shifts[1], 0);
++      check_meet_row(2, shifts[2], 0);
++      check_meet_row(3, shifts[3], 0);
++      begin
++        for (int h = 0; h < head_count; h++) wait_taken(h, 0);
++        first_fire = strobe_time[0][0] - 2;
++        last_fire = first_fire;
++        for (int h = 1; h < head_count; h++)
++          if (strobe_time[h][0] - 2 > last_fire) last_fire = strobe_time[h][0] - 2;
++          else if (strobe_time[h][0] - 2 < first_fire) first_fire = strobe_time[h][0] - 2;
++        @(posedge pclk);
++        while (clk_cycle < last_fire + 6) @(posedge pclk);
++        apb_access(1'b1, A_CTRL, {23'h0, 1'b0, ctrl_shadow[7:4], 3'b000, ctrl_shadow[0]}, data, error, dropped);
++        if (error || dropped) fail("write of CTRL failed");
++        perform = perform_log[perform_log.size() - 1];
++        $display("bypass cleared in cycle %0d, %0d to %0d cycles after the fires", perform, perform - last_fire, perform - first_fire);
++        if (perform < last_fire + 12 || perform > first_fire + 52)
++          fail($sformatf("bypass cleared in cycle %0d, outside the reads of the rows fired in cycles %0d to %0d", perform,
++                         first_fire, last_fire));
++      end
++    join
++    apb_read_check(A_CTRL);
++    wait_panels(4'hF, 1000);
++    for (int h = 0; h < head_count; h++) begin
++      check_rows(h, 1, 160, none);
++      check_early(h, early);
++      $display("head %0d: writer and formatter met on one word in %0d cycles", h, bank_meets[h]);
++      require(bank_meets[h] == 54 - (shifts[h] >= 64 ? shifts[h] >>> 6 : 0),
++              $sformatf("head %0d writes of row 0 in the cycle of their reads", h));
++    end
++    check_underrun_flags(4'b0000, "with the bypass set at the fires");
++  endtask
++
 +  // The bit is cleared by rst_n and kept through presetn, and written and read back in the first
-+  // cycle after either.
++  // cycle after either that can start an access.
 +  task automatic run_bypass_reset();
 +    int rows_late [$];
 +    int early [$];
@@ -618,7 +676,8 @@
 +    apb_read_check(A_CTRL);
 +    for (int h = 0; h < head_count; h++) source_pause_cycles[h] = 0;
 +
-+    // a write of the bit or a read of CTRL in the first cycle after rst_n ends, with the bit set before
++    // a write of the bit or a read of CTRL set up in the second pclk cycle after rst_n ends, the
++    // first whose access can start, with the bit set before
 +    for (int i = 0; i < 8; i++) begin
 +      if (!ctrl_shadow[8]) set_bypass(1'b1);
 +      wait_until($realtime + 0.5);
@@ -626,7 +685,7 @@
 +      clk_cycles(3);
 +      wait_until($realtime + 1.1 + 1.7 * i);
 +      rst_n = 1'b1;
-+      @(posedge pclk);
++      pclk_cycles(2);
 +      if (i % 2 == 0) begin
 +        apb_access(1'b1, A_CTRL, 32'h0000_0100, unused, error, dropped);
 +        if (!error && !dropped) performed_writes++;
@@ -718,7 +777,7 @@
      test_rng ^= 64'(seed) * 64'h2545_F491_4F6C_DD1D;
      source_rng ^= 64'(seed) * 64'h9E37_79B9_7F4A_7C15;
  
-@@ -3052,6 +3632,11 @@
+@@ -3711,6 +4347,12 @@
          "table": run_table();
          "table_race": run_table_race();
          "random": run_random();
@@ -727,6 +786,7 @@
 +        "bypass_reset": run_bypass_reset();
 +        "bypass_held": run_bypass_held();
 +        "bypass_meet": run_bypass_meet();
++        "bypass_clear": run_bypass_clear();
          default: fail($sformatf("unknown test %s", tests[i]));
        endcase
        clk_cycles(100);

@@ -54,17 +54,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=reset_clk+reset_pclk",
-      "+test=disable",
+      "+test=reset_clk+reset_pclk+reset_pulse",
+      "+test=disable+timebase",
       "+test=early_hit+underrun",
-      "+test=timebase",
       "+test=overrun+shifts",
-      "+test=row_length",
+      "+test=row_length+rows_start+long_panel",
       "+test=table",
       "+test=table_race",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=underrun_reset"
+      "+test=underrun_reset",
+      "+test=table_reset+bridge_reset+pulse_wait"
     ]
   },
   "spec": "doc/specification.rst",

@@ -53,14 +53,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
+      "+test=reset_clk+reset_pclk +seed=2",
+      "+test=reset_clk+reset_pclk +seed=11",
+      "+test=reset_clk+reset_pclk +seed=12",
+      "+test=reset_clk+reset_pclk +seed=16",
+      "+test=reset_clk+reset_pclk +seed=17",
+      "+test=reset_clk+reset_pclk +seed=22",
+      "+test=random +seed=50",
       "+test=random +seed=14",
       "+test=random +seed=28",
       "+test=random +seed=32",
       "+test=random +seed=33",
-      "+test=random +seed=28 +period_ns=7.0",
-      "+test=reset_pclk +seed=12 +pclk_ns=28.800 +pclk_offset_ns=26.893",
-      "+test=reset_pclk +seed=16 +pclk_ns=29.504 +pclk_offset_ns=25.121",
-      "+test=reset_pclk +seed=17 +pclk_ns=28.612 +pclk_offset_ns=18.039"
+      "+test=random +seed=28 +period_ns=7.0"
     ]
   },
   "spec": "doc/specification.rst",

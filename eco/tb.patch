@@ -1,31 +1,28 @@
 --- a/tb/ete_tb.sv
 +++ b/tb/ete_tb.sv
-@@ -1,12 +1,11 @@
+@@ -1,16 +1,16 @@
 -// runs, one plusargs entry per line, where a plus sign joins tests that run one after the other
 -// from power-up
 +// runs of rev B, one plusargs entry per line, where a plus sign joins tests that run one after
 +// the other from power-up
  //   +test=workload
- //   +test=reset_clk+reset_pclk
- //   +test=disable
+ //   +test=reset_clk+reset_pclk+reset_pulse
+-//   +test=disable
 -//   +test=early_hit
+-//   +test=timebase
++//   +test=disable+timebase
 +//   +test=early_hit+underrun
- //   +test=timebase
--//   +test=overrun
--//   +test=shifts
-+//   +test=overrun+shifts
- //   +test=row_length
+ //   +test=overrun+shifts
+ //   +test=row_length+rows_start+long_panel
  //   +test=table
  //   +test=table_race
-@@ -15,6 +14,7 @@
+ //   +test=random +seed=1
+ //   +test=random +seed=2
++//   +test=underrun_reset
+ //   +test=table_reset+bridge_reset+pulse_wait
  // Each run draws pclk's period and offset from its test name and seed, so that the runs do not
  // share one clk-to-pclk phase; +pclk_ns=P and +pclk_offset_ns=O hold either (the earlier fixed
- // clock is +pclk_ns=20 +pclk_offset_ns=3.317)
-+//   +test=underrun_reset
- 
- module ete_tb;
-   timeunit 1ns;
-@@ -28,7 +28,7 @@
+@@ -30,7 +30,7 @@
    localparam int STROBE_TO_WORD = 5;
    localparam int RING = 8;
    localparam int APB_BOUND = 40;
@@ -34,7 +31,7 @@
  
    // register map
    localparam logic [12:0] A_ID = 13'h000;
-@@ -160,7 +160,7 @@
+@@ -162,7 +162,7 @@
      .irq(irq)
    );
  
@@ -43,43 +40,17 @@
      .clk(clk),
      .rst_n(rst_n),
      .pclk(pclk),
-@@ -212,6 +212,7 @@
-   longint pclk_cycle = 0;
-   bit clk_compare_on = 1'b0;
-   bit pclk_compare_on = 1'b0;
-+  bit model_compare = 1'b1;
-   bit measure_on = 1'b0;
-   bit finished = 1'b0;
- 
-@@ -323,6 +324,9 @@
+@@ -326,6 +326,9 @@
    always @(posedge clk) clk_cycle <= clk_cycle + 1;
    always @(posedge pclk) pclk_cycle <= pclk_cycle + 1;
  
 +  realtime pclk_edge_time = 0.0;
 +  always @(posedge pclk) pclk_edge_time = $realtime;
 +
-   function automatic real fmod(real value, real modulus);
-     return value - modulus * $floor(value / modulus);
-   endfunction
-@@ -363,7 +367,7 @@
- 
-   // output comparison against the model
-   always @(negedge clk) begin
--    if (clk_compare_on) begin
-+    if (clk_compare_on && model_compare) begin
-       if (rs_ready !== model_rs_ready)
-         fail($sformatf("mismatch rs_ready: dut %h model %h", rs_ready, model_rs_ready));
-       if (slm_valid !== model_slm_valid)
-@@ -381,7 +385,7 @@
-   end
- 
-   always @(negedge pclk) begin
--    if (pclk_compare_on && {prdata, pready, pslverr, irq} !== {model_prdata, model_pready, model_pslverr, model_irq})
-+    if (pclk_compare_on && model_compare && {prdata, pready, pslverr, irq} !== {model_prdata, model_pready, model_pslverr, model_irq})
-       fail($sformatf("mismatch on APB or irq: dut prdata %h pready %b pslverr %b irq %b, model prdata %h pready %b pslverr %b irq %b",
-                      prdata, pready, pslverr, irq, model_prdata, model_pready, model_pslverr, model_irq));
-   end
-@@ -647,6 +651,7 @@
+   // The clk domain enters reset just after the second clk edge after rst_n falls and leaves it
+   // so that cycle 0 starts at the third edge after rst_n rises. In test mode rst_n acts directly.
+   logic reset_capture = 1'b0;
+@@ -771,6 +774,7 @@
    int record_row [HEADS][RING];
    bit record_complete [HEADS][RING];
    longint record_end [HEADS][RING];
@@ -87,7 +58,7 @@
    logic [63:0] bank_word [HEADS][4][ROW_WORDS];
    logic [63:0] bank_known [HEADS][4];
    int bank_row [HEADS][4];
-@@ -686,6 +691,7 @@
+@@ -811,6 +815,7 @@
        record_row[h][i] = -1;
        record_mask[h][i] = '0;
        record_complete[h][i] = 1'b0;
@@ -95,7 +66,7 @@
      end
      for (int i = 0; i < 3; i++) last_slot[h][i] = -1;
      for (int s = 0; s < 4; s++) bank_row[h][s] = -1;
-@@ -705,7 +711,10 @@
+@@ -830,7 +835,10 @@
            record_row[h][entry_in] = source_row[h];
            record_mask[h][entry_in] = '0;
            record_complete[h][entry_in] = 1'b0;
@@ -106,7 +77,7 @@
          if (source_word[h] < ROW_WORDS) begin
            record_word[h][entry_in][source_word[h]] = word_in;
            record_mask[h][entry_in][source_word[h]] = 1'b1;
-@@ -769,11 +778,34 @@
+@@ -894,11 +902,34 @@
    int start_count [HEADS];
    longint strobe_cycle_first [HEADS];
  
@@ -141,7 +112,7 @@
    function automatic logic [PW-1:0] phase_of(int h);
      return trig_phase[PW*h +: PW];
    endfunction
-@@ -818,6 +850,7 @@
+@@ -943,6 +974,7 @@
        expect_known[h][index][k] = &known[64*k +: 64];
      end
      rows_checked++;
@@ -149,7 +120,7 @@
      if (measure_on)
        for (int k = 0; k < row_size; k++)
          if (expect_known[h][index][k] && expect_word[h][index][k] != '0) begin
-@@ -844,6 +877,7 @@
+@@ -969,6 +1001,7 @@
    realtime previous_check_time = 0.0;
  
    logic [63:0] data_out;
@@ -157,7 +128,7 @@
    bit covered;
    longint word_index;
    int latency;
-@@ -865,10 +899,14 @@
+@@ -990,10 +1023,14 @@
        end
        previous_check_time = $realtime;
  
@@ -172,7 +143,7 @@
          if (!slm_valid[h] && data_out != '0)
            fail($sformatf("head %0d slm_data %h while slm_valid is low", h, data_out));
          if (!trig_strobe[h] && phase_of(h) != '0)
-@@ -882,13 +920,32 @@
+@@ -1007,13 +1044,32 @@
            last_strobe[h] = clk_cycle;
            window_strobes[h]++;
            if (head_clean[h]) begin
@@ -189,7 +160,7 @@
          end
  
 +        // a hit in the previous cycle that did not fire, after the strobe of any older row
-+        if (model.hit_count[h] == hits_seen[h] + 16'd1 && !model.fire_delay[h]) begin
++        if ({1'b0, model.hit_count[h]} == {1'b0, hits_seen[h]} + 17'd1 && !model.fire_delay[h]) begin
 +          window_strobes[h]++;
 +          skips_total++;
 +          if (head_clean[h]) begin
@@ -206,9 +177,9 @@
          for (int i = 0; i < ring_size; i++) begin
            word_index = clk_cycle - expect_strobe[h][i] - STROBE_TO_WORD;
            if (head_clean[h] && expect_length[h][i] > 0 && word_index >= 0 && word_index < expect_length[h][i]) begin
-@@ -986,6 +1043,14 @@
+@@ -1118,6 +1174,14 @@
+       last_strobe[h] = 0;
        window_strobes[h] = 0;
-       head_off[h] = 1'b1;
        head_strobes[h] = 0;
 +      head_skips[h] = 0;
 +      hits_seen[h] = '0;
@@ -221,7 +192,7 @@
        expect_next[h] = 0;
        latency_pending[h] = -1;
        start_count[h] = 0;
-@@ -998,6 +1063,7 @@
+@@ -1131,6 +1195,7 @@
          record_mask[h][i] = '0;
          record_complete[h][i] = 1'b0;
          record_end[h][i] = 0;
@@ -229,7 +200,7 @@
          expect_length[h][i] = 0;
          expect_strobe[h][i] = 0;
        end
-@@ -1044,13 +1110,14 @@
+@@ -1178,13 +1243,14 @@
      clk_resets = 0;
      pclk_resets = 0;
      status_seen = '0;
@@ -246,17 +217,7 @@
      if (id[7:0] != 8'(N_PHASES))
        fail($sformatf("ID gives N_PHASES %0d but the bench is built for %0d", id[7:0], N_PHASES));
    endtask
-@@ -1128,7 +1195,8 @@
-   // first strobe can come before that write completes. The source waits for the completion,
-   // since the old panel may still take words until the abort.
-   task automatic start_panel(int h, int rows, longint start, longint pitch, int zone_shift, bit source = 1'b1);
--    bit quiet = !panel_active[h] || (head_clean[h] && head_strobes[h] >= head_rows[h] && clk_cycle - last_strobe[h] > 80);
-+    bit quiet = !panel_active[h] || (head_clean[h] && head_strobes[h] + head_skips[h] >= head_rows[h]
-+                                     && clk_cycle - last_strobe[h] > 80);
-     bit rows_first = !panel_active[h] || rows < head_rows[h];
-     check_zones_written(h, quiet ? rows : (rows > head_rows[h] ? rows : head_rows[h]), zone_shift);
-     source_on[h] = 1'b0;
-@@ -1148,6 +1216,13 @@
+@@ -1263,6 +1329,13 @@
      head_rows[h] = rows;
      head_zone_shift[h] = zone_shift;
      head_strobes[h] = 0;
@@ -270,7 +231,17 @@
      source_row[h] = 0;
      source_word[h] = 0;
      source_rows[h] = rows;
-@@ -1163,11 +1238,12 @@
+@@ -1275,7 +1348,8 @@
+   // the new panel's words before the registers are written, which a finished panel must not take.
+   task automatic start_panel(int h, int rows, longint start, longint pitch, int zone_shift, bit source = 1'b1,
+                              bit early_source = 1'b0);
+-    bit quiet = !panel_active[h] || (head_clean[h] && head_strobes[h] >= head_rows[h] && clk_cycle - last_strobe[h] > 80);
++    bit quiet = !panel_active[h] || (head_clean[h] && head_strobes[h] + head_skips[h] >= head_rows[h]
++                                     && clk_cycle - last_strobe[h] > 80);
+     check_zones_written(h, quiet ? rows : (rows > head_rows[h] ? rows : head_rows[h]), zone_shift);
+     source_on[h] = 1'b0;
+     if (!quiet) begin
+@@ -1308,11 +1382,12 @@
  
    task automatic wait_strobes(int h, int count, int limit_cycles);
      int waited = 0;
@@ -285,7 +256,7 @@
      end
    endtask
  
-@@ -1252,11 +1328,13 @@
+@@ -1397,11 +1472,13 @@
               strobe_count[0], strobe_count[1], strobe_count[2], strobe_count[3],
               word_count[0], word_count[1], word_count[2], word_count[3],
               transfer_count[0], transfer_count[1], transfer_count[2], transfer_count[3]);
@@ -301,7 +272,7 @@
    endtask
  
    function automatic longint total_strobes();
-@@ -1286,8 +1364,9 @@
+@@ -1431,8 +1508,9 @@
      measure_on = 1'b0;
  
      read_status(status);
@@ -313,7 +284,7 @@
  
      for (int h = 0; h < head_count; h++) begin
        if (start_count[h] < rows) fail($sformatf("head %0d: %0d row starts measured of %0d", h, start_count[h], rows));
-@@ -1659,9 +1738,12 @@
+@@ -2465,9 +2543,12 @@
      $display("SLOT_STATUS %h while head 1 row 3 is incomplete", data);
      wait_panels(4'b0111, 2500);
      read_status(data);
@@ -328,7 +299,7 @@
    endtask
  
    // encoder time base
-@@ -1764,15 +1846,18 @@
+@@ -2570,15 +2651,18 @@
      start_panel(0, 10, start_ahead(240, 1), pitch, 8);
      start_panel(1, 10, start_ahead(230, 2), stage_vel * 63, 8);
      start_panel(2, 12, start_ahead(220, 3), pitch, 0);
@@ -349,7 +320,7 @@
      wait_panels(4'h1, 1200);
      read_status(status);
      if (!status[S_OVERRUN]) fail("fires 3 cycles apart did not set overrun");
-@@ -1941,7 +2026,7 @@
+@@ -2747,7 +2831,7 @@
        logic [31:0] value = test_random();
        apb_write(table_address(h, zone), value);
        apb_read_check(table_address(h, zone));
@@ -358,7 +329,7 @@
      end
      $display("table accesses during generator reads: pready after %0d to %0d pclk cycles", apb_min_wait, apb_max_wait);
      for (int h = 0; h < head_count; h++) begin
-@@ -1951,19 +2036,24 @@
+@@ -2757,19 +2841,24 @@
      set_ctrl(1'b1, 4'h0);
      for (int z = 0; z < 16; z++) apb_read_check(table_address(z % 4, z));
  
@@ -390,7 +361,7 @@
      pclk_cycles(8);
      if (irq) fail("irq high after its flag was cleared");
      inject_age = 50000;
-@@ -2257,9 +2347,426 @@
+@@ -3063,9 +3152,426 @@
              "a table read at a generator read with the queue empty");
    endtask
  
@@ -818,7 +789,7 @@
    endfunction
  
    // Seeded mix of all of the above. Each draw is a statement of its own, in the order in which
-@@ -2348,7 +2855,7 @@
+@@ -3154,7 +3660,7 @@
      end
      stage_acc = 0;
      clk_cycles(2000);
@@ -827,31 +798,8 @@
      require(rows_checked > 10, "checked rows");
    endtask
  
-@@ -2361,6 +2868,11 @@
-     draw_pclk(test_name, seed);
-     test_rng ^= 64'(seed) * 64'h2545_F491_4F6C_DD1D;
-     source_rng ^= 64'(seed) * 64'h9E37_79B9_7F4A_7C15;
-+
-+    // +model_compare=0 turns the comparison with the model off, so that the bench's own checks
-+    // can be measured alone against hand-made faults
-+    void'($value$plusargs("model_compare=%d", model_compare));
-+
-     first = 0;
-     for (int i = 0; i <= test_name.len(); i++)
-       if (i == test_name.len() || test_name[i] == "+") begin
-@@ -2369,8 +2881,8 @@
-       end
- 
-     foreach (tests[i]) begin
--      $display("run %s, seed %0d, clk period %0.4f ns, pclk period %0.3f ns, pclk offset %0.3f ns", tests[i], seed,
--               2.0 * clk_half, 2.0 * pclk_half, pclk_offset);
-+      $display("run %s, seed %0d, clk period %0.4f ns, pclk period %0.3f ns, pclk offset %0.3f ns%s", tests[i], seed,
-+               2.0 * clk_half, 2.0 * pclk_half, pclk_offset, model_compare ? "" : ", model comparison off");
-       power_up();
-       case (tests[i])
-         "workload": run_workload();
-@@ -2378,6 +2890,8 @@
-         "reset_pclk": run_reset_pclk();
+@@ -3196,6 +3702,8 @@
+         "rows_start": run_rows_start();
          "disable": run_disable();
          "early_hit": run_early_hit();
 +        "underrun": run_underrun();

@@ -53,17 +53,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +period_ns=6.25",
-      "+test=reset_clk+reset_pclk +period_ns=6.25",
+      "+test=reset_clk+reset_pclk+reset_pulse +period_ns=6.25",
       "+test=disable +period_ns=6.25",
       "+test=early_hit +period_ns=6.25",
       "+test=timebase +period_ns=6.25",
-      "+test=overrun +period_ns=6.25",
-      "+test=shifts +period_ns=6.25",
-      "+test=row_length +period_ns=6.25",
+      "+test=overrun+shifts +period_ns=6.25",
+      "+test=row_length+rows_start+long_panel +period_ns=6.25",
       "+test=table +period_ns=6.25",
       "+test=table_race +period_ns=6.25",
       "+test=random +seed=1 +period_ns=6.25",
-      "+test=random +seed=2 +period_ns=6.25"
+      "+test=random +seed=2 +period_ns=6.25",
+      "+test=table_reset+bridge_reset+pulse_wait +period_ns=6.25"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,20 +1,22 @@
 // runs, one plusargs entry per line, where a plus sign joins tests that run one after the other
 // from power-up
 //   +test=workload
-//   +test=reset_clk+reset_pclk
+//   +test=reset_clk+reset_pclk+reset_pulse
 //   +test=disable
 //   +test=early_hit
 //   +test=timebase
-//   +test=overrun
-//   +test=shifts
-//   +test=row_length
+//   +test=overrun+shifts
+//   +test=row_length+rows_start+long_panel
 //   +test=table
 //   +test=table_race
 //   +test=random +seed=1
 //   +test=random +seed=2
+//   +test=table_reset+bridge_reset+pulse_wait
 // Each run draws pclk's period and offset from its test name and seed, so that the runs do not
 // share one clk-to-pclk phase; +pclk_ns=P and +pclk_offset_ns=O hold either (the earlier fixed
 // clock is +pclk_ns=20 +pclk_offset_ns=3.317)
+// A build with RTL_PROBES defined also watches the offset-table macros' pins and the bridge's
+// start and refusal terms inside the design, so it runs on the RTL only, with +probes=1.
 
 module ete_tb;
   timeunit 1ns;
@@ -212,6 +214,7 @@ module ete_tb;
   longint pclk_cycle = 0;
   bit clk_compare_on = 1'b0;
   bit pclk_compare_on = 1'b0;
+  bit model_compare = 1'b1;
   bit measure_on = 1'b0;
   bit finished = 1'b0;
 
@@ -323,6 +326,22 @@ module ete_tb;
   always @(posedge clk) clk_cycle <= clk_cycle + 1;
   always @(posedge pclk) pclk_cycle <= pclk_cycle + 1;
 
+  // The clk domain enters reset just after the second clk edge after rst_n falls and leaves it
+  // so that cycle 0 starts at the third edge after rst_n rises. In test mode rst_n acts directly.
+  logic reset_capture = 1'b0;
+  logic [1:0] reset_stage = '0;
+  logic clk_domain_reset;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      reset_capture <= 1'b0;
+    else
+      reset_capture <= 1'b1;
+
+  always @(posedge clk) reset_stage <= {reset_stage[0], reset_capture};
+
+  assign clk_domain_reset = test_mode ? !rst_n : !reset_stage[1];
+
   function automatic real fmod(real value, real modulus);
     return value - modulus * $floor(value / modulus);
   endfunction
@@ -355,6 +374,110 @@ module ete_tb;
     repeat (count) @(posedge pclk);
   endtask
 
+  // clock edges in whole picoseconds: clk rises at odd multiples of its half period, and pclk at
+  // its offset plus odd multiples of its own
+  function automatic longint in_ps(realtime value);
+    return longint'($floor(value * 1000.0 + 0.5));
+  endfunction
+
+  function automatic bit at_clk_edge(realtime value);
+    longint half = in_ps(clk_half);
+    return (in_ps(value) + half) % (2 * half) == 0;
+  endfunction
+
+  function automatic bit at_pclk_edge(realtime value);
+    longint half = in_ps(pclk_half);
+    return (in_ps(value) - in_ps(pclk_offset) + half) % (2 * half) == 0;
+  endfunction
+
+  // the first clk edge and pclk edge after the given time
+  function automatic realtime clk_edge_after(realtime value);
+    longint half = in_ps(clk_half);
+    longint count = (in_ps(value) + half) / (2 * half);
+    return real'((2 * count + 1) * half) / 1000.0;
+  endfunction
+
+  function automatic realtime pclk_edge_after(realtime value);
+    longint half = in_ps(pclk_half);
+    longint first = in_ps(pclk_offset) + half;
+    longint count = in_ps(value) < first ? 0 : (in_ps(value) - first) / (2 * half) + 1;
+    return real'(first + count * 2 * half) / 1000.0;
+  endfunction
+
+  // Offset-table macro pins and the bridge's start and idle refusal terms, read inside the design
+  // in builds with RTL_PROBES defined, which run on the RTL alone. The pins may change only at clk
+  // edges, the address only while the macro is disabled on both sides of the change. The bridge's
+  // terms may change at pclk edges, when their APB inputs move INPUT_SKEW after one, and when
+  // presetn falls.
+  logic [3:0] table_enable_pin;
+  logic [3:0] table_write_pin;
+  logic [31:0] table_address_pin;
+  logic bridge_start;
+  logic bridge_refuse_idle;
+  bit probes_asked = 1'b0;
+  longint table_pin_changes = 0;
+  longint bridge_term_changes = 0;
+  realtime presetn_fall_time = -1.0;
+
+`ifdef RTL_PROBES
+  localparam bit PROBES_BUILT = 1'b1;
+  assign table_enable_pin = {dut.u_head3.u_table.u_macro.A_MEN, dut.u_head2.u_table.u_macro.A_MEN,
+                             dut.u_head1.u_table.u_macro.A_MEN, dut.u_head0.u_table.u_macro.A_MEN};
+  assign table_write_pin = {dut.u_head3.u_table.u_macro.A_WEN, dut.u_head2.u_table.u_macro.A_WEN,
+                            dut.u_head1.u_table.u_macro.A_WEN, dut.u_head0.u_table.u_macro.A_WEN};
+  assign table_address_pin = {dut.u_head3.u_table.u_macro.A_ADDR, dut.u_head2.u_table.u_macro.A_ADDR,
+                              dut.u_head1.u_table.u_macro.A_ADDR, dut.u_head0.u_table.u_macro.A_ADDR};
+  assign bridge_start = dut.u_bridge.start;
+  assign bridge_refuse_idle = dut.u_bridge.refuse_idle;
+`else
+  localparam bit PROBES_BUILT = 1'b0;
+  assign table_enable_pin = '0;
+  assign table_write_pin = '0;
+  assign table_address_pin = '0;
+  assign bridge_start = 1'b0;
+  assign bridge_refuse_idle = 1'b0;
+`endif
+
+  logic [3:0] table_enable_seen = '0;
+  logic [3:0] table_write_seen = '0;
+  logic [31:0] table_address_seen = '0;
+
+  always @(negedge presetn) presetn_fall_time = $realtime;
+
+  always @(table_enable_pin or table_write_pin or table_address_pin) begin
+    if (PROBES_BUILT && clk_compare_on && !test_mode) begin
+      table_pin_changes++;
+      if (!at_clk_edge($realtime))
+        for (int h = 0; h < head_count; h++)
+          if (table_enable_pin[h] !== table_enable_seen[h] || table_write_pin[h] !== table_write_seen[h]
+              || (table_address_pin[8*h +: 8] !== table_address_seen[8*h +: 8]
+                  && (table_enable_pin[h] !== 1'b0 || table_enable_seen[h] !== 1'b0)))
+            fail($sformatf("offset-table macro of head %0d changed between clk edges: enable %b to %b, write enable %b to %b, address %h to %h",
+                           h, table_enable_seen[h], table_enable_pin[h], table_write_seen[h], table_write_pin[h],
+                           table_address_seen[8*h +: 8], table_address_pin[8*h +: 8]));
+    end
+    table_enable_seen = table_enable_pin;
+    table_write_seen = table_write_pin;
+    table_address_seen = table_address_pin;
+  end
+
+  always @(bridge_start or bridge_refuse_idle) begin
+    if (PROBES_BUILT && pclk_compare_on && !test_mode) begin
+      bridge_term_changes++;
+      if (!at_pclk_edge($realtime) && !at_pclk_edge($realtime - INPUT_SKEW) && $realtime != presetn_fall_time)
+        fail($sformatf("bridge start %b and idle refusal %b changed between pclk edges", bridge_start, bridge_refuse_idle));
+    end
+  end
+
+  // a run that asks for the probes fails in a build without them
+  function automatic void require_probes(string test);
+    if (probes_asked && !PROBES_BUILT)
+      fail($sformatf("%s was asked to run with the RTL probes (+probes=1), but the bench was built without RTL_PROBES", test));
+    if (PROBES_BUILT)
+      $display("RTL probes: %0d changes of the offset-table pins and %0d of the bridge terms watched", table_pin_changes,
+               bridge_term_changes);
+  endfunction
+
   // watchdog
   initial begin
     #5ms;
@@ -363,7 +486,7 @@ module ete_tb;
 
   // output comparison against the model
   always @(negedge clk) begin
-    if (clk_compare_on) begin
+    if (clk_compare_on && model_compare) begin
       if (rs_ready !== model_rs_ready)
         fail($sformatf("mismatch rs_ready: dut %h model %h", rs_ready, model_rs_ready));
       if (slm_valid !== model_slm_valid)
@@ -381,7 +504,7 @@ module ete_tb;
   end
 
   always @(negedge pclk) begin
-    if (pclk_compare_on && {prdata, pready, pslverr, irq} !== {model_prdata, model_pready, model_pslverr, model_irq})
+    if (pclk_compare_on && model_compare && {prdata, pready, pslverr, irq} !== {model_prdata, model_pready, model_pslverr, model_irq})
       fail($sformatf("mismatch on APB or irq: dut prdata %h pready %b pslverr %b irq %b, model prdata %h pready %b pslverr %b irq %b",
                      prdata, pready, pslverr, irq, model_prdata, model_pready, model_pslverr, model_irq));
   end
@@ -403,7 +526,7 @@ module ete_tb;
   // access phases that wait for the synchronized ack alone to fall
   int held_ack_waits = 0;
   always @(negedge pclk)
-    if (pclk_compare_on && psel && penable && !pready && !model.req && !model.flag_p && model.ack_stage[1]
+    if (pclk_compare_on && psel && penable && !pready && !model.req && !model.flag_last[0] && model.ack_stage[1]
         && model.ack_low_run >= 2'd2)
       held_ack_waits++;
 
@@ -638,6 +761,7 @@ module ete_tb;
   int source_pause_word [HEADS];
   int source_pause_cycles [HEADS];
   int row_length [HEADS][64];
+  int row_words [HEADS];
   int panel_id [HEADS];
   int head_rows [HEADS];
   int head_zone_shift [HEADS];
@@ -660,6 +784,7 @@ module ete_tb;
   endfunction
 
   function automatic int length_of(int h, int row);
+    if (row_words[h] != 0) return row_words[h];
     return row < 64 ? row_length[h][row] : ROW_WORDS;
   endfunction
 
@@ -850,9 +975,9 @@ module ete_tb;
 
   always @(negedge clk) begin
     if (clk_compare_on) begin
-      if (!rst_n) begin
+      if (clk_domain_reset) begin
         if (rs_ready != '0 || slm_valid != '0 || trig_strobe != '0 || enc_timebase != '0)
-          fail("clk outputs not cleared while rst_n is low");
+          fail("clk outputs not cleared while the clk domain is in reset");
         previous_timebase_valid = 1'b0;
       end else if (rst_fall_time > previous_check_time) begin
         previous_timebase_valid = 1'b0;
@@ -923,7 +1048,8 @@ module ete_tb;
     end
   end
 
-  // clk-domain reset seen by the bench
+  // clk-domain reset seen by the bench. The heads run on until the domain enters reset, two clk
+  // edges later, so their rows are closed only then.
   always @(negedge rst_n) begin
     rst_fall_time = $realtime;
     if (clk_compare_on) begin
@@ -931,9 +1057,16 @@ module ete_tb;
       for (int h = 0; h < head_count; h++) begin
         source_on[h] = 1'b0;
         head_clean[h] = 1'b0;
+        drop_expectations(h);
+      end
+    end
+  end
+
+  always @(posedge clk_domain_reset) begin
+    if (clk_compare_on) begin
+      for (int h = 0; h < head_count; h++) begin
         panel_active[h] = 1'b0;
         head_off[h] = 1'b1;
-        drop_expectations(h);
         close_panel(h);
       end
       reset_shadow();
@@ -984,7 +1117,6 @@ module ete_tb;
       panel_active[h] = 1'b0;
       last_strobe[h] = 0;
       window_strobes[h] = 0;
-      head_off[h] = 1'b1;
       head_strobes[h] = 0;
       expect_next[h] = 0;
       latency_pending[h] = -1;
@@ -993,6 +1125,7 @@ module ete_tb;
       last_start[h] = 0;
       strobe_cycle_first[h] = 0;
       for (int r = 0; r < 64; r++) row_length[h][r] = ROW_WORDS;
+      row_words[h] = 0;
       for (int i = 0; i < ring_size; i++) begin
         record_row[h][i] = -1;
         record_mask[h][i] = '0;
@@ -1017,6 +1150,7 @@ module ete_tb;
     rst_n = 1'b0;
     presetn = 1'b0;
     pclk_cycles(6);
+    for (int h = 0; h < head_count; h++) head_off[h] = 1'b1;
     wait_until($realtime + 1.3);
     presetn = 1'b1;
     clk_cycles(7);
@@ -1121,27 +1255,8 @@ module ete_tb;
     for (int z = 0; z <= ((rows - 1) >> zone_shift) && z < 256; z++) write_table(h, z, offset, shift);
   endtask
 
-  // A larger ROWS wakes a finished panel that is still active, so on such a head a larger ROWS
-  // is written after the start. A smaller one is written before it, because the start issues
-  // rows against the ROWS in force, and rows issued past the new count would be hit after the
-  // panel has ended for the bench. A quiet head is checked from the start write on, because its
-  // first strobe can come before that write completes. The source waits for the completion,
-  // since the old panel may still take words until the abort.
-  task automatic start_panel(int h, int rows, longint start, longint pitch, int zone_shift, bit source = 1'b1);
-    bit quiet = !panel_active[h] || (head_clean[h] && head_strobes[h] >= head_rows[h] && clk_cycle - last_strobe[h] > 80);
-    bit rows_first = !panel_active[h] || rows < head_rows[h];
-    check_zones_written(h, quiet ? rows : (rows > head_rows[h] ? rows : head_rows[h]), zone_shift);
-    source_on[h] = 1'b0;
-    if (!quiet) begin
-      head_clean[h] = 1'b0;
-      drop_expectations(h);
-    end
-    if (rows_first) apb_write(head_address(h, A_ROWS), 32'(rows));
-    apb_write(head_address(h, A_START), start[47:16]);
-    apb_write(head_address(h, A_START_FRAC), {16'h0, start[15:0]});
-    apb_write(head_address(h, A_PITCH), pitch[31:0]);
-    apb_write(head_address(h, A_ZONE_SHIFT), 32'(zone_shift));
-    @(posedge pclk);
+  // the bench's view of a new panel on head h, with its stream back at row 0
+  function automatic void open_panel(int h, int rows, int zone_shift);
     close_panel(h);
     drop_expectations(h);
     panel_id[h]++;
@@ -1151,13 +1266,43 @@ module ete_tb;
     source_row[h] = 0;
     source_word[h] = 0;
     source_rows[h] = rows;
-    head_clean[h] = quiet && ctrl_shadow[4 + h];
+  endfunction
+
+  // Every register of a panel is written before its start, ROWS too, because the head takes ROWS
+  // at the start as it takes START. A quiet head is checked from the start write on, because its
+  // first strobe can come before that write completes. The source waits for the completion,
+  // since the old panel may still take words until the abort. With early_source the stream offers
+  // the new panel's words before the registers are written, which a finished panel must not take.
+  task automatic start_panel(int h, int rows, longint start, longint pitch, int zone_shift, bit source = 1'b1,
+                             bit early_source = 1'b0);
+    bit quiet = !panel_active[h] || (head_clean[h] && head_strobes[h] >= head_rows[h] && clk_cycle - last_strobe[h] > 80);
+    check_zones_written(h, quiet ? rows : (rows > head_rows[h] ? rows : head_rows[h]), zone_shift);
+    source_on[h] = 1'b0;
+    if (!quiet) begin
+      head_clean[h] = 1'b0;
+      drop_expectations(h);
+    end
+    if (early_source) begin
+      @(posedge clk);
+      open_panel(h, rows, zone_shift);
+      head_clean[h] = quiet && ctrl_shadow[4 + h];
+      source_on[h] = ctrl_shadow[4 + h];
+    end
+    apb_write(head_address(h, A_ROWS), 32'(rows));
+    apb_write(head_address(h, A_START), start[47:16]);
+    apb_write(head_address(h, A_START_FRAC), {16'h0, start[15:0]});
+    apb_write(head_address(h, A_PITCH), pitch[31:0]);
+    apb_write(head_address(h, A_ZONE_SHIFT), 32'(zone_shift));
+    @(posedge pclk);
+    if (!early_source) begin
+      open_panel(h, rows, zone_shift);
+      head_clean[h] = quiet && ctrl_shadow[4 + h];
+    end
     window_strobes[h] = 0;
     apb_access(1'b1, head_address(h, A_HEAD_CMD), 32'h1, unused_data, unused_error, unused_dropped);
     if (unused_error || unused_dropped) fail("panel start failed");
-    source_on[h] = source && ctrl_shadow[4 + h];
+    if (!early_source) source_on[h] = source && ctrl_shadow[4 + h];
     if (!quiet && window_strobes[h] == 0) head_clean[h] = ctrl_shadow[4 + h];
-    if (!rows_first) apb_write(head_address(h, A_ROWS), 32'(rows));
     panel_active[h] = ctrl_shadow[4 + h];
   endtask
 
@@ -1366,6 +1511,17 @@ module ete_tb;
     recover_clk_domain();
   endtask
 
+  // A time from earliest on, offset after a clk edge, from which the pclk edge after next comes
+  // before the fourth clk edge, or earliest where the clocks leave no such time.
+  function automatic realtime rise_for_held_ack(realtime earliest, realtime offset);
+    realtime clk_rise = clk_edge_after(earliest - offset);
+    for (int i = 0; i < 64; i++) begin
+      if (pclk_edge_after(pclk_edge_after(clk_rise + offset)) < clk_rise + 8.0 * clk_half - 0.3) return clk_rise + offset;
+      clk_rise = clk_edge_after(clk_rise);
+    end
+    return earliest;
+  endfunction
+
   task automatic run_reset_clk();
     logic [31:0] unused;
     logic [31:0] data;
@@ -1376,6 +1532,8 @@ module ete_tb;
     bit dropped;
     int refused = 0;
     int held_before;
+    bit held_possible;
+    realtime fall_gap;
 
     bring_up(4'hF);
     prefill(4'hF);
@@ -1421,27 +1579,36 @@ module ete_tb;
     end
     sample_interval = 8;
 
-    // rst_n just after a read completes, while the clk side still holds its ack, and a read set
-    // up in the first pclk cycle after rst_n ends, whose start waits for the held ack to leave
-    // the synchronizer
+    // rst_n just after a read completes, before the first clk edge after req falls, so that the
+    // clk side holds its ack through the reset, and a read set up in the second pclk cycle after
+    // rst_n ends, the first that the registered flag lets start, whose start waits for the held ack
+    // to leave the synchronizer. The clk side clears the ack at the end of its cycle 0, the fourth
+    // clk edge after rst_n rises, so rst_n rises where the pclk edge after next comes before that
+    // edge. A pclk period longer than four clk periods leaves no such point, and the read then
+    // finds the ack gone.
     held_before = held_ack_waits;
+    held_possible = 4.0 * clk_half * 2.0 - 2.0 * pclk_half > 1.0;
     for (int i = 0; i < 8; i++) begin
       fork
         apb_read(A_ID, data);
         begin
           @(posedge pready);
-          wait_until($realtime + 0.3 + 0.7 * i);
-          assert_rst(25.0 + 2.3 * i);
+          fall_gap = clk_edge_after($realtime) - $realtime - 0.25;
+          wait_until($realtime + (0.3 + 0.7 * i < fall_gap ? 0.3 + 0.7 * i : fall_gap));
+          rst_n = 1'b0;
+          wait_until(rise_for_held_ack($realtime + 25.0 + 2.3 * i, 0.2 + 0.1 * i));
+          rst_n = 1'b1;
         end
       join
-      @(posedge pclk);
+      pclk_cycles(2);
       apb_access(1'b0, A_ID, '0, data, error, dropped);
       if (error || dropped || data != ID_VALUE)
-        fail($sformatf("read of ID in the first pclk cycle after rst_n returned %h (pslverr %b, dropped %b)", data, error, dropped));
+        fail($sformatf("read of ID in the second pclk cycle after rst_n returned %h (pslverr %b, dropped %b)", data, error, dropped));
       recover_clk_domain();
     end
-    $display("reads after rst_n that waited for a held ack: %0d pclk cycles", held_ack_waits - held_before);
-    require(held_ack_waits > held_before, "reads after rst_n that waited for a held ack");
+    $display("reads after rst_n that waited for a held ack: %0d pclk cycles%s", held_ack_waits - held_before,
+             held_possible ? "" : ", none possible at these clocks");
+    require(held_ack_waits > held_before || !held_possible, "reads after rst_n that waited for a held ack");
 
     // rst_n pulses shorter than one pclk period while a write starts
     for (int z = 0; z < 8; z++) write_table(2, z, z, 0);
@@ -1588,6 +1755,645 @@ module ete_tb;
     require(pclk_resets >= 104, "presetn pulses");
     require(dropped_writes > 0 && dropped_writes < 52, "writes both cut and finished");
     require(total_strobes() > 40, "strobes during pclk resets");
+  endtask
+
+  // rst_n pulses across an access that waits for the clk side
+  bit pulse_watch = 1'b0;
+  bit pulse_performed = 1'b0;
+  bit pulse_answered = 1'b0;
+  longint pulse_answer_cycle = 0;
+  int pulse_cases = 0;
+  int pulse_refused [3];
+  int pulse_completed [3];
+  int pulse_refused_edgeless = 0;
+  int pulse_refused_at_once = 0;
+  longint pulse_latest = -1000;
+
+  // the model's ack rises while its req is high exactly when its clk side performs that access
+  always @(negedge clk)
+    if (pulse_watch && model.req && model.ack === 1'b1)
+      pulse_performed = 1'b1;
+
+  always @(negedge pclk)
+    if (pulse_watch && !pulse_answered && psel && penable && pready) begin
+      pulse_answered = 1'b1;
+      pulse_answer_cycle = pclk_cycle;
+    end
+
+  // The pulse falls delay ns after the pclk edge at which req rises, the second edge of the access,
+  // and kind 0 is a table write, 1 a read of ID and 2 a table read. An access waits if its req is
+  // high after the first pclk edge after the fall, since an access phase seen at that edge still
+  // starts.
+  task automatic access_across_pulse(int kind, int zone, logic [31:0] value, realtime delay, realtime width);
+    bit write = kind == 0;
+    logic [12:0] address = kind == 1 ? A_ID : table_address(1, zone);
+    logic [31:0] old_value = table_shadow[1][zone];
+    logic [31:0] expected = kind == 1 ? ID_VALUE : old_value;
+    logic [31:0] data;
+    logic [31:0] after;
+    string access;
+    string pulse;
+    realtime req_edge;
+    realtime fall_time = 0.0;
+    longint fall_cycle = 0;
+    longint rise_cycle = 0;
+    bit waiting = 1'b0;
+    bit error;
+    bit dropped;
+    int edges;
+
+    pclk_cycles(4);
+    req_edge = $realtime + 4.0 * pclk_half;
+    if (write)
+      access = $sformatf("write of %h", address);
+    else
+      access = $sformatf("read of %h", address);
+    pulse_performed = 1'b0;
+    pulse_answered = 1'b0;
+    pulse_watch = 1'b1;
+    fork
+      apb_access(write, address, value, data, error, dropped);
+      begin
+        wait_until(req_edge + delay);
+        rst_n = 1'b0;
+        fall_time = $realtime;
+        fall_cycle = pclk_cycle;
+        wait_until($realtime + width);
+        rst_n = 1'b1;
+        rise_cycle = pclk_cycle;
+        pulse = $sformatf("rst_n pulse of %0.3f ns falling %0.3f ns after req rose", $realtime - fall_time,
+                          fall_time - req_edge);
+        edges = 0;
+        while (!pulse_answered && edges < 8) begin
+          @(posedge pclk);
+          edges++;
+        end
+        @(negedge pclk);
+        if (!pulse_answered && !pready)
+          fail($sformatf("no pready within 8 pclk cycles of rst_n rising for %s across an %s", access, pulse));
+      end
+      begin
+        wait_until(req_edge + delay);
+        @(posedge pclk);
+        #(0.1);
+        waiting = model.req;
+      end
+    join
+    pulse_watch = 1'b0;
+
+    // outcome
+    if (dropped)
+      fail($sformatf("%s dropped without a pclk reset", access));
+    if (error == pulse_performed)
+      fail($sformatf("%s across an %s completed with pslverr %b, but the clk side %s it", access, pulse, error,
+                     pulse_performed ? "performed" : "did not perform"));
+    if (waiting && error && pulse_answer_cycle - fall_cycle != 5)
+      fail($sformatf("waiting %s refused at pclk edge %0d after rst_n fell, expected 5 (%s)", access,
+                     pulse_answer_cycle - fall_cycle, pulse));
+    if (!write && !error && data != expected)
+      fail($sformatf("%s across an %s returned %h, expected %h", access, pulse, data, expected));
+    recover_clk_domain();
+    if (kind != 1) begin
+      apb_read(address, after);
+      if (write && error && after != old_value)
+        fail($sformatf("refused write of %h to table 1 entry %0d was made (reads %h)", value, zone, after));
+      if (write && !error && after != value)
+        fail($sformatf("completed write of %h to table 1 entry %0d reads %h", value, zone, after));
+      if (!write && after != expected)
+        fail($sformatf("table 1 entry %0d reads %h after a read across an rst_n pulse, expected %h", zone, after, expected));
+    end
+
+    pulse_cases++;
+    if (waiting && error) begin
+      pulse_refused[kind]++;
+      if (rise_cycle == fall_cycle) pulse_refused_edgeless++;
+    end
+    if (waiting && !error) pulse_completed[kind]++;
+    if (!waiting && error) pulse_refused_at_once++;
+    if (pulse_answer_cycle - rise_cycle > pulse_latest) pulse_latest = pulse_answer_cycle - rise_cycle;
+  endtask
+
+  // Widths run from below one clk period to three pclk periods, shortest first. Each width steps the
+  // fall from one and a half pclk periods before req rises to three after it, so that some falls
+  // come before the access phase, with a start that moves by a fraction of a step from width to
+  // width.
+  task automatic run_reset_pulse();
+    realtime clk_period = 2.0 * clk_half;
+    realtime pclk_period = 2.0 * pclk_half;
+    realtime widths [9] = '{0.3 * clk_period, 0.6 * clk_period, 0.9 * clk_period, 0.4 * pclk_period,
+                            0.75 * pclk_period, 1.1 * pclk_period, 1.6 * pclk_period, 2.3 * pclk_period,
+                            3.0 * pclk_period};
+    int steps = 20;
+    int count = 0;
+
+    for (int k = 0; k < 3; k++) begin
+      pulse_refused[k] = 0;
+      pulse_completed[k] = 0;
+    end
+    for (int z = 0; z < 16; z++) write_table(1, z, 16 * z + 3, z - 8);
+
+    foreach (widths[w]) begin
+      real start = fmod(0.618 * real'(w), 1.0);
+      for (int i = 0; i < steps; i++) begin
+        realtime delay = pclk_period * (-1.5 + 4.5 * (real'(i) + start) / real'(steps));
+        access_across_pulse(count % 3, count % 16, 32'h6900_0000 + 32'(count), delay, widths[w]);
+        count++;
+      end
+    end
+
+    $display("rst_n pulses across an access: %0d, waiting accesses refused %0d %0d %0d (%0d after a pulse that held no pclk edge), performed and completed %0d %0d %0d (table write, ID read, table read), refused at once %0d",
+             pulse_cases, pulse_refused[0], pulse_refused[1], pulse_refused[2], pulse_refused_edgeless,
+             pulse_completed[0], pulse_completed[1], pulse_completed[2], pulse_refused_at_once);
+    $display("pready at most %0d pclk edges after rst_n rose", pulse_latest);
+    for (int k = 0; k < 3; k++) begin
+      require(pulse_refused[k] > 0, $sformatf("waiting accesses of kind %0d refused", k));
+      require(pulse_completed[k] > 0, $sformatf("performed accesses of kind %0d completed across a pulse", k));
+    end
+    require(pulse_refused_edgeless > 0, "waiting accesses refused after a pulse that held no pclk edge");
+    require(pulse_refused[0] + pulse_refused[1] + pulse_refused[2] > pulse_refused_edgeless,
+            "waiting accesses refused after a pulse that held a pclk edge");
+    require(pulse_refused_at_once > 0, "accesses refused at once");
+    require(clk_resets == pulse_cases, "rst_n pulses");
+  endtask
+
+  // The clk side performs an access in the cycle that these model registers give, which is how
+  // the cycles of a table write and of the generator's reads are found before rst_n falls.
+  function automatic bit model_performs(logic [12:0] address);
+    return model.req_low_seen && model.req_stage[1] && !model.ack && model.table_read_stage == 2'b00
+           && model.held_addr == address[12:2] && !(address[12] && model_reads_table(int'(address[11:10])));
+  endfunction
+
+  function automatic bit model_waits(logic [12:0] address);
+    return model.req_low_seen && model.req_stage[1] && !model.ack && model.table_read_stage == 2'b00
+           && model.held_addr == address[12:2] && address[12] && model_reads_table(int'(address[11:10]));
+  endfunction
+
+  function automatic bit model_reads_table(int h);
+    return model.active[h] && model.next_row[h] < model.panel_rows[h] && model.credit[h] < 2'd2;
+  endfunction
+
+  // whether the generator reads the table in the next cycle too, on a head whose armed target is
+  // always hit, so that an entry leaves the queue in every cycle in which it holds one
+  function automatic bit model_reads_next(int h);
+    int issue = model_reads_table(h);
+    int pop = model.queue_count[h] != 2'd0;
+    return model.active[h] && int'(model.next_row[h]) + issue < int'(model.panel_rows[h])
+           && int'(model.credit[h]) + issue - pop < 2;
+  endfunction
+
+  // The transfer set up in the pclk cycle after one that crossed a reset completes once, with its
+  // own response, so no second pready of the earlier transfer lands on it. It is refused while the
+  // reset is seen, else it returns the entry.
+  task automatic read_right_after(int h, int zone, logic [31:0] expected, string what);
+    logic [31:0] data;
+    bit error;
+    bit dropped;
+    @(posedge pclk);
+    apb_access(1'b0, table_address(h, zone), '0, data, error, dropped);
+    if (dropped || (!error && data != expected))
+      fail($sformatf("read of table %0d entry %0d right after a write across %s returned %h (pslverr %b, dropped %b), expected %h",
+                     h, zone, what, data, error, dropped, expected));
+  endtask
+
+  // An offset-table write of head h across an rst_n pulse that falls 1.5 ns into the cycle in which
+  // the clk side performs it, or with busy set, into a cycle in which the head's generator reads the
+  // table while the write waits. The performed write completes normally with its entry written. The
+  // waiting one is performed in the next cycle if the generator leaves the table free there, or not
+  // at all, and then completes with pslverr. A busy case is set up to reach the clk side in the first
+  // of the generator's two reads in every three cycles if refuse is set, or in the second if not, and
+  // rst_n falls only if the next cycle holds a read or leaves the table free as asked. A write that
+  // meets no such cycle completes normally, and the next one tries again.
+  int table_reset_done = 0;
+  int table_reset_refused = 0;
+
+  task automatic table_write_at_reset(int h, int zone, logic [31:0] value, realtime width, bit busy, bit refuse = 1'b0);
+    logic [12:0] address = table_address(h, zone);
+    logic [31:0] old_value;
+    logic [31:0] after;
+    logic [31:0] unused;
+    string what;
+    bit error;
+    bit dropped;
+    bit fallen = 1'b0;
+    bit done;
+    bit expect_done;
+    int edges;
+    int answers;
+    int phase;
+    realtime begin_time;
+
+    for (int attempt = 0; attempt < 16 && !fallen; attempt++) begin
+      old_value = table_shadow[h][zone];
+      done = 1'b0;
+      answers = 0;
+      expect_done = !busy;
+      begin_time = -1.0;
+      if (busy) begin
+        @(negedge clk);
+        phase = model_reads_table(h) ? (model_reads_next(h) ? 0 : 1) : 2;
+        for (longint cycle = clk_cycle + 12; cycle < clk_cycle + 200 && begin_time < 0.0; cycle++)
+          if ((cycle - clk_cycle + phase) % 3 == (refuse ? 0 : 1)) begin_time = access_begin(cycle);
+      end
+      if (begin_time > 0.0)
+        while ($realtime < begin_time - 1.0) @(posedge pclk);
+      else
+        pclk_cycles(attempt + 1);
+      fork
+        begin
+          apb_access(1'b1, address, value + 32'(attempt), unused, error, dropped);
+          done = 1'b1;
+        end
+        begin
+          edges = 0;
+          while (!fallen && !done && edges < 200) begin
+            @(posedge clk);
+            edges++;
+            #(1.5);
+            if (busy ? model_waits(address) && model_reads_next(h) == refuse : model_performs(address)) begin
+              wait_until($realtime);
+              rst_n = 1'b0;
+              fallen = 1'b1;
+              wait_until($realtime + width);
+              rst_n = 1'b1;
+            end
+          end
+        end
+        begin
+          // whether the write is performed at the second clk edge after the fall
+          wait (fallen || done);
+          if (fallen && busy) begin
+            @(posedge clk);
+            #(1.5);
+            expect_done = model_performs(address);
+          end
+        end
+        begin
+          while (!done) begin
+            @(negedge pclk);
+            if (psel && penable && pready) answers++;
+          end
+        end
+      join
+      what = $sformatf("a %0.1f ns rst_n pulse 1.5 ns into the cycle of %s", width,
+                       busy ? "a generator read while the write waits" : "the write");
+      if (!fallen) begin
+        what = "no reset";
+        expect_done = 1'b1;
+      end
+      if (dropped || answers != 1)
+        fail($sformatf("write to table %0d entry %0d across %s: %0d completions, dropped %b", h, zone, what, answers, dropped));
+      if (error == expect_done)
+        fail($sformatf("write to table %0d entry %0d across %s completed with pslverr %b, but it was %s", h, zone, what, error,
+                       expect_done ? "performed" : "not performed"));
+      if (fallen) read_right_after(h, zone, error ? old_value : value + 32'(attempt), what);
+      recover_clk_domain();
+      apb_read(address, after);
+      if (after != (error ? old_value : value + 32'(attempt)))
+        fail($sformatf("table %0d entry %0d reads %h after a write of %h across %s with pslverr %b, expected %h", h, zone, after,
+                       value + 32'(attempt), what, error, error ? old_value : value + 32'(attempt)));
+      table_shadow[h][zone] = after;
+      table_known[h][zone] = 1'b1;
+    end
+    if (!fallen)
+      fail($sformatf("no cycle of %s found for head %0d in 16 writes", busy ? "a generator read at a waiting write" : "a table write", h));
+    if (error) table_reset_refused++;
+    else table_reset_done++;
+  endtask
+
+  // rst_n falls during offset-table accesses
+  task automatic run_table_reset();
+    realtime widths [3] = '{3.0, 25.0, 60.0};
+    int busy_done;
+
+    table_reset_done = 0;
+    table_reset_refused = 0;
+    bring_up(4'hF);
+    prefill(4'hF);
+    for (int h = 0; h < head_count; h++)
+      for (int z = 0; z < 72; z++) write_table(h, z, z, h - z);
+
+    // writes with no generator near
+    for (int i = 0; i < 12; i++)
+      table_write_at_reset(i % 4, 40 + i, 32'h7100_0000 + 32'(i << 4), widths[i % 3], 1'b0);
+
+    // Writes that wait at a generator read. The panels run without tracking, their targets far below
+    // the position, so every row is hit as soon as it is armed and the generators read the tables
+    // in about two cycles of three. No row is written, so each sends a row of the prefill as it
+    // fires.
+    busy_done = table_reset_done;
+    for (int i = 0; i < 12; i++) begin
+      int h = (i + 1) % 4;
+      set_ctrl(1'b0, 4'hF);
+      start_panel(h, 8000, 48'hFF00_0000_0000, 64'h100, 8, 1'b0);
+      clk_cycles(20);
+      table_write_at_reset(h, 60 + i, 32'h7200_0000 + 32'(i << 4), widths[i % 3], 1'b1, i % 2 == 0);
+    end
+    $display("table writes across rst_n: %0d completed, %0d refused, %0d of the writes at generator reads completed",
+             table_reset_done, table_reset_refused, table_reset_done - busy_done);
+    require(table_reset_refused > 0, "writes at generator reads that were refused");
+    require(table_reset_done > busy_done, "writes at generator reads performed in the next cycle");
+    require_probes("table_reset");
+    if (PROBES_BUILT) require(table_pin_changes > 200, "offset-table pin changes watched");
+  endtask
+
+  // The outcome of an offset-table write, with its setup phase in the pclk cycle that starts at
+  // edge0, across an rst_n pulse from fall to rise, on a head whose generator is idle: the pclk edge
+  // after the fall at which it is refused, or 0 if the clk side performs it. An access phase seen
+  // with the registered flag is refused at once, at edge 2. Otherwise req rises at the second edge
+  // of the access, edge 1 if the fall comes in the access phase's first cycle, and the clk side is
+  // stepped cycle by cycle. Its synchronized req in a cycle is req at the clk edge before the one
+  // that starts the cycle. Out of reset, it performs the write in a cycle in which it sees req
+  // high, once it has seen req low in an earlier cycle since its reset. It is in reset from the
+  // second clk edge after the fall to cycle 0, which the third clk edge after the rise starts. A
+  // write not performed while req is high is refused at edge 5.
+  function automatic int pulse_outcome(realtime edge0, realtime fall, realtime rise);
+    longint clk_period = 2 * in_ps(clk_half);
+    longint req_edge = in_ps(edge0 + 4.0 * pclk_half);
+    longint reset_from = in_ps(clk_edge_after(clk_edge_after(fall)));
+    longint reset_to = in_ps(clk_edge_after(clk_edge_after(clk_edge_after(rise))));
+    realtime refusal = fall;
+    longint cycle;
+    bit low_seen = 1'b1;
+    bit req_seen;
+
+    if (fall < edge0 + 2.0 * pclk_half) return 2;
+    for (int i = 0; i < 5; i++) refusal = pclk_edge_after(refusal);
+    cycle = in_ps(clk_edge_after(edge0 + 4.0 * pclk_half - 2.0 * clk_half));
+    while (cycle - clk_period < in_ps(refusal)) begin
+      req_seen = cycle - clk_period > req_edge;
+      if (cycle >= reset_from && cycle < reset_to)
+        low_seen = 1'b0;
+      else begin
+        if (cycle == reset_to) low_seen = 1'b0;
+        if (low_seen && req_seen) return 0;
+        if (!req_seen) low_seen = 1'b1;
+      end
+      cycle += clk_period;
+    end
+    return 5;
+  endfunction
+
+  // An offset-table write of head 1 across an rst_n pulse that falls at edge0 + fall, with edge0
+  // the pclk edge that starts the setup phase. Its outcome must be as pulse_outcome gives, with one
+  // completion, the entry as the outcome leaves it, and a transfer right after it answered alone.
+  int pulse_refused_edge2 = 0;
+  int pulse_refused_edge5 = 0;
+  int pulse_performed_count = 0;
+  int pulse_edgeless_refused = 0;
+
+  task automatic write_across_pulse(int zone, logic [31:0] value, realtime fall, realtime width, string label);
+    logic [12:0] address = table_address(1, zone);
+    logic [31:0] old_value = table_shadow[1][zone];
+    logic [31:0] after;
+    logic [31:0] unused;
+    realtime edge0;
+    realtime period = 2.0 * pclk_half;
+    realtime fall_time;
+    longint fall_cycle;
+    longint rise_cycle;
+    longint answer_cycle = -1;
+    int refusal_edge = 0;
+    int answers = 0;
+    int edges;
+    bit error;
+    bit dropped;
+    bit risen = 1'b0;
+    string what;
+
+    @(posedge pclk);
+    edge0 = $realtime;
+    fall_time = edge0 + fall;
+    if (at_clk_edge(fall_time)) fall_time -= 0.002;
+    if (at_clk_edge(fall_time + width)) width += 0.002;
+
+    refusal_edge = pulse_outcome(edge0, fall_time, fall_time + width);
+    what = $sformatf("an rst_n pulse of %0.3f ns falling %0.3f ns after the setup edge (%s)", width, fall_time - edge0, label);
+
+    fork
+      apb_access(1'b1, address, value, unused, error, dropped);
+      begin
+        #(fall_time - $realtime);
+        rst_n = 1'b0;
+        fall_cycle = pclk_cycle;
+        #(width);
+        rst_n = 1'b1;
+        rise_cycle = pclk_cycle;
+        risen = 1'b1;
+      end
+      begin
+        while (!risen || psel) begin
+          @(negedge pclk);
+          if (psel && penable && pready) begin
+            answers++;
+            answer_cycle = pclk_cycle;
+          end
+        end
+      end
+      begin
+        wait (risen);
+        edges = 0;
+        while (answers == 0 && edges < 8) begin
+          @(posedge pclk);
+          edges++;
+        end
+        @(negedge pclk);
+        if (answers == 0 && !(psel && penable && pready))
+          fail($sformatf("no pready within 8 pclk cycles of rst_n rising for a write to table 1 across %s", what));
+      end
+    join
+
+    if (dropped || answers != 1)
+      fail($sformatf("write to table 1 entry %0d across %s: %0d completions, dropped %b", zone, what, answers, dropped));
+    if (error != (refusal_edge != 0))
+      fail($sformatf("write to table 1 entry %0d across %s completed with pslverr %b, expected %s", zone, what, error,
+                     refusal_edge != 0 ? $sformatf("a refusal at pclk edge %0d after the fall", refusal_edge) : "it performed"));
+    if (error && answer_cycle - fall_cycle != refusal_edge)
+      fail($sformatf("write to table 1 entry %0d across %s refused at pclk edge %0d after the fall, expected %0d", zone, what,
+                     answer_cycle - fall_cycle, refusal_edge));
+    read_right_after(1, zone, error ? old_value : value, what);
+    recover_clk_domain();
+    apb_read(address, after);
+    if (after != (error ? old_value : value))
+      fail($sformatf("table 1 entry %0d reads %h after a write of %h across %s with pslverr %b, expected %h", zone, after,
+                     value, what, error, error ? old_value : value));
+    table_shadow[1][zone] = after;
+
+    if (refusal_edge == 2) pulse_refused_edge2++;
+    if (refusal_edge == 5) pulse_refused_edge5++;
+    if (refusal_edge == 0) pulse_performed_count++;
+    if (refusal_edge == 5 && rise_cycle == fall_cycle) pulse_edgeless_refused++;
+  endtask
+
+  function automatic void clear_pulse_counts();
+    pulse_refused_edge2 = 0;
+    pulse_refused_edge5 = 0;
+    pulse_performed_count = 0;
+    pulse_edgeless_refused = 0;
+  endfunction
+
+  // rst_n falls 1 ps before the pclk edges around an access, and at other points of its cycles,
+  // for a pulse of a few ns and one of two and a half pclk periods
+  task automatic run_bridge_reset();
+    realtime period = 2.0 * pclk_half;
+    realtime widths [2] = '{4.0, 2.5 * period};
+    int count = 0;
+
+    clear_pulse_counts();
+    for (int z = 0; z < 32; z++) write_table(1, z, 3 * z, z);
+    foreach (widths[w]) begin
+      for (int k = 1; k <= 5; k++) begin
+        write_across_pulse(count % 32, 32'h7400_0000 + 32'(count), k * period - 0.001,
+                           widths[w], $sformatf("1 ps before P%0d", k));
+        count++;
+      end
+      for (int i = 0; i < 8; i++) begin
+        write_across_pulse(count % 32, 32'h7400_0000 + 32'(count), period * (1.05 + 0.3 * i), widths[w], "within the access");
+        count++;
+      end
+    end
+    $display("writes across rst_n pulses near pclk edges: %0d refused at edge 2, %0d at edge 5, %0d performed",
+             pulse_refused_edge2, pulse_refused_edge5, pulse_performed_count);
+    require(pulse_refused_edge2 > 0 && pulse_refused_edge5 > 0 && pulse_performed_count > 0, "each outcome of an access across rst_n");
+    require_probes("bridge_reset");
+    if (PROBES_BUILT) require(bridge_term_changes > 50, "bridge term changes watched");
+  endtask
+
+  // Pulses of 1.5 to 6 ns that fall and rise between two pclk edges while a table write waits for
+  // the clk side, its req high. Those that fall before the first clk edge after req rises reset the
+  // clk side before it performs the write, and the others after it. Every write must complete
+  // within 8 pclk cycles of rst_n rising, with pslverr where it was not performed.
+  task automatic run_pulse_wait();
+    realtime period = 2.0 * pclk_half;
+    realtime widths [3] = '{1.5, 3.0, 6.0};
+    realtime req_edge;
+    realtime first_clk;
+    realtime second_clk;
+    realtime fall;
+    int count = 0;
+
+    clear_pulse_counts();
+    for (int z = 0; z < 32; z++) write_table(1, z, 5 * z, -z);
+    foreach (widths[w])
+      for (int i = 0; i < 12; i++) begin
+        real fraction = (real'(i / 2) + 0.5) / 6.0;
+        req_edge = pclk_edge_after($realtime) + 2.0 * period;
+        first_clk = clk_edge_after(req_edge);
+        second_clk = clk_edge_after(first_clk);
+        if (i % 2 == 0)
+          fall = req_edge + 0.01 + (first_clk - req_edge - 0.02) * fraction;
+        else
+          fall = first_clk + 0.01 + (second_clk - first_clk - 0.02) * fraction;
+        if (fall + widths[w] > req_edge + period - 0.3) fall = req_edge + period - 0.3 - widths[w];
+        write_across_pulse(count % 32, 32'h7500_0000 + 32'(count), fall - (req_edge - 2.0 * period), widths[w],
+                           "between two pclk edges after req rose");
+        count++;
+      end
+    $display("short rst_n pulses at a waiting table write: %0d refused at edge 5 (%0d held no pclk edge), %0d performed",
+             pulse_refused_edge5, pulse_edgeless_refused, pulse_performed_count);
+    require(pulse_edgeless_refused > 0, "waiting writes refused after a pulse that held no pclk edge");
+    require(pulse_performed_count > 0, "writes performed before a short pulse reset the clk domain");
+  endtask
+
+  // One-word rows at full rate into a panel of 65,535 rows on head 0 and one of 65,534 on head 1.
+  // The targets lie one count apart, so every row is hit as soon as the generator issues it, and
+  // each fires once its word is in the bank and is released when the next row fires. The writer's
+  // row goes past ROWS by the two held words that end rows, and the stream offers rows beyond ROWS,
+  // of which the writer takes at most those two.
+  task automatic run_long_panel();
+    int rows [2] = '{65535, 65534};
+    longint taken [2];
+    logic [31:0] data;
+    logic [31:0] status;
+
+    bring_up(4'h3);
+    prefill(4'h3);
+    for (int h = 0; h < 2; h++) write_zones(h, rows[h], 15, 0, 2 * h + 3);
+    clear_status();
+    for (int h = 0; h < 2; h++) begin
+      row_words[h] = 1;
+      taken[h] = transfer_count[h];
+      start_panel(h, rows[h], start_ahead(60, h), stage_vel / 4, 15);
+      source_rows[h] = rows[h] + 16;
+    end
+    for (int h = 0; h < 2; h++) wait_strobes(h, rows[h], 3 * rows[h]);
+    clk_cycles(400);
+    for (int h = 0; h < 2; h++) begin
+      if (transfer_count[h] - taken[h] > rows[h] + 2)
+        fail($sformatf("head %0d took %0d raster words into a panel of %0d one-word rows, at most 2 more than its rows",
+                       h, transfer_count[h] - taken[h], rows[h]));
+      taken[h] = transfer_count[h];
+    end
+    clk_cycles(2000);
+    read_status(status);
+    for (int h = 0; h < 2; h++) begin
+      if (transfer_count[h] != taken[h] || rs_ready[h])
+        fail($sformatf("head %0d takes raster words after the last row of its panel of %0d", h, rows[h]));
+      apb_read(head_address(h, A_HEAD_STATUS), data);
+      if (data[15:0] != 16'(rows[h]) || data[17:16] != 2'b10)
+        fail($sformatf("head %0d HEAD_STATUS %h after its panel of %0d rows, expected %0d hits, active and not armed", h, data,
+                       rows[h], rows[h]));
+    end
+    if (status[S_DONE +: 2] != 2'b11) fail($sformatf("STATUS %h after the long panels, expected done on heads 0 and 1", status));
+    $display("long panels: %0d and %0d rows, %0d rows checked word by word", rows[0], rows[1], rows_checked);
+
+    // the next panel on head 0 takes its own words from its start
+    row_words[0] = 0;
+    write_table(0, 0, 0, 5);
+    start_panel(0, 8, start_ahead(300, 2), stage_vel * 64, 8);
+    wait_panels(4'h1, 1500);
+    require(rows_checked > 60000, "checked rows");
+  endtask
+
+  // ROWS is taken at the panel start. A finished panel of one row stays finished when ROWS is raised
+  // before the next start, while the stream already offers the next panel's rows, a short row 0 of
+  // 3 words and full rows after it. ROWS written after a start changes nothing in that panel.
+  task automatic run_rows_start();
+    logic [31:0] data;
+    logic [31:0] status;
+    longint checked;
+
+    bring_up(4'h3);
+    prefill(4'h3);
+    for (int h = 0; h < 2; h++) write_table(h, 0, 0, 2 * h - 3);
+    clear_status();
+
+    start_panel(0, 1, start_ahead(300, 1), stage_vel * 64, 8);
+    wait_panels(4'h1, 1000);
+    row_length[0][0] = 3;
+    checked = rows_checked;
+    start_panel(0, 8, start_ahead(400, 2), stage_vel * 64, 8, 1'b1, 1'b1);
+    wait_panels(4'h1, 2000);
+    if (head_strobes[0] != 8 || rows_checked - checked != 8)
+      fail($sformatf("head 0 sent %0d rows of its panel of 8, %0d checked word by word, after a panel of one row",
+                     head_strobes[0], rows_checked - checked));
+    row_length[0][0] = ROW_WORDS;
+    read_status(status);
+    if (status[S_DONE] != 1'b1 || status[S_ROW_LENGTH] != 1'b1 || status[S_OVERRUN] != 1'b0)
+      fail($sformatf("STATUS %h, expected done and the row-length flag of the short row on head 0", status));
+    apb_read_check(head_address(0, A_ROWS));
+
+    // raised after the start
+    start_panel(1, 4, start_ahead(300, 3), stage_vel * 64, 8);
+    wait_strobes(1, 1, 1000);
+    apb_write(head_address(1, A_ROWS), 32'd8);
+    wait_panels(4'h2, 1000);
+    clk_cycles(600);
+    apb_read(head_address(1, A_HEAD_STATUS), data);
+    if (head_strobes[1] != 4 || data[15:0] != 16'd4)
+      fail($sformatf("head 1 sent %0d rows and hit %0d in its panel of 4, with ROWS raised to 8 after the start",
+                     head_strobes[1], data[15:0]));
+    apb_read_check(head_address(1, A_ROWS));
+
+    // lowered after the start
+    clear_status();
+    start_panel(1, 6, start_ahead(300, 0), stage_vel * 64, 8);
+    wait_strobes(1, 1, 1000);
+    apb_write(head_address(1, A_ROWS), 32'd2);
+    wait_panels(4'h2, 1000);
+    read_status(status);
+    if (status[S_DONE +: 2] != 2'b10) fail($sformatf("STATUS %h, expected done on head 1 alone", status));
+    apb_read_check(head_address(1, A_ROWS));
+    require(rows_checked > 20, "checked rows");
   endtask
 
   // head disable
@@ -2009,7 +2815,7 @@ module ete_tb;
       race_table = int'(model.held_addr[11:10]);
       race_pending = model.req_low_seen && model.req_stage[1] && !model.ack && model.table_read_stage == 2'b00
                      && model.held_addr[12] && !model.held_write;
-      race_reading = model.active[race_table] && model.next_row[race_table] < model.cfg_rows[race_table]
+      race_reading = model.active[race_table] && model.next_row[race_table] < model.panel_rows[race_table]
                      && model.credit[race_table] < 2'd2;
       if (race_pending && !race_arrived) begin
         race_arrived = 1'b1;
@@ -2361,6 +3167,12 @@ module ete_tb;
     draw_pclk(test_name, seed);
     test_rng ^= 64'(seed) * 64'h2545_F491_4F6C_DD1D;
     source_rng ^= 64'(seed) * 64'h9E37_79B9_7F4A_7C15;
+
+    // +model_compare=0 turns the comparison with the model off, so that the bench's own checks
+    // can be measured alone against hand-made faults
+    void'($value$plusargs("model_compare=%d", model_compare));
+    void'($value$plusargs("probes=%d", probes_asked));
+
     first = 0;
     for (int i = 0; i <= test_name.len(); i++)
       if (i == test_name.len() || test_name[i] == "+") begin
@@ -2369,13 +3181,19 @@ module ete_tb;
       end
 
     foreach (tests[i]) begin
-      $display("run %s, seed %0d, clk period %0.4f ns, pclk period %0.3f ns, pclk offset %0.3f ns", tests[i], seed,
-               2.0 * clk_half, 2.0 * pclk_half, pclk_offset);
+      $display("run %s, seed %0d, clk period %0.4f ns, pclk period %0.3f ns, pclk offset %0.3f ns%s", tests[i], seed,
+               2.0 * clk_half, 2.0 * pclk_half, pclk_offset, model_compare ? "" : ", model comparison off");
       power_up();
       case (tests[i])
         "workload": run_workload();
         "reset_clk": run_reset_clk();
         "reset_pclk": run_reset_pclk();
+        "reset_pulse": run_reset_pulse();
+        "table_reset": run_table_reset();
+        "bridge_reset": run_bridge_reset();
+        "pulse_wait": run_pulse_wait();
+        "long_panel": run_long_panel();
+        "rows_start": run_rows_start();
         "disable": run_disable();
         "early_hit": run_early_hit();
         "timebase": run_timebase();
