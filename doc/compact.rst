@@ -380,7 +380,7 @@ in ``eco/`` applied to copies of the derivative's sources, and the stage is
 their names nearest each target and rewired, and no cell is added, resized
 or moved.
 
-.. list-table:: Spares used (run EM4)
+.. list-table:: Spares used (run EM5)
    :header-rows: 1
 
    * - Function
@@ -388,31 +388,32 @@ or moved.
      - Target
    * - ``guard_bypass`` register, already on an ungated leaf and in chain 5
      - one ``sdfrbpq_1``
-     - register file cluster
+     - register file cluster, 57 um away
    * - Its write enable, ``D = write ? wdata[8] : bypass``
      - three ``nand2_1``
      - register file cluster
    * - Read-back into bit 8 of the global read multiplexer in ``u_bridge``
      - one ``nand2_1`` and one ``and2_1``
-     - grid cluster 37, 124 to 128 um away
-   * - ``~bypass`` for the four guards
-     - one ``inv_2``
-     - grid cluster 28, near the guards' middle
-   * - Slot-complete term of each guard, an o21ai whose B1 becomes
-       ``B1 & ~bypass``
-     - one ``and2_1`` per head
-     - 34 to 80 um from the o21ai
+     - grid cluster 52, 107 to 109 um away
+   * - The bit for the four guards
+     - one ``buf_4``
+     - cluster 73, near the guards' middle
+   * - Each guard's select-by-hit-count multiplexer of ``slot_complete``,
+       whose input takes ``input | bypass``
+     - one ``or2_1`` per head
+     - 5 to 25 um from the gate
    * - ``ID`` bit 8, from 0x10 to 0x11
      - none (the bit's input moves to the tie-high beside its tie-low)
      - ``revision_code``
 
-The slot-complete term is ``~((A1 | A2) & B1)``, so gating B1 with
-``~bypass`` ORs the bit into it without touching the term's own net, which in
-head 1 crosses a row bank on Metal5. The write enable takes three nand2 in
-place of one mux2, because the router reaches a spare mux2's output only
-across the output pin of the buf_4 beside it in every cluster. The used
-flop's reset pin moves from its tie to the register file's nearest reset
-leaf, which ``test_mode`` bypasses as for the other register file flops.
+The multiplexer is an a21o in heads 0, 1 and 3, whose B1 takes the or2, and
+is merged with the unreleased-row test into an o21ai in head 2, whose A1
+takes it, so the bit is ORed into the slot-complete term without touching
+the term's own net. The write enable takes three nand2 in place of one mux2,
+because the router reaches a spare mux2's output only across the output pin
+of the buf_4 beside it in every cluster. The used flop's reset pin moves from
+its tie to the register file's nearest reset leaf, which ``test_mode``
+bypasses as for the other register file flops.
 
 The router moves neighbouring wires to make way, on Metal5 too, so the stage
 holds every net with wiring on Via4 and above as a special copy of that
@@ -421,9 +422,9 @@ touched nets to Metal1 to Metal4, and splices the held nets' wiring back from
 the edited layout. A net that only gains a pin keeps its wiring. The touched
 nets and the few neighbours that the router moved change on Metal1 to Metal4
 and Via1 to Via3 alone, and the comparison of the two GDS files finds those
-seven masks changed (run record "EM1 to EM4, ES1 and ES2").
+seven masks changed (K9).
 
 The bypass register is static, but its paths are timed as every other path.
-The ECO keeps +0.465 ns of setup and +0.055 ns of hold at sign-off (ES2), and
-the fire loop stays single-cycle with no exception (worst fire path
-+1.131 ns on the routed loop check). Hold needed no repair.
+The ECO keeps +0.552 ns of setup and +0.056 ns of hold at sign-off (K9), and
+the fire loop stays single-cycle with no exception (routed loop check in
+K9). Hold needed no repair.

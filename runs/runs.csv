@@ -136,3 +136,11 @@ C4,cf7c67e + grade + derivative + ECO,4,CI alone,,,,,,,clean_checkout.rst,.ci/ru
 D13,cf7c67e+grade B1,4,release 1.3 derivative rebuilt,0.567,0.000,0.039,3,0,808680,clean_checkout.rst,worktree of the release 1.3 commit 1b91c74 with an empty build folder: make compact-signoff gave final.def 301a88d4 again and SIGNOFF PASS ete_compact 29 checks with the same figures as CS2
 K8,cf7c67e + grade + derivative + ECO (ten builds),4,clean checkout,0.289,0.000,0.036,,0,,clean_checkout.rst,make -j 4 signoff SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--release from one clean checkout of ea8d2b4 with an empty build folder and HOME in 1 h 46 min; eight released final.def byte for byte and the derivative's 1e070426 and the ECO's fd6db3ec reproduced; SIGNOFF PASS with the release bars on all ten; record checks own checks bad cases and second run lists pass; worst setup and hold over the ten
 C5,cf7c67e + grade + derivative + ECO,4,CI alone,,,,,,,clean_checkout.rst,.ci/run alone on a clean checkout of df0e3f0 (records and documents after ea8d2b4) with an empty HOME: pass in 636 s
+R6,2bd97c5,4,routed,0.870,0.000,0.051,0,0,802705,release_1_5.rst,base of release 1.5: the six mends; row-complete registers beside the fire registers; crossings repaired against 6.5 ns; final.def 6a994daa; figures from K9's sign-off
+E2,2bd97c5+eco/rtl.patch,4,ECO routed,0.256,0.000,0.051,,0,803625,release_1_5.rst,rev B ECO on R6: 180 cells (146 of the patch) and 72 removed; earlier tries 231 cells then equiv failure at head 3 phase_q[0] then -0.200 and -0.183 ns on the bit 8 register read; final.def e9f5c8ab
+H6,2bd97c5+grade,4,routed,0.366,0.000,0.063,0,0,820936,release_1_5.rst,grade base of release 1.5; final.def 0e2698a2
+HE6,2bd97c5+grade+revb,4,ECO routed,0.013,0.000,0.063,,0,821934,release_1_5.rst,grade rev B ECO on H6: 153 cells and 51 removed; final.def 5fbaf86e
+SP4,2bd97c5+grade revb+compact,4,routed,0.562,0.000,0.055,4,0,846412,release_1_5.rst,derivative of release 1.5 from the grade's rev B source with 75 spare clusters; 4 gcell edges over kept-back capacity at global route; final.def 63efaff6
+EM5,2bd97c5+grade revb+compact+guard bypass,4,metal ECO routed,0.552,0.000,0.056,,0,846412,release_1_5.rst,11 spares rewired (or2 per guard and a buf_4 for the bit); 35 nets rerouted; masks changed Metal1-4 and Via1-3; final.def a299db04
+K9,509844a with the testbench of ba330b9,4,clean checkout,0.013,0.000,0.051,,0,,release_1_5.rst,signoff-grade and compact-signoff compact-eco1-signoff and signoff-release side by side with --record: SIGNOFF PASS on all six; layouts byte for byte the working folder's; own checks and second run lists pass on all six (each make exit 0)
+C6,509844a..997e619,4,CI,,,,,,,release_1_5.rst,.ci/run on a clean checkout of 997e619 with an empty HOME beside K9: pass in 10 min 30 s
