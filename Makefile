@@ -230,6 +230,8 @@ ci: check-function ci-flow
 	! $(MAKE) check-compare-mutant-bad > $(BUILD)/logs/check_compare_mutant_bad.log 2>&1
 	$(MAKE) check-zones-bad > $(BUILD)/logs/check_zones_bad.log 2>&1
 	$(MAKE) check-pulse-bad > $(BUILD)/logs/check_pulse_bad.log 2>&1
+	$(MAKE) check-probes > $(BUILD)/logs/check_probes.log 2>&1
+	$(MAKE) check-probes-bad > $(BUILD)/logs/check_probes_bad.log 2>&1
 	$(MAKE) revb-ci
 	$(MAKE) grade-ci
 	$(MAKE) compact-ci

@@ -75,3 +75,34 @@ bench-before-after: revb-sources grade-sources
 	  echo; \
 	  python3 checks/bench_before_after.py run $(BEFORE_AFTER) $(abspath $(OLD)) $(CURDIR) $(BEFORE_AFTER_CONFIGS); \
 	} > $(BEFORE_AFTER)/table.rst
+
+# The testbench's RTL probes: in table_reset the offset-table macros' pins change only at clk edges,
+# and in bridge_reset the bridge's start and refusal terms only at pclk edges. The bad cases put
+# back a clk reset asserted with rst_n and an idle refusal that takes flag_p directly, and must fail.
+PROBES = $(BUILD)/probes
+probe_bench = $(call sim_bench,ete_tb,$(1),-DRTL_PROBES $(REVB_BENCH_MODELS) $(addprefix $(1)/rtl/,$(notdir $(RTL))) \
+    model/ete_model.sv tb/ete_tb.sv) > $(1)/build.log 2>&1
+.PHONY: check-probes check-probes-bad
+check-probes:
+	rm -rf $(PROBES) && mkdir -p $(PROBES)/rtl
+	cp $(RTL) $(PROBES)/rtl/
+	$(call probe_bench,$(PROBES))
+	timeout 600 $(PROBES)/obj/bench +test=table_reset+bridge_reset +probes=1 +period_ns=7.2727 > $(PROBES)/run.log 2>&1
+	grep -q '^BENCH PASS' $(PROBES)/run.log
+
+check-probes-bad:
+	rm -rf $(PROBES)_table $(PROBES)_bridge && mkdir -p $(PROBES)_table/rtl $(PROBES)_bridge/rtl
+	cp $(RTL) $(PROBES)_table/rtl/
+	cp $(RTL) $(PROBES)_bridge/rtl/
+	sed -f tests/cases/clk_reset_async_assert.sed rtl/ete.sv > $(PROBES)_table/rtl/ete.sv
+	! cmp -s rtl/ete.sv $(PROBES)_table/rtl/ete.sv
+	sed -f tests/cases/bridge_flag_direct.sed rtl/apb_bridge.sv > $(PROBES)_bridge/rtl/apb_bridge.sv
+	! cmp -s rtl/apb_bridge.sv $(PROBES)_bridge/rtl/apb_bridge.sv
+	$(call probe_bench,$(PROBES)_table)
+	$(call probe_bench,$(PROBES)_bridge)
+	! timeout 600 $(PROBES)_table/obj/bench +test=table_reset +probes=1 +model_compare=0 +period_ns=7.2727 \
+	    > $(PROBES)_table/run.log 2>&1
+	grep -m1 'offset-table macro of head [0-3] changed between clk edges' $(PROBES)_table/run.log
+	! timeout 600 $(PROBES)_bridge/obj/bench +test=bridge_reset +probes=1 +model_compare=0 +period_ns=7.2727 \
+	    > $(PROBES)_bridge/run.log 2>&1
+	grep -m1 'changed between pclk edges' $(PROBES)_bridge/run.log

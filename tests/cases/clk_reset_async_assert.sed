@@ -1,0 +1,1 @@
+s/\.SYNC_ASSERT (1'b1)/.SYNC_ASSERT (1'b0)/
