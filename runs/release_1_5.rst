@@ -173,6 +173,17 @@ wrote ``runs/signoff.csv``.
 
 C6 ran ``.ci/run`` on a clean checkout of ``997e619`` with an empty home,
 beside K9: passed, 09:02:17 to 09:12:47 UTC (10 min 30 s).
+C7 ran it alone on a clean checkout of ``566d6cb``, which adds the
+testbench's RTL probes and their two bad cases to CI: passed, 09:19:59 to
+09:29:33 UTC (9 min 34 s).
+
+Not in any sign-off: from random initial values (as the seed sweeps start),
+60 of 120 sweep runs of the new and adapted tests stopped in the first 3 to
+4 ns on the RTL assertions ``credit_bound`` and ``buffer_bound``, because the
+clk reset takes two clk edges to assert and the assertions' disable is
+random until then. In ``reset_clk`` the read that waits for a held ``ack``
+cannot be set up when the pclk period is over four clk periods, and the run
+says so and skips that requirement.
 
 Not run in release 1.5
 ----------------------

@@ -144,3 +144,4 @@ SP4,2bd97c5+grade revb+compact,4,routed,0.562,0.000,0.055,4,0,846412,release_1_5
 EM5,2bd97c5+grade revb+compact+guard bypass,4,metal ECO routed,0.552,0.000,0.056,,0,846412,release_1_5.rst,11 spares rewired (or2 per guard and a buf_4 for the bit); 35 nets rerouted; masks changed Metal1-4 and Via1-3; final.def a299db04
 K9,509844a with the testbench of ba330b9,4,clean checkout,0.013,0.000,0.051,,0,,release_1_5.rst,signoff-grade and compact-signoff compact-eco1-signoff and signoff-release side by side with --record: SIGNOFF PASS on all six; layouts byte for byte the working folder's; own checks and second run lists pass on all six (each make exit 0)
 C6,509844a..997e619,4,CI,,,,,,,release_1_5.rst,.ci/run on a clean checkout of 997e619 with an empty HOME beside K9: pass in 10 min 30 s
+C7,566d6cb,4,CI alone,,,,,,,release_1_5.rst,.ci/run alone on a clean checkout of 566d6cb with an empty HOME (with make check-probes and check-probes-bad): pass in 9 min 34 s
